@@ -1,0 +1,45 @@
+include = "signoff/ibar_icf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/ibar_icf/results/asap7/ibar_icf/base/1_synth.v"
+odb = "build/flow/ibar_icf/results/asap7/ibar_icf/base/6_final.odb"
+gds = "build/flow/ibar_icf/results/asap7/ibar_icf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ibar_icf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibar_icf.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ibar_icf.capture.sdc"]
+
+[[macro]]
+name = "icf_partition"
+lef = "build/flow/icf_partition/results/asap7/icf_partition/base/icf_partition.lef"
+gds = "build/flow/icf_partition/results/asap7/icf_partition/base/6_final.gds"
+lib = { slow = "build/flow/icf_partition/views/icf_partition_slow.lib", fast = "build/flow/icf_partition/views/icf_partition_fast.lib" }
+report = "build/signoff/icf_partition/report.json"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"

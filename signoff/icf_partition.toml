@@ -1,0 +1,33 @@
+include = "signoff/icf_partition.limits.toml"
+design = "designs/icf_partition.json"
+
+[files]
+synth = "build/flow/icf_partition/results/asap7/icf_partition/base/1_synth.v"
+odb = "build/flow/icf_partition/results/asap7/icf_partition/base/6_final.odb"
+gds = "build/flow/icf_partition/results/asap7/icf_partition/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/icf_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icf_partition.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/icf_partition.capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
