@@ -1,0 +1,168 @@
+Ibar-ICF integration
+====================
+
+Ibar-ICF is placed once in each ray-tracing core, between top-level traversal
+(candidates in, west edge), transform fetch (batches out, south edge) and the
+core's L1 (credit link, on the inner edge of the notch). Its outline is an L whose
+northeast quarter is left for the intersection unit next door. The ports and
+registers are given in the interface specification and the design in the
+specification.
+
+Hand-off views
+--------------
+
+The Makefile builds every view for both levels. None has been built yet, and the
+design is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - View
+     - ``icf_partition``
+     - ``ibar_icf``
+     - Status
+   * - GDS
+     - yes
+     - yes, with the partitions
+     - not yet built
+   * - LEF abstract
+     - yes
+     - yes
+     - not yet built
+   * - Liberty timing model
+     - yes
+     - yes
+     - not yet built
+   * - netlist (with scan)
+     - yes
+     - yes
+     - not yet built
+   * - SPEF
+     - yes
+     - yes
+     - not yet built
+   * - SDC, one for each mode
+     - yes
+     - yes
+     - not yet built
+   * - timing reports for each mode
+     - yes
+     - yes
+     - not yet built
+   * - IR maps, workload and shift
+     - yes
+     - yes
+     - not yet built
+   * - scan chain order
+     - yes
+     - yes
+     - not yet built
+
+The macro views have a typical corner only, so every timing and power figure that
+rests on them is an estimate.
+
+Outline and pins
+----------------
+
+The outline is about 226 x 391 um, with the notch at x > 113 um and y > 195.5 um.
+These sizes are estimates pending the first synthesis. The block routes M1 to M7
+for signals and uses M8 and M9 for power only, so chip signals cannot be routed
+over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Edge
+     - Ports
+   * - west, lowest 60 um
+     - ``cand_*``, ``clk``, ``rst_n``
+   * - south
+     - ``batch_*``
+   * - horizontal inner edge of the notch
+     - ``l1_*``
+   * - north, west of the notch
+     - ``apb_*``, ``scan_*``, ``test_mode``
+
+Clocks
+------
+
+The integrator provides three clocks. ``clk`` runs at 1.0625 GHz (941.2 ps) and
+``apb_clk`` at 100 MHz, asynchronous to it. ``scan_clk`` runs at 1.0 GHz in shift
+only and is held low otherwise. The block's budgets assume 28 ps of setup and 8 ps
+of hold uncertainty at its clock pins. ``clk`` and ``apb_clk`` must run during
+their resets, because both resets are applied synchronously inside.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` are active low and may be asserted asynchronously, in
+any order or together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum length
+     - Note
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - ``cand_ready`` rises no later than 150 ``clk`` cycles after it rises
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the core's traffic is not affected
+
+The L1 must reset its end of the link with the same ``rst_n``. Its reset must
+return its fill credit counter to four, empty its request buffer so that it can
+take four requests, and discard the requests it held. It must leave reset within
+128 ``clk`` cycles after ``rst_n`` rises and send nothing that it took before the
+reset. Anything it sends before the block's tag initialization ends is ignored.
+In operation it must send exactly one fill for each request. The link stays
+enabled through a BIST, because the partitions' drain waits for their fills.
+
+Transform fetch must reset with ``rst_n`` or discard a batch's first beat that a
+core reset leaves without its second. Candidates in flight at a core reset are
+lost, so traversal should reset with ``rst_n`` as well.
+
+Scan and test
+-------------
+
+The tester drives ``test_mode`` high in shift and capture and keeps it stable
+within a mode. It may change ``scan_en`` only while ``clk``, ``scan_clk`` and
+``apb_clk`` are all low. In test mode both reset ports drive their domains
+directly. The block divides ``scan_clk`` into four 250 MHz phases, a quarter
+period apart. The chains of ``u_partition<p>`` (``scan_in`` and ``scan_out`` bits
+8p to 8p+7) shift on phase p and the top's chains (bits 32 to 39) on phase 0,
+with 1.6 ns of the 4 ns period for the tester at each port. Capture is
+launch-on-capture at ``clk``. SRAM outputs are bypassed in test, so no scan flop
+captures an unknown.
+
+BIST over APB
+-------------
+
+BIST tests all 24 macros with March C- in functional mode:
+
+1. Read STATUS until INIT_DONE is 1 and CMD_PENDING is 0.
+2. Write 0x2 to CTRL. ``cand_ready`` falls, the partitions finish their work and
+   the open batches are flushed, so transform fetch must keep taking batches and
+   the L1 must keep answering misses.
+3. Read STATUS until BIST_DONE is 1.
+4. Read BIST_FAIL. A set bit names a failing macro.
+
+Traffic resumes by itself when ``cand_ready`` rises. Without the drain, a BIST
+takes about 4,000 ``clk`` cycles (3.8 us). The partitions' march on their 256x64
+SRAMs takes 2,560 of them, and the banks' march with two backgrounds 1,280. This
+is an estimate.
+
+Power grid
+----------
+
+The block's top grid has M8 and M9 straps fed by VDD and VSS bumps, each supply on
+a 50 um pitch over the whole outline, the two offset from each other by 25 um.
+That is about 26 bumps of each supply, and the chip's bump plan must place them
+on this grid. The block's static IR budget is 2.4% of 0.63 V at its measured
+power, from its bumps to its cells, so the chip's drop up to the bumps comes on
+top. The SRAMs draw an estimated 33.6 mW at full rate and 1.2 mW in shift. The
+block's total power comes from the workload run and is not yet measured.
