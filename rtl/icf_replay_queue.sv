@@ -185,7 +185,7 @@ module icf_replay_queue #(
     end
   end
 
-  // slot updates: fill release, issue, and the data stage results
+  // slot updates from fill release, issue and the data stage
   always_comb begin
     for (int s = 0; s < DEPTH; s++) begin
       state_next[s] = state_q[s];
