@@ -607,7 +607,7 @@ raises its acknowledge. A flush closes every open batch at the next batch table
 update. A BIST is taken when ``cand_ready`` is forced low, and a BIST command
 taken while a BIST runs has no effect.
 
-INIT_DONE is high when every partition reports ``init_done``. BIST_BUSY is high
+INIT_DONE is high when every partition reports ``init_done`` and no BIST runs. BIST_BUSY is high
 from the BIST command's being taken until the BIST ends. BIST_DONE is high from
 the end of a BIST until the next BIST is taken or a core reset. BIST_FAIL (any) is
 the OR of the BIST_FAIL register. The BIST_FAIL register is valid while BIST_DONE

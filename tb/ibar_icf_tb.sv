@@ -1,0 +1,2104 @@
+module ibar_icf_tb;
+
+  // timing and sizes from the specification
+  localparam int RESET_CYCLES = 8;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int INIT_CYCLES = 128;
+  localparam int READY_AFTER_RESET = 150;
+  localparam int R_OUT = 4;
+  localparam int HIT_LATENCY_LIMIT = 13;
+  localparam int REQ_CREDITS = 4;
+  localparam int FILL_CREDITS = 4;
+
+  // transfers may still happen at this many edges of a reset, counted from its first low edge
+  localparam int RESET_GRACE = 2;
+  localparam int APB_RESET_GRACE = 1;
+
+  // core cycles that a command takes from its apb write to the end of its handshake
+  localparam int SWEEP_CYCLES = 72;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_AGE_LIMIT = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_BIST_FAIL = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h1CF0_0001;
+
+  localparam int MODE_NONE = 0;
+  localparam int MODE_WORKLOAD = 1;
+  localparam int MODE_RANDOM = 2;
+  localparam int MODE_NEW_INSTANCE = 3;
+  localparam int MODE_STREAM = 4;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // clocks and ports
+  real period_ns = 0.94118;
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  logic rst_n = 1'b0;
+  logic [7:0] cand_valid = '0;
+  logic [447:0] cand_data = '0;
+  logic cand_ready;
+  logic batch_valid;
+  logic batch_ready = 1'b0;
+  logic batch_last;
+  logic [23:0] batch_instance;
+  logic [15:0] batch_mask;
+  logic [255:0] batch_data;
+  logic l1_req_valid;
+  logic [21:0] l1_req_line;
+  logic l1_req_credit = 1'b0;
+  logic l1_fill_valid = 1'b0;
+  logic [21:0] l1_fill_line = '0;
+  logic [63:0] l1_fill_data = '0;
+  logic l1_fill_credit;
+  logic apb_rst_n = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  ibar_icf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cand_valid(cand_valid),
+    .cand_data(cand_data),
+    .cand_ready(cand_ready),
+    .batch_valid(batch_valid),
+    .batch_ready(batch_ready),
+    .batch_last(batch_last),
+    .batch_instance(batch_instance),
+    .batch_mask(batch_mask),
+    .batch_data(batch_data),
+    .l1_req_valid(l1_req_valid),
+    .l1_req_line(l1_req_line),
+    .l1_req_credit(l1_req_credit),
+    .l1_fill_valid(l1_fill_valid),
+    .l1_fill_line(l1_fill_line),
+    .l1_fill_data(l1_fill_data),
+    .l1_fill_credit(l1_fill_credit),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "";
+  int unsigned seed = 1;
+  int errors = 0;
+  longint unsigned cycle = 0;
+  longint unsigned watchdog_cycles = 200000;
+  logic [63:0] prng_state = 64'h0;
+
+  // sampled outputs
+  logic s_cand_ready = 1'b0;
+  logic s_batch_valid = 1'b0;
+  logic s_batch_last = 1'b0;
+  logic [23:0] s_batch_instance = '0;
+  logic [15:0] s_batch_mask = '0;
+  logic [255:0] s_batch_data = '0;
+  logic s_l1_req_valid = 1'b0;
+  logic [21:0] s_l1_req_line = '0;
+  logic s_l1_fill_credit = 1'b0;
+
+  // core reset
+  int rst_hold = RESET_CYCLES;
+  int rst_low_count = 0;
+  int since_rise = 0;
+  bit started = 1'b0;
+  bit ready_since_rise = 1'b0;
+  bit bist_after_reset = 1'b0;
+  int ready_low_count = 0;
+
+  // candidate driver
+  logic [7:0] queue_valid[$];
+  logic [447:0] queue_data[$];
+  int queue_expire[$];
+  int gen_mode = MODE_NONE;
+  int gen_left = 0;
+  int gen_density = 100;
+  bit probe_enable = 1'b0;
+  logic [15:0] next_ray = 16'h0;
+  logic [23:0] workload_instance[64];
+  logic [23:0] pool[$];
+  int stream_cursor[4];
+  logic [23:0] stream_instance[4][$];
+
+  // scoreboard
+  int expected[logic [39:0]];
+  bit culled[logic [39:0]];
+  int outstanding = 0;
+  longint unsigned accepted_total = 0;
+  longint unsigned survivors_total = 0;
+  longint unsigned dropped_by_reset = 0;
+  longint unsigned last_activity = 0;
+  longint unsigned last_accept_edge = 0;
+
+  // batch port
+  int ready_mode = READY_ALWAYS;
+  int ready_percent = 100;
+  bit in_batch = 1'b0;
+  logic [23:0] first_instance = '0;
+  logic [15:0] first_mask = '0;
+  int first_count = 0;
+  bit held = 1'b0;
+  logic held_last = 1'b0;
+  logic [23:0] held_instance = '0;
+  logic [15:0] held_mask = '0;
+  logic [255:0] held_data = '0;
+  bit previous_valid = 1'b0;
+  longint unsigned first_valid_edge = 0;
+  bit first_seen = 1'b0;
+  longint unsigned last_batch_valid_edge = 0;
+  longint unsigned batches_total = 0;
+  longint unsigned entries_total = 0;
+  int batch_sizes[$];
+  longint unsigned batch_first_edges[$];
+
+  // measurement window
+  bit window_on = 1'b0;
+  longint unsigned window_cycles = 0;
+  longint unsigned window_ready_low = 0;
+  longint unsigned window_accepted = 0;
+  longint unsigned window_survivors = 0;
+  longint unsigned window_batches = 0;
+  longint unsigned window_entries = 0;
+
+  // l1 model
+  int block_credits = REQ_CREDITS;
+  int fill_credits = FILL_CREDITS;
+  logic [21:0] pending_line[$];
+  longint unsigned pending_due[$];
+  longint unsigned credit_due[$];
+  logic [21:0] inject_line[$];
+  bit in_flight[logic [21:0]];
+  bit accessed[logic [21:0]];
+  int phase_requests[logic [21:0]];
+  int phase_request_total = 0;
+  longint unsigned requests_total = 0;
+  longint unsigned fills_total = 0;
+  int fill_latency = 12;
+  int fill_jitter = 0;
+  int fill_gap = 0;
+  int credit_delay = 2;
+  bit hold_credits = 1'b0;
+  bit hold_fills = 1'b0;
+  bit fill_any_order = 1'b0;
+  longint unsigned next_fill_cycle = 0;
+  bit bogus_link = 1'b0;
+  logic [12:0] mirror_tag[4][128][2];
+  bit mirror_valid[4][128][2];
+  bit mirror_victim[4][128];
+
+  // apb
+  int apb_kind_queue[$];
+  logic [11:0] apb_address_queue[$];
+  logic [31:0] apb_wdata_queue[$];
+  int apb_length_queue[$];
+  int apb_issued = 0;
+  int apb_done = 0;
+  logic [31:0] apb_rdata_result[int];
+  logic apb_slverr_result[int];
+  int apb_low_edges = 0;
+  int apb_high_edges = 100;
+  logic [31:0] age_limit_written = 32'd256;
+  logic [23:0] age_instance = 24'h0;
+
+  // pseudo-random numbers, the same in every simulator
+  function automatic logic [31:0] rand32();
+    prng_state = prng_state ^ (prng_state << 13);
+    prng_state = prng_state ^ (prng_state >> 7);
+    prng_state = prng_state ^ (prng_state << 17);
+    return prng_state[31:0] ^ prng_state[63:32];
+  endfunction
+
+  function automatic int rand_below(int limit);
+    return int'(rand32() % limit);
+  endfunction
+
+  // instance records held by the l1
+  function automatic logic [31:0] mix(logic [31:0] value);
+    logic [31:0] x;
+    x = value ^ 32'h5A17_C3E1;
+    x = x * 32'h9E37_79B1;
+    x = x ^ (x >> 15);
+    x = x * 32'h85EB_CA77;
+    x = x ^ (x >> 13);
+    return x;
+  endfunction
+
+  function automatic logic [15:0] record(logic [23:0] instance_id);
+    logic [31:0] h;
+    h = mix({8'd0, instance_id});
+    return {h[15:13], h[12] & h[20], h[11], h[10] & h[19], h[9] & h[18], h[8] & h[16] & h[17], h[7:0]};
+  endfunction
+
+  function automatic logic [63:0] line_data(logic [21:0] line);
+    return {record({line, 2'd3}), record({line, 2'd2}), record({line, 2'd1}), record({line, 2'd0})};
+  endfunction
+
+  // cull rule
+  function automatic logic survive(logic [7:0] ray_mask, logic [7:0] flags, logic [15:0] rec);
+    logic opaque;
+    logic skipped;
+    logic cull;
+    if (flags[0])
+      opaque = 1'b1;
+    else if (flags[1])
+      opaque = 1'b0;
+    else if (rec[9])
+      opaque = 1'b1;
+    else if (rec[10])
+      opaque = 1'b0;
+    else
+      opaque = rec[11];
+    skipped = rec[12] ? flags[5] : flags[4];
+    cull = opaque ? flags[2] : flags[3];
+    return ((ray_mask & rec[7:0]) != 8'd0) && !rec[8] && !skipped && !cull;
+  endfunction
+
+  function automatic logic [23:0] make_instance(int tag, int set_index, int partition, int index);
+    return {tag[12:0], set_index[6:0], partition[1:0], index[1:0]};
+  endfunction
+
+  // kind 0: visible with a nonzero mask, 1: hidden, 2: any
+  function automatic bit record_fits(logic [15:0] rec, int kind);
+    case (kind)
+      0: return !rec[8] && rec[7:0] != 8'd0;
+      1: return rec[8];
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic [23:0] find_instance(int partition, int set_index, int index, int kind, int start_tag);
+    logic [23:0] candidate_id;
+    for (int step = 0; step < 8192; step++) begin
+      candidate_id = make_instance((start_tag + step) % 8192, set_index, partition, index);
+      if (record_fits(record(candidate_id), kind))
+        return candidate_id;
+    end
+    return make_instance(start_tag, set_index, partition, index);
+  endfunction
+
+  // a line whose four records have exactly the given number of hidden ones and no empty mask
+  function automatic logic [21:0] find_line(int partition, int set_index, int hidden_count, int start_tag);
+    logic [23:0] first;
+    logic [15:0] rec;
+    int hidden;
+    bit empty;
+    for (int step = 0; step < 8192; step++) begin
+      first = make_instance((start_tag + step) % 8192, set_index, partition, 0);
+      hidden = 0;
+      empty = 1'b0;
+      for (int index = 0; index < 4; index++) begin
+        rec = record(first | 24'(index));
+        hidden += int'(rec[8]);
+        empty |= rec[7:0] == 8'd0;
+      end
+      if (hidden == hidden_count && !empty)
+        return first[23:2];
+    end
+    return first[23:2];
+  endfunction
+
+  // a mask that meets the record's, so only the flags decide
+  function automatic logic [7:0] meeting_mask(logic [23:0] instance_id);
+    logic [15:0] rec;
+    logic [7:0] rec_mask;
+    rec = record(instance_id);
+    rec_mask = rec[7:0];
+    return 8'(rand32()) | (rec_mask & (~rec_mask + 8'd1));
+  endfunction
+
+  function automatic logic [55:0] make_candidate(logic [23:0] instance_id, logic [7:0] ray_mask, logic [7:0] flags);
+    logic [55:0] word;
+    word = {flags, ray_mask, instance_id, next_ray};
+    next_ray = next_ray + 16'd1;
+    return word;
+  endfunction
+
+  function automatic logic [7:0] random_flags();
+    logic [7:0] flags;
+    flags = 8'(rand32());
+    for (int position = 0; position < 6; position++)
+      if (rand_below(4) != 0)
+        flags[position] = 1'b0;
+    return flags;
+  endfunction
+
+  // reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  task automatic finish_bench();
+    $display("accepted %0d candidates, %0d survivors, %0d batches, %0d requests, %0d fills",
+             accepted_total, survivors_total, batches_total, requests_total, fills_total);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  // scoreboard
+  function automatic void accept_candidate(logic [55:0] word);
+    logic [39:0] key;
+    logic [15:0] rec;
+    key = {word[39:16], word[15:0]};
+    rec = record(word[39:16]);
+    accessed[word[39:18]] = 1'b1;
+    accepted_total++;
+    if (window_on)
+      window_accepted++;
+    if (survive(word[47:40], word[55:48], rec)) begin
+      if (expected.exists(key))
+        expected[key] = expected[key] + 1;
+      else
+        expected[key] = 1;
+      outstanding++;
+      survivors_total++;
+      if (window_on)
+        window_survivors++;
+    end else begin
+      culled[key] = 1'b1;
+    end
+  endfunction
+
+  function automatic void take_entry(logic [23:0] instance_id, logic [15:0] ray);
+    logic [39:0] key;
+    key = {instance_id, ray};
+    if (expected.exists(key)) begin
+      outstanding--;
+      if (expected[key] == 1)
+        expected.delete(key);
+      else
+        expected[key] = expected[key] - 1;
+    end else if (culled.exists(key)) begin
+      fail($sformatf("ray %04h of instance %06h was culled but appears in a batch", ray, instance_id));
+    end else begin
+      fail($sformatf("ray %04h of instance %06h appears in a batch but is not outstanding", ray, instance_id));
+    end
+  endfunction
+
+  function automatic void clear_scoreboard();
+    dropped_by_reset += outstanding;
+    expected.delete();
+    culled.delete();
+    accessed.delete();
+    outstanding = 0;
+    in_batch = 1'b0;
+    first_seen = 1'b0;
+    held = 1'b0;
+  endfunction
+
+  // the block's lines as the ports see them
+  function automatic void mirror_clear();
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 128; s++) begin
+        mirror_valid[p][s][0] = 1'b0;
+        mirror_valid[p][s][1] = 1'b0;
+        mirror_tag[p][s][0] = '0;
+        mirror_tag[p][s][1] = '0;
+        mirror_victim[p][s] = 1'b0;
+      end
+  endfunction
+
+  function automatic bit mirror_present(logic [21:0] line);
+    int p;
+    int s;
+    p = int'(line[1:0]);
+    s = int'(line[8:2]);
+    return (mirror_valid[p][s][0] && mirror_tag[p][s][0] == line[21:9])
+        || (mirror_valid[p][s][1] && mirror_tag[p][s][1] == line[21:9]);
+  endfunction
+
+  function automatic void mirror_fill(logic [21:0] line);
+    int p;
+    int s;
+    int way;
+    p = int'(line[1:0]);
+    s = int'(line[8:2]);
+    if (mirror_present(line))
+      return;
+    way = int'(mirror_victim[p][s]);
+    mirror_tag[p][s][way] = line[21:9];
+    mirror_valid[p][s][way] = 1'b1;
+    mirror_victim[p][s] = !mirror_victim[p][s];
+  endfunction
+
+  function automatic void l1_reset();
+    block_credits = REQ_CREDITS;
+    fill_credits = FILL_CREDITS;
+    pending_line.delete();
+    pending_due.delete();
+    credit_due.delete();
+    inject_line.delete();
+    in_flight.delete();
+    mirror_clear();
+  endfunction
+
+  // one core cycle at the falling edge: outputs are sampled, inputs for the next rising edge are set
+  always @(negedge clk) begin
+    core_step();
+  end
+
+  task automatic core_step();
+    logic previous_rst;
+    cycle++;
+    s_cand_ready = cand_ready;
+    s_batch_valid = batch_valid;
+    s_batch_last = batch_last;
+    s_batch_instance = batch_instance;
+    s_batch_mask = batch_mask;
+    s_batch_data = batch_data;
+    s_l1_req_valid = l1_req_valid;
+    s_l1_req_line = l1_req_line;
+    s_l1_fill_credit = l1_fill_credit;
+
+    previous_rst = rst_n;
+    rst_n = rst_hold == 0;
+    if (rst_hold > 0)
+      rst_hold--;
+    if (!rst_n) begin
+      rst_low_count++;
+      since_rise = 0;
+    end else begin
+      rst_low_count = 0;
+      since_rise++;
+    end
+
+    if (!rst_n && rst_low_count == RESET_GRACE + 1) begin
+      clear_scoreboard();
+      started = 1'b1;
+    end
+    if (!started) begin
+      batch_ready = 1'b0;
+      cand_valid = 8'd0;
+      return;
+    end
+    if (!rst_n && rst_low_count > RESET_GRACE) begin
+      if (s_cand_ready)
+        fail("cand_ready is high during the core reset");
+      if (s_batch_valid)
+        fail("batch_valid is high during the core reset");
+      if (s_l1_req_valid)
+        fail("l1_req_valid is high during the core reset");
+      if (s_l1_fill_credit)
+        fail("l1_fill_credit is high during the core reset");
+    end
+    if (rst_n && since_rise <= INIT_CYCLES + 1 && s_cand_ready)
+      fail($sformatf("cand_ready is high %0d cycles after the core reset, before tag initialization can end", since_rise));
+    if (since_rise == 1)
+      ready_since_rise = 1'b0;
+    if (rst_n && s_cand_ready)
+      ready_since_rise = 1'b1;
+    if (rst_n && since_rise == READY_AFTER_RESET + 1 && !ready_since_rise && !bist_after_reset)
+      fail($sformatf("cand_ready is still low %0d cycles after rst_n rises", READY_AFTER_RESET));
+    if (rst_n && !s_cand_ready)
+      ready_low_count++;
+
+    batch_step(previous_rst);
+    l1_step();
+    cand_step();
+
+    if (window_on) begin
+      window_cycles++;
+      if (!s_cand_ready)
+        window_ready_low++;
+    end
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: no verdict after %0d cycles (%0d survivors outstanding)", cycle, outstanding));
+      finish_bench();
+    end
+  endtask
+
+  // batch port
+  task automatic batch_step(logic previous_rst);
+    logic ready;
+    bit in_reset;
+    in_reset = !rst_n && rst_low_count > RESET_GRACE;
+    case (ready_mode)
+      READY_ALWAYS: ready = 1'b1;
+      READY_LOW: ready = 1'b0;
+      default: ready = rand_below(100) < ready_percent;
+    endcase
+
+    if (held && rst_n && previous_rst) begin
+      if (!s_batch_valid)
+        fail("batch_valid fell before batch_ready");
+      else if (s_batch_last != held_last || s_batch_instance != held_instance || s_batch_mask != held_mask
+               || s_batch_data != held_data)
+        fail("batch outputs changed while batch_ready was low");
+    end
+
+    if (s_batch_valid && !in_batch && !first_seen) begin
+      first_valid_edge = cycle;
+      first_seen = 1'b1;
+    end
+    if (s_batch_valid)
+      last_batch_valid_edge = cycle;
+    previous_valid = s_batch_valid;
+
+    if (s_batch_valid && ready && !in_reset)
+      take_beat();
+
+    held = s_batch_valid && !ready;
+    held_last = s_batch_last;
+    held_instance = s_batch_instance;
+    held_mask = s_batch_mask;
+    held_data = s_batch_data;
+    batch_ready = ready;
+  endtask
+
+  task automatic take_beat();
+    int count;
+    logic [15:0] column0;
+    logic [15:0] column1;
+    last_activity = cycle;
+    count = $countones(s_batch_mask);
+    for (int entry = 0; entry < 16; entry++)
+      if (s_batch_mask[entry])
+        take_entry(s_batch_instance, s_batch_data[16 * entry +: 16]);
+    if (!in_batch) begin
+      if (s_batch_last)
+        fail($sformatf("batch_last on the first beat of instance %06h", s_batch_instance));
+      in_batch = 1'b1;
+      first_seen = 1'b0;
+      first_instance = s_batch_instance;
+      first_mask = s_batch_mask;
+      first_count = count;
+      return;
+    end
+    in_batch = 1'b0;
+    if (!s_batch_last)
+      fail($sformatf("second beat of instance %06h without batch_last", s_batch_instance));
+    if (s_batch_instance != first_instance)
+      fail($sformatf("batch_instance changes from %06h to %06h within a batch", first_instance, s_batch_instance));
+    column0 = {s_batch_mask[7:0], first_mask[7:0]};
+    column1 = {s_batch_mask[15:8], first_mask[15:8]};
+    if ((column0 & (column0 + 16'd1)) != 16'd0 || (column1 & (column1 + 16'd1)) != 16'd0)
+      fail($sformatf("batch masks %04h %04h of instance %06h do not fill each column from entry 0",
+                     first_mask, s_batch_mask, first_instance));
+    if (first_count + count == 0)
+      fail($sformatf("empty batch of instance %06h", first_instance));
+    batches_total++;
+    entries_total += first_count + count;
+    batch_sizes.push_back(first_count + count);
+    batch_first_edges.push_back(first_valid_edge);
+    if (window_on) begin
+      window_batches++;
+      window_entries += first_count + count;
+    end
+  endtask
+
+  // l1 model
+  function automatic void send_fill(logic [21:0] line);
+    l1_fill_valid = 1'b1;
+    l1_fill_line = line;
+    l1_fill_data = line_data(line);
+    fill_credits--;
+    fills_total++;
+    last_activity = cycle;
+    if (in_flight.exists(line)) begin
+      in_flight.delete(line);
+      mirror_fill(line);
+    end
+    next_fill_cycle = cycle + 1 + longint'(fill_gap);
+  endfunction
+
+  task automatic l1_step();
+    bit link_reset;
+    logic [21:0] line;
+    int pick;
+    link_reset = !rst_n;
+
+    if (s_l1_req_valid && !link_reset) begin
+      line = s_l1_req_line;
+      requests_total++;
+      last_activity = cycle;
+      if (block_credits == 0)
+        fail($sformatf("l1 request for line %06h without a request credit", line));
+      else
+        block_credits--;
+      if (in_flight.exists(line))
+        fail($sformatf("second l1 request for line %06h while its first is in flight", line));
+      if (!accessed.exists(line))
+        fail($sformatf("l1 request for line %06h that no accepted candidate uses", line));
+      in_flight[line] = 1'b1;
+      if (phase_requests.exists(line))
+        phase_requests[line] = phase_requests[line] + 1;
+      else
+        phase_requests[line] = 1;
+      phase_request_total++;
+      pending_line.push_back(line);
+      pending_due.push_back(cycle + longint'(fill_latency) + longint'(fill_jitter > 0 ? rand_below(fill_jitter + 1) : 0));
+      credit_due.push_back(cycle + longint'(credit_delay));
+    end
+    if (s_l1_fill_credit && !link_reset) begin
+      last_activity = cycle;
+      if (fill_credits >= FILL_CREDITS)
+        fail("l1_fill_credit beyond the fill credit count");
+      else
+        fill_credits++;
+    end
+
+    l1_req_credit = 1'b0;
+    l1_fill_valid = 1'b0;
+    l1_fill_line = 22'(rand32());
+    l1_fill_data = {rand32(), rand32()};
+    if (link_reset) begin
+      l1_reset();
+    end else begin
+      if (!hold_credits && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        void'(credit_due.pop_front());
+        l1_req_credit = 1'b1;
+        block_credits++;
+      end
+      if (!hold_fills && fill_credits > 0 && cycle >= next_fill_cycle) begin
+        if (inject_line.size() > 0) begin
+          send_fill(inject_line.pop_front());
+        end else if (pending_line.size() > 0) begin
+          pick = fill_any_order ? rand_below(pending_line.size()) : 0;
+          if (pending_due[pick] <= cycle) begin
+            line = pending_line[pick];
+            pending_line.delete(pick);
+            pending_due.delete(pick);
+            send_fill(line);
+          end
+        end
+      end
+    end
+    // the block ignores the link until tag initialization ends, so these count for nothing
+    if (bogus_link && rst_n) begin
+      bogus_link = 1'b0;
+      l1_req_credit = 1'b1;
+      l1_fill_valid = 1'b1;
+      l1_fill_line = pool.size() > 0 ? pool[0][23:2] : 22'h15;
+      l1_fill_data = line_data(l1_fill_line);
+    end
+  endtask
+
+  // candidate port
+  task automatic cand_step();
+    logic [447:0] data;
+    if (queue_valid.size() == 0 && gen_left > 0) begin
+      make_word(gen_mode);
+      gen_left--;
+    end
+    if (queue_valid.size() == 0 && probe_enable)
+      make_probe();
+
+    if (queue_valid.size() > 0) begin
+      cand_valid = queue_valid[0];
+      cand_data = queue_data[0];
+      if (s_cand_ready && (rst_n || rst_low_count <= RESET_GRACE)) begin
+        for (int slot = 0; slot < 8; slot++)
+          if (queue_valid[0][slot])
+            accept_candidate(queue_data[0][56 * slot +: 56]);
+        if (queue_valid[0] != 8'd0) begin
+          last_activity = cycle;
+          last_accept_edge = cycle + 1;
+        end
+        void'(queue_valid.pop_front());
+        void'(queue_data.pop_front());
+        void'(queue_expire.pop_front());
+      end else if (queue_expire[0] > 0) begin
+        queue_expire[0] = queue_expire[0] - 1;
+        if (queue_expire[0] == 0) begin
+          void'(queue_valid.pop_front());
+          void'(queue_data.pop_front());
+          void'(queue_expire.pop_front());
+        end
+      end
+    end else begin
+      cand_valid = 8'd0;
+      for (int part = 0; part < 14; part++)
+        data[32 * part +: 32] = rand32();
+      cand_data = data;
+    end
+  endtask
+
+  function automatic void push_word(logic [7:0] valid, logic [447:0] data, int expire);
+    queue_valid.push_back(valid);
+    queue_data.push_back(data);
+    queue_expire.push_back(expire);
+  endfunction
+
+  // a candidate offered for one cycle only, to see that nothing is taken while cand_ready is low
+  function automatic void make_probe();
+    logic [447:0] data;
+    logic [23:0] instance_id;
+    instance_id = find_instance(rand_below(4), rand_below(128), rand_below(4), 0, rand_below(8192));
+    for (int slot = 0; slot < 8; slot++)
+      data[56 * slot +: 56] = make_candidate(instance_id, 8'hFF, 8'h00);
+    push_word(8'hFF, data, 1);
+  endfunction
+
+  function automatic void make_word(int mode);
+    logic [447:0] data;
+    logic [7:0] valid;
+    int owner[8];
+    int swap;
+    int pick;
+    int part;
+    logic [23:0] instance_id;
+    valid = 8'd0;
+    for (int part_index = 0; part_index < 14; part_index++)
+      data[32 * part_index +: 32] = rand32();
+    case (mode)
+      MODE_WORKLOAD: begin
+        for (int slot = 0; slot < 8; slot++)
+          owner[slot] = slot / 2;
+        for (int slot = 7; slot > 0; slot--) begin
+          pick = rand_below(slot + 1);
+          swap = owner[slot];
+          owner[slot] = owner[pick];
+          owner[pick] = swap;
+        end
+        for (int slot = 0; slot < 8; slot++) begin
+          instance_id = workload_instance[16 * owner[slot] + rand_below(16)];
+          data[56 * slot +: 56] = make_candidate(instance_id, meeting_mask(instance_id),
+                                                 {2'(rand32()), 4'b0000, 2'(rand32())});
+        end
+        valid = 8'hFF;
+      end
+      MODE_RANDOM: begin
+        for (int slot = 0; slot < 8; slot++)
+          if (rand_below(100) < gen_density && pool.size() > 0) begin
+            instance_id = pool[rand_below(pool.size())];
+            valid[slot] = 1'b1;
+            data[56 * slot +: 56] = make_candidate(instance_id,
+                                                   rand_below(8) == 0 ? 8'(rand32()) : meeting_mask(instance_id),
+                                                   random_flags());
+          end
+      end
+      MODE_NEW_INSTANCE: begin
+        for (int slot = 0; slot < 8; slot++) begin
+          part = slot / 2;
+          instance_id = stream_instance[part][stream_cursor[part]];
+          stream_cursor[part] = (stream_cursor[part] + 1) % stream_instance[part].size();
+          data[56 * slot +: 56] = make_candidate(instance_id, meeting_mask(instance_id), 8'h00);
+        end
+        valid = 8'hFF;
+      end
+      default: begin
+      end
+    endcase
+    push_word(valid, data, 0);
+  endfunction
+
+  // apb
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+    end else begin
+      apb_low_edges = 0;
+      apb_high_edges++;
+    end
+  end
+
+  // one process drives the apb port; tasks queue their transfers to it
+  localparam int APB_READ = 0;
+  localparam int APB_WRITE = 1;
+  localparam int APB_RESET_WRITE = 2;
+
+  initial begin
+    int kind;
+    int length;
+    int waits;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_kind_queue.size() == 0)
+        continue;
+      kind = apb_kind_queue.pop_front();
+      address = apb_address_queue.pop_front();
+      wdata = apb_wdata_queue.pop_front();
+      length = apb_length_queue.pop_front();
+      if (kind == APB_RESET_WRITE) begin
+        apb_rst_n = 1'b0;
+        repeat (length) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = kind != APB_READ;
+      apb_paddr = address;
+      apb_pwdata = kind != APB_READ ? wdata : rand32();
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      waits = 0;
+      #1;
+      while (apb_pready !== 1'b1 && waits < 64) begin
+        @(negedge apb_clk);
+        #1;
+        waits++;
+      end
+      if (apb_pready !== 1'b1)
+        fail($sformatf("apb transfer to %03h never completes", address));
+      if (!apb_rst_n && apb_low_edges + 1 > APB_RESET_GRACE)
+        fail($sformatf("apb transfer to %03h completes while apb_rst_n is low", address));
+      if (apb_rst_n && apb_high_edges == 0)
+        fail($sformatf("apb transfer to %03h completes at the first apb_clk edge after apb_rst_n rises", address));
+      apb_rdata_result[apb_done] = apb_prdata;
+      apb_slverr_result[apb_done] = apb_pslverr;
+      @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = 12'(rand32());
+      apb_pwdata = rand32();
+      apb_done++;
+    end
+  end
+
+  task automatic apb_transfer(input int kind, input logic [11:0] address, input logic [31:0] wdata, input int length,
+                              output logic [31:0] rdata, output logic slverr);
+    int ticket;
+    ticket = apb_issued;
+    apb_issued++;
+    apb_kind_queue.push_back(kind);
+    apb_address_queue.push_back(address);
+    apb_wdata_queue.push_back(wdata);
+    apb_length_queue.push_back(length);
+    wait (apb_done > ticket);
+    rdata = apb_rdata_result[ticket];
+    slverr = apb_slverr_result[ticket];
+    apb_rdata_result.delete(ticket);
+    apb_slverr_result.delete(ticket);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_transfer(APB_WRITE, address, value, 0, rdata, slverr);
+    if (slverr)
+      fail($sformatf("apb_pslverr on a write to %03h", address));
+    if (address == ADDR_AGE_LIMIT)
+      age_limit_written = value & 32'hFFF;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] value);
+    logic slverr;
+    apb_transfer(APB_READ, address, 32'd0, 0, value, slverr);
+    if (slverr)
+      fail($sformatf("apb_pslverr on a read of %03h", address));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) !== (value & mask))
+      fail($sformatf("apb read of %03h gives %08h, expected %08h under mask %08h", address, rdata, value, mask));
+  endtask
+
+  task automatic apb_status(output logic [31:0] value);
+    apb_read(ADDR_STATUS, value);
+  endtask
+
+  task automatic flush();
+    apb_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic set_age_limit(int limit);
+    apb_write(ADDR_AGE_LIMIT, limit);
+    repeat (60) @(posedge clk);
+  endtask
+
+  // waits
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!s_cand_ready && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!s_cand_ready)
+      fail($sformatf("cand_ready is still low %0d cycles later", limit));
+  endtask
+
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while ((queue_valid.size() > 0 || gen_left > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (queue_valid.size() > 0 || gen_left > 0)
+      fail($sformatf("candidates still waiting at the port after %0d cycles", limit));
+  endtask
+
+  // nothing moves at any port for the given number of cycles
+  task automatic wait_quiet(int quiet, int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (queue_valid.size() > 0 || gen_left > 0 || pending_line.size() > 0
+                              || inject_line.size() > 0 || cycle < last_activity + longint'(quiet))) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("the block is still busy after %0d cycles", limit));
+  endtask
+
+  // every survivor must come out; batches still open are flushed
+  task automatic drain(int limit);
+    int waited;
+    wait_sent(limit);
+    waited = 0;
+    while (outstanding > 0 && waited < limit) begin
+      cycles(50);
+      waited += 50;
+      if (waited % 400 == 0)
+        flush();
+    end
+    if (outstanding > 0) begin
+      fail($sformatf("%0d survivors never appear in a batch", outstanding));
+      foreach (expected[key]) begin
+        note($sformatf("missing ray %04h of instance %06h", key[15:0], key[39:16]));
+        break;
+      end
+    end
+    wait_quiet(30, limit);
+  endtask
+
+  task automatic start_core();
+    while (!started || rst_hold > 0)
+      @(posedge clk);
+    wait_ready(1000);
+  endtask
+
+  task automatic core_reset(int length);
+    rst_hold = length;
+    cycles(length + 1);
+  endtask
+
+  function automatic void clear_batches();
+    batch_sizes.delete();
+    batch_first_edges.delete();
+  endfunction
+
+  // checks the lines requested since clear_requests against the mirror's prediction
+  function automatic void clear_requests();
+    phase_requests.delete();
+    phase_request_total = 0;
+  endfunction
+
+  function automatic void expect_requests(logic [21:0] lines[$], string what);
+    int total;
+    total = 0;
+    foreach (lines[index]) begin
+      if (!phase_requests.exists(lines[index]))
+        fail($sformatf("%s: line %06h is never requested", what, lines[index]));
+      else if (phase_requests[lines[index]] != 1)
+        fail($sformatf("%s: line %06h is requested %0d times", what, lines[index], phase_requests[lines[index]]));
+      if (phase_requests.exists(lines[index]))
+        total += phase_requests[lines[index]];
+    end
+    if (phase_request_total != total)
+      fail($sformatf("%s: %0d requests for lines that should hit", what, phase_request_total - total));
+  endfunction
+
+  // one candidate in one slot
+  task automatic send_one(logic [23:0] instance_id, logic [7:0] ray_mask, logic [7:0] flags, int slot);
+    logic [447:0] data;
+    data = '0;
+    data[56 * slot +: 56] = make_candidate(instance_id, ray_mask, flags);
+    push_word(8'd1 << slot, data, 0);
+  endtask
+
+  // one culled candidate per line brings the lines in without opening a batch
+  task automatic warm_lines(logic [21:0] lines[$]);
+    foreach (lines[index])
+      send_one({lines[index], 2'd0}, 8'h00, 8'h00, index % 8);
+    wait_sent(20000);
+    wait_quiet(40, 20000);
+  endtask
+
+  function automatic void build_pool(int lines_per_partition, int sets_per_partition, int start_tag);
+    logic [21:0] line;
+    pool.delete();
+    /* verilator unroll_disable */
+    for (int partition = 0; partition < 4; partition++)
+      for (int count = 0; count < lines_per_partition; count++) begin
+        line = make_instance(start_tag + 37 * count + 5 * partition, 16 + (count % sets_per_partition) * 3, partition, 0)
+               >> 2;
+        /* verilator unroll_disable */
+        for (int index = 0; index < 4; index++)
+          pool.push_back({line, 2'(index)});
+      end
+  endfunction
+
+  // random link behaviour
+  task automatic randomize_link();
+    fill_latency = 6 + rand_below(40);
+    fill_jitter = rand_below(20);
+    fill_gap = rand_below(3);
+    credit_delay = 1 + rand_below(8);
+    fill_any_order = rand_below(2) == 0;
+  endtask
+
+  task automatic link_defaults();
+    fill_latency = 12;
+    fill_jitter = 0;
+    fill_gap = 0;
+    credit_delay = 2;
+    hold_credits = 1'b0;
+    hold_fills = 1'b0;
+    fill_any_order = 1'b0;
+  endtask
+
+  // quiet groups of candidates from a file written by the model; each group's requests are checked
+  task automatic run_cache_sequence(string path);
+    logic [31:0] words[0:255];
+    logic [447:0] data;
+    logic [7:0] valid;
+    logic [21:0] wanted[$];
+    logic [21:0] line;
+    int slot;
+    int group;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 256; index++)
+      words[index] = 32'hFFFF_FFFF;
+    $readmemh(path, words);
+    clear_requests();
+    valid = 8'd0;
+    data = '0;
+    slot = 0;
+    group = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 256 && words[index] !== 32'hFFFF_FFFF; index++) begin
+      line = words[index][23:2];
+      if (words[index][28]) begin
+        inject_line.push_back(line);
+      end else begin
+        data[56 * slot +: 56] = make_candidate(words[index][23:0], 8'hFF, 8'h00);
+        valid[slot] = 1'b1;
+        slot++;
+        if (!words[index][29] || slot == 8) begin
+          push_word(valid, data, 0);
+          valid = 8'd0;
+          data = '0;
+          slot = 0;
+        end
+        if (words[index][30] && mirror_present(line))
+          fail($sformatf("cache sequence: the model expects a miss on line %06h that the bench holds as present", line));
+      end
+      if (words[index][30])
+        wanted.push_back(line);
+      if (words[index][31]) begin
+        wait_sent(2000);
+        wait_quiet(60, 5000);
+        expect_requests(wanted, $sformatf("cache sequence group %0d", group));
+        clear_requests();
+        wanted.delete();
+        group++;
+      end
+    end
+    note($sformatf("cache sequence: %0d groups checked", group));
+  endtask
+
+  // tests
+  task automatic test_workload();
+    logic [21:0] lines[$];
+    logic [21:0] line;
+    logic [15:0] rec;
+    int hidden;
+    hidden = 0;
+    /* verilator unroll_disable */
+    for (int group = 0; group < 4; group++)
+      for (int count = 0; count < 4; count++) begin
+        line = find_line(group, 40 + 9 * count, count < 2 ? 1 : 0, 100 * count + 7 * group);
+        lines.push_back(line);
+        /* verilator unroll_disable */
+        for (int index = 0; index < 4; index++) begin
+          workload_instance[16 * group + 4 * count + index] = {line, 2'(index)};
+          rec = record({line, 2'(index)});
+          hidden += int'(rec[8]);
+        end
+      end
+    note($sformatf("workload: 16 instances a group, %0d of 64 records hidden", hidden));
+    start_core();
+    warm_lines(lines);
+    clear_requests();
+
+    gen_mode = MODE_WORKLOAD;
+    gen_left = 3200;
+    cycles(400);
+    window_on = 1'b1;
+    cycles(2400);
+    window_on = 1'b0;
+    wait_sent(20000);
+    if (phase_request_total != 0)
+      fail($sformatf("workload: %0d l1 requests after warm-up, all candidates should hit", phase_request_total));
+    $display("FIGURE candidates_per_kcycle %0d", window_accepted * 1000 / window_cycles);
+    $display("workload window: %0d cycles, %0d accepted, survive fraction %0.3f (%0d of %0d), cand_ready low in %0d cycles",
+             window_cycles, window_accepted, real'(window_survivors) / real'(window_accepted),
+             window_survivors, window_accepted, window_ready_low);
+    if (window_batches > 0)
+      $display("workload window: %0d batches closed, mean entries %0.2f", window_batches,
+               real'(window_entries) / real'(window_batches));
+    drain(20000);
+  endtask
+
+  task automatic test_latency();
+    logic [23:0] instance_id;
+    logic [447:0] data;
+    longint unsigned start_edge;
+    int latency;
+    instance_id = find_instance(2, 77, 1, 0, 300);
+    start_core();
+    set_age_limit(0);
+    send_one(instance_id, 8'h00, 8'h00, 0);
+    wait_sent(100);
+    wait_quiet(40, 2000);
+    clear_batches();
+    /* verilator unroll_disable */
+    for (int beat = 0; beat < 16; beat++) begin
+      data = rand32();
+      data[56 * 3 +: 56] = make_candidate(instance_id, 8'hFF, 8'h00);
+      data[56 * 6 +: 56] = make_candidate(instance_id, 8'hFF, 8'h00);
+      push_word(8'b0100_1000, data, 0);
+    end
+    wait_sent(100);
+    start_edge = last_accept_edge;
+    wait_quiet(30, 2000);
+    if (batch_sizes.size() != 1 || batch_sizes[0] != 32) begin
+      fail($sformatf("latency: expected one batch of 32 entries, saw %0d batches", batch_sizes.size()));
+    end else begin
+      latency = int'(batch_first_edges[$] - start_edge) - R_OUT;
+      $display("FIGURE hit_latency_cycles %0d", latency);
+      if (latency > HIT_LATENCY_LIMIT)
+        fail($sformatf("hit latency %0d cycles is over the limit of %0d", latency, HIT_LATENCY_LIMIT));
+    end
+    drain(5000);
+  endtask
+
+  task automatic test_miss();
+    logic [21:0] lines[$];
+    logic [21:0] line;
+    logic [447:0] data;
+    logic [23:0] a;
+    logic [23:0] b;
+    logic [23:0] c;
+    int rerequests;
+    start_core();
+
+    // two candidates of one cold line at the head, in every pair of slots
+    clear_requests();
+    /* verilator unroll_disable */
+    for (int pair = 0; pair < 28; pair++) begin
+      line = make_instance(200 + pair, 4 * pair + 1, pair % 4, 0) >> 2;
+      lines.push_back(line);
+      data = '0;
+      data[56 * (pair % 7) +: 56] = make_candidate({line, 2'd1}, 8'hFF, 8'h00);
+      data[56 * (pair % 7 + 1) +: 56] = make_candidate({line, 2'(pair % 4)}, 8'hFF, 8'h00);
+      push_word(8'b11 << (pair % 7), data, 0);
+      if (pair % 3 == 0) begin
+        data = '0;
+        data[56 * 7 +: 56] = make_candidate({line, 2'd2}, 8'(rand32()), 8'h00);
+        push_word(8'h80, data, 0);
+      end
+    end
+    // eight candidates of one cold line in one cycle
+    line = make_instance(300, 9, 3, 0) >> 2;
+    lines.push_back(line);
+    data = '0;
+    /* verilator unroll_disable */
+    for (int slot = 0; slot < 8; slot++)
+      data[56 * slot +: 56] = make_candidate({line, 2'(slot % 4)}, 8'hFF, 8'h00);
+    push_word(8'hFF, data, 0);
+    wait_sent(2000);
+    wait_quiet(60, 5000);
+    expect_requests(lines, "one cold line at the queue head");
+    drain(5000);
+
+    // more cold lines to one partition than there are miss entries, behind a slow l1
+    fill_latency = 60;
+    credit_delay = 6;
+    clear_requests();
+    lines.delete();
+    /* verilator unroll_disable */
+    for (int count = 0; count < 14; count++) begin
+      line = make_instance(400 + count, 60 + count, 2, 0) >> 2;
+      lines.push_back(line);
+    end
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++)
+      for (int count = 0; count < 14; count += 2) begin
+        data = '0;
+        data[56 * round +: 56] = make_candidate({lines[count], 2'(round)}, 8'hFF, random_flags());
+        data[56 * (round + 4) +: 56] = make_candidate({lines[count + 1], 2'(round)}, 8'hFF, random_flags());
+        push_word(8'h11 << round, data, 0);
+      end
+    wait_sent(5000);
+    wait_quiet(80, 20000);
+    expect_requests(lines, "fourteen cold lines to one partition");
+    drain(5000);
+
+    // a replayed candidate whose line is evicted before it replays
+    link_defaults();
+    rerequests = 0;
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 4; trial++) begin
+      a = find_instance(3, 100 + trial, 0, 0, 1000);
+      b = find_instance(3, 100 + trial, 1, 2, 2000);
+      c = find_instance(3, 100 + trial, 2, 2, 3000);
+      fill_latency = 30;
+      fill_gap = trial;
+      clear_requests();
+      /* verilator unroll_disable */
+      for (int count = 0; count < 12; count++) begin
+        data = '0;
+        data[56 * 0 +: 56] = make_candidate(a, 8'hFF, random_flags());
+        data[56 * 5 +: 56] = make_candidate(a, 8'hFF, random_flags());
+        push_word(8'h21, data, 0);
+      end
+      send_one(b, 8'hFF, random_flags(), 2);
+      send_one(c, 8'hFF, random_flags(), 3);
+      /* verilator unroll_disable */
+      for (int count = 0; count < 12; count++) begin
+        data = '0;
+        data[56 * 1 +: 56] = make_candidate(a, 8'hFF, random_flags());
+        data[56 * 4 +: 56] = make_candidate(a ^ 24'd3, 8'hFF, random_flags());
+        push_word(8'h12, data, 0);
+      end
+      wait_sent(5000);
+      wait_quiet(80, 10000);
+      if (phase_requests.exists(a[23:2]) && phase_requests[a[23:2]] > 1)
+        rerequests += phase_requests[a[23:2]] - 1;
+      drain(10000);
+    end
+    note($sformatf("miss: line requested again after its eviction %0d times in 4 trials", rerequests));
+
+    // random misses behind a jittery l1
+    link_defaults();
+    fill_latency = 20;
+    fill_jitter = 30;
+    credit_delay = 5;
+    build_pool(24, 6, 3000);
+    gen_mode = MODE_RANDOM;
+    gen_density = 40;
+    gen_left = 1500;
+    drain(30000);
+  endtask
+
+  task automatic test_fill_order();
+    logic [23:0] b;
+    logic [23:0] c;
+    logic [23:0] d;
+    logic [23:0] e;
+    logic [447:0] data;
+    start_core();
+    fill_latency = 20;
+    run_cache_sequence("tests/cases/cache_sequence.hex");
+    drain(5000);
+
+    // lookups in flight while fills rewrite their set
+    b = find_instance(0, 50, 0, 0, 10);
+    c = find_instance(0, 50, 1, 2, 20);
+    d = find_instance(0, 50, 2, 0, 30);
+    e = find_instance(0, 50, 3, 2, 40);
+    fill_latency = 8;
+    /* verilator unroll_disable */
+    for (int count = 0; count < 600; count++) begin
+      data = '0;
+      data[56 * (count % 4) +: 56] = make_candidate(count % 2 ? b : c, 8'(rand32()), random_flags());
+      data[56 * (count % 4 + 4) +: 56] = make_candidate(count % 3 ? c : b, 8'(rand32()), random_flags());
+      if (count % 50 == 25)
+        data[56 * (count % 4 + 4) +: 56] = make_candidate(count % 100 == 25 ? d : e, 8'(rand32()), random_flags());
+      push_word(8'h11 << (count % 4), data, 0);
+    end
+    /* verilator unroll_disable */
+    for (int count = 0; count < 4; count++)
+      inject_line.push_back(b[23:2]);
+    drain(20000);
+  endtask
+
+  task automatic test_batch_stall();
+    logic [21:0] lines[$];
+    build_pool(12, 12, 500);
+    start_core();
+    gen_mode = MODE_RANDOM;
+    gen_density = 90;
+    gen_left = 3500;
+    cycles(600);
+    ready_mode = READY_LOW;
+    ready_low_count = 0;
+    cycles(2000);
+    if (s_cand_ready)
+      fail("cand_ready is still high after batch_ready has been low for 2000 cycles");
+    note($sformatf("batch_ready low for 2000 cycles: cand_ready low in %0d of them", ready_low_count));
+    ready_mode = READY_ALWAYS;
+    drain(30000);
+
+    // a new instance in every candidate
+    /* verilator unroll_disable */
+    for (int part = 0; part < 4; part++) begin
+      stream_instance[part].delete();
+      stream_cursor[part] = 0;
+      /* verilator unroll_disable */
+      for (int count = 0; count < 64; count++)
+        for (int index = 0; index < 4; index++)
+          stream_instance[part].push_back(make_instance(700 + count, (count * 2 + part) % 128, part, index));
+    end
+    /* verilator unroll_disable */
+    for (int part = 0; part < 4; part++)
+      for (int count = 0; count < 64; count++)
+        lines.push_back(stream_instance[part][4 * count][23:2]);
+    fill_latency = 10;
+    credit_delay = 1;
+    warm_lines(lines);
+    // one batch a survivor, so the batch port sets the pace
+    gen_mode = MODE_NEW_INSTANCE;
+    gen_left = 300;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    cycles(800);
+    ready_mode = READY_LOW;
+    cycles(300);
+    ready_mode = READY_ALWAYS;
+    drain(30000);
+  endtask
+
+  task automatic test_columns();
+    logic [23:0] instances[$];
+    logic [21:0] lines[$];
+    logic [447:0] data;
+    logic [23:0] instance_id;
+    int slot;
+    int full;
+    start_core();
+    set_age_limit(0);
+
+    // eight instances, each arriving every eighth cycle in one slot position
+    /* verilator unroll_disable */
+    for (int count = 0; count < 8; count++) begin
+      instance_id = find_instance(1, 20 + count, count % 4, 0, 50 * count);
+      instances.push_back(instance_id);
+      lines.push_back(instance_id[23:2]);
+    end
+    warm_lines(lines);
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 2; pass++) begin
+      clear_batches();
+      /* verilator unroll_disable */
+      for (int count = 0; count < 256; count++) begin
+        slot = pass == 0 ? 5 : count % 8;
+        data = rand32();
+        data[56 * slot +: 56] = make_candidate(instances[count % 8], 8'hFF, 8'h00);
+        push_word(8'd1 << slot, data, 0);
+      end
+      wait_sent(2000);
+      wait_quiet(60, 5000);
+      if (outstanding != 0)
+        fail($sformatf("columns pass %0d: %0d survivors left in batches that should have closed full", pass, outstanding));
+      foreach (batch_sizes[index])
+        if (batch_sizes[index] != 32)
+          fail($sformatf("columns pass %0d: a batch closes at %0d entries", pass, batch_sizes[index]));
+      if (batch_sizes.size() != 8)
+        fail($sformatf("columns pass %0d: %0d batches instead of 8", pass, batch_sizes.size()));
+      drain(2000);
+    end
+
+    // sixty-four batches near full at once
+    instances.delete();
+    lines.delete();
+    /* verilator unroll_disable */
+    for (int group = 0; group < 4; group++)
+      for (int count = 0; count < 4; count++) begin
+        lines.push_back(find_line(group, 90 + count, 0, 900 + 31 * count));
+        /* verilator unroll_disable */
+        for (int index = 0; index < 4; index++)
+          instances.push_back({lines[$], 2'(index)});
+      end
+    warm_lines(lines);
+    clear_batches();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 33; round++)
+      for (int count = 0; count < 16; count++) begin
+        data = '0;
+        /* verilator unroll_disable */
+        for (int group = 0; group < 4; group++) begin
+          instance_id = instances[16 * group + (count + round) % 16];
+          data[56 * (2 * group) +: 56] = make_candidate(instance_id, meeting_mask(instance_id), 8'h00);
+          data[56 * (2 * group + 1) +: 56] = 56'(rand32());
+        end
+        push_word(8'h55, data, 0);
+      end
+    wait_sent(5000);
+    wait_quiet(60, 5000);
+    full = 0;
+    foreach (batch_sizes[index])
+      if (batch_sizes[index] == 32)
+        full++;
+    if (full != 64 || batch_sizes.size() != 64)
+      fail($sformatf("near-full batches: %0d batches, %0d of them full, expected 64 full", batch_sizes.size(), full));
+    if (outstanding != 64)
+      fail($sformatf("near-full batches: %0d survivors left open, expected 64", outstanding));
+    drain(5000);
+
+    // survivors meeting their batch as it closes by age
+    build_pool(2, 2, 4000);
+    /* verilator unroll_disable */
+    for (int limit = 1; limit <= 8; limit++) begin
+      set_age_limit(limit);
+      gen_mode = MODE_RANDOM;
+      gen_density = 30 + 8 * limit;
+      gen_left = 200;
+      wait_sent(5000);
+    end
+    set_age_limit(256);
+    drain(10000);
+  endtask
+
+  task automatic test_l1_credit();
+    logic [21:0] lines[$];
+    start_core();
+    build_pool(20, 10, 6000);
+
+    // request credits withheld, then fills held back until the l1 runs out of fill credits
+    hold_credits = 1'b1;
+    gen_mode = MODE_RANDOM;
+    gen_density = 50;
+    gen_left = 1200;
+    cycles(1500);
+    hold_fills = 1'b1;
+    hold_credits = 1'b0;
+    cycles(400);
+    hold_fills = 1'b0;
+    fill_gap = 20;
+    fill_latency = 150;
+    cycles(1500);
+    link_defaults();
+    drain(30000);
+
+    // core resets with four fills in flight and no request credit left
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 3; trial++) begin
+      hold_credits = 1'b1;
+      hold_fills = 1'b1;
+      fill_latency = 1;
+      build_pool(8, 8, 6100 + 50 * trial);
+      gen_mode = MODE_RANDOM;
+      gen_density = 60;
+      gen_left = 100;
+      cycles(300);
+      if (pending_line.size() != REQ_CREDITS)
+        fail($sformatf("reset trial %0d: %0d requests outstanding, expected %0d", trial, pending_line.size(), REQ_CREDITS));
+      gen_left = 0;
+      hold_fills = 1'b0;
+      cycles(4);
+      core_reset(RESET_CYCLES);
+      link_defaults();
+      wait_ready(400);
+      build_pool(16, 16, 6400 + 50 * trial);
+      clear_requests();
+      gen_mode = MODE_RANDOM;
+      gen_density = 50;
+      gen_left = 300;
+      drain(20000);
+      if (phase_request_total < 16)
+        fail($sformatf("reset trial %0d: only %0d misses after the reset", trial, phase_request_total));
+    end
+  endtask
+
+  // polls STATUS until BIST_DONE, checking that cand_ready stays low meanwhile
+  task automatic wait_bist(longint unsigned command_cycle, output logic [31:0] status);
+    int polls;
+    bit busy_seen;
+    bit ready_before;
+    bit init_done_seen;
+    busy_seen = 1'b0;
+    init_done_seen = 1'b0;
+    polls = 0;
+    status = '0;
+    while (polls < 1000) begin
+      // cand_ready is sampled well before the status read, which lags the core by its synchronizers
+      ready_before = s_cand_ready && cycle > command_cycle + 200;
+      repeat (20) @(posedge apb_clk);
+      apb_status(status);
+      if (status[1])
+        busy_seen = 1'b1;
+      if (status[2])
+        break;
+      if (ready_before)
+        fail("cand_ready is high while BIST runs");
+      if (status[0] && !init_done_seen)
+        fail($sformatf("STATUS.INIT_DONE reads 1 while BIST runs, %0d cycles after the command", cycle - command_cycle));
+      init_done_seen |= status[0];
+      polls++;
+    end
+    if (!status[2])
+      fail("BIST_DONE never reads 1");
+    if (!busy_seen)
+      fail("BIST_BUSY never reads 1 while BIST runs");
+    note($sformatf("BIST took about %0d core cycles", cycle - command_cycle));
+  endtask
+
+  task automatic bist_and_wait(output logic [31:0] status);
+    longint unsigned command_cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    command_cycle = cycle;
+    wait_bist(command_cycle, status);
+  endtask
+
+  // one survivor of a warm line; its batch must leave by age, and not before
+  task automatic check_age_close(int limit, string what);
+    longint unsigned start_edge;
+    clear_batches();
+    send_one(age_instance, 8'hFF, 8'h00, 3);
+    wait_sent(200);
+    start_edge = last_accept_edge;
+    cycles(limit + 60);
+    if (batch_sizes.size() != 1)
+      fail($sformatf("%s: %0d batches close by age %0d", what, batch_sizes.size(), limit));
+    else if (batch_first_edges[0] < start_edge + longint'(limit)
+             || batch_first_edges[0] > start_edge + longint'(limit) + HIT_LATENCY_LIMIT + R_OUT + 16)
+      fail($sformatf("%s: the batch leaves %0d cycles after its candidate with AGE_LIMIT %0d", what,
+                     batch_first_edges[0] - start_edge, limit));
+  endtask
+
+  task automatic warm_age_instance();
+    send_one(age_instance, 8'h00, 8'h00, 0);
+    wait_sent(200);
+    wait_quiet(40, 2000);
+  endtask
+
+  task automatic test_apb_bist();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic slverr;
+    logic [11:0] unmapped[10];
+    logic [23:0] instance_id;
+    logic [21:0] lines[$];
+    logic [447:0] data;
+    int waited;
+    longint unsigned command_cycle;
+    start_core();
+
+    // registers
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_AGE_LIMIT, 32'd256, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFF7);
+    apb_write(ADDR_ID, 32'h0);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_write(ADDR_AGE_LIMIT, 32'hFFFF_FFFF);
+    apb_expect(ADDR_AGE_LIMIT, 32'h0000_0FFF, 32'hFFFF_FFFF);
+    apb_write(ADDR_AGE_LIMIT, 32'hA5A5_A5A5);
+    apb_expect(ADDR_AGE_LIMIT, 32'h0000_05A5, 32'hFFFF_FFFF);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_write(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFF7);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    unmapped = '{12'h014, 12'h018, 12'h020, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h00A, 12'h00B, 12'h00D};
+    /* verilator unroll_disable */
+    foreach (unmapped[index]) begin
+      apb_transfer(APB_READ, unmapped[index], 32'd0, 0, value, slverr);
+      if (slverr !== 1'b1)
+        fail($sformatf("no apb_pslverr on a read of unmapped %03h", unmapped[index]));
+      if (value !== 32'd0)
+        fail($sformatf("a read of unmapped %03h gives %08h, not 0", unmapped[index], value));
+      apb_transfer(APB_WRITE, unmapped[index], 32'hFFFF_FFFF, 0, value, slverr);
+      if (slverr !== 1'b1)
+        fail($sformatf("no apb_pslverr on a write of unmapped %03h", unmapped[index]));
+    end
+    apb_expect(ADDR_AGE_LIMIT, 32'h0000_05A5, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFF7);
+
+    // no aging at 0, then FLUSH closes the batch
+    instance_id = find_instance(0, 5, 2, 0, 77);
+    set_age_limit(0);
+    /* verilator unroll_disable */
+    for (int count = 0; count < 5; count++)
+      send_one(instance_id, 8'hFF, 8'h00, count);
+    wait_sent(100);
+    clear_batches();
+    cycles(1500);
+    if (batch_sizes.size() != 0 || outstanding != 5)
+      fail("a batch closes although AGE_LIMIT is 0");
+    flush();
+    cycles(150);
+    if (outstanding != 0)
+      fail("FLUSH does not close the open batch");
+    waited = 0;
+    do begin
+      apb_status(status);
+      waited++;
+    end while (status[4] && waited < 20);
+    if (status[4])
+      fail("CMD_PENDING stays set after FLUSH");
+
+    // aging closes a batch at AGE_LIMIT
+    age_instance = instance_id;
+    set_age_limit(40);
+    check_age_close(40, "age 40");
+    set_age_limit(200);
+    check_age_close(200, "age 200");
+    set_age_limit(1);
+    check_age_close(1, "age 1");
+    set_age_limit(256);
+
+    // BIST of all 24 macros in mid-traffic, with apb accesses and commands while it runs
+    build_pool(8, 8, 1500);
+    gen_mode = MODE_RANDOM;
+    gen_density = 50;
+    gen_left = 400;
+    cycles(200);
+    apb_write(ADDR_CTRL, 32'h2);
+    command_cycle = cycle;
+    fork
+      wait_bist(command_cycle, status);
+      begin
+        cycles(300);
+        probe_enable = 1'b1;
+        apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+        apb_write(ADDR_AGE_LIMIT, 32'd300);
+        apb_expect(ADDR_AGE_LIMIT, 32'd300, 32'hFFFF_FFFF);
+        apb_expect(ADDR_STATUS, 32'h2, 32'h3);
+        apb_write(ADDR_CTRL, 32'h3);
+        apb_write(ADDR_CTRL, 32'h2);
+      end
+    join
+    probe_enable = 1'b0;
+    if (status[3])
+      fail("STATUS.BIST_FAIL is set");
+    apb_expect(ADDR_BIST_FAIL, 32'd0, 32'h00FF_FFFF);
+    wait_ready(400);
+    repeat (6) @(posedge apb_clk);
+    apb_expect(ADDR_STATUS, 32'h5, 32'h1F);
+    // the BIST commands written while it ran have no effect
+    /* verilator unroll_disable */
+    for (int poll = 0; poll < 6; poll++) begin
+      repeat (20) @(posedge apb_clk);
+      apb_expect(ADDR_STATUS, 32'h4, 32'h6);
+    end
+    drain(20000);
+
+    // tags of all ones after BIST must not hit
+    mirror_clear();
+    clear_requests();
+    lines.delete();
+    /* verilator unroll_disable */
+    for (int count = 0; count < 24; count++) begin
+      instance_id = make_instance(8191, 3 * count + 1, count % 4, count % 4);
+      lines.push_back(instance_id[23:2]);
+      data = '0;
+      data[56 * (count % 8) +: 56] = make_candidate(instance_id, 8'hFF, random_flags());
+      push_word(8'd1 << (count % 8), data, 0);
+    end
+    wait_sent(1000);
+    wait_quiet(60, 5000);
+    expect_requests(lines, "tags of all ones after BIST");
+    drain(5000);
+
+    // a second BIST, with FLUSH and BIST merged in one write
+    apb_write(ADDR_CTRL, 32'h3);
+    command_cycle = cycle;
+    wait_bist(command_cycle, status);
+    wait_ready(400);
+    drain(5000);
+  endtask
+
+  // random traffic from a random start, with apb reads that must hold throughout
+  task automatic background_apb(int count);
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++) begin
+      apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+      apb_expect(ADDR_AGE_LIMIT, age_limit_written, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // the offered word and both link inputs in the first cycle after the reset ends
+  task automatic reset_with_probes(int length);
+    probe_enable = 1'b1;
+    bogus_link = 1'b0;
+    rst_hold = length;
+    cycles(length - 1);
+    bogus_link = 1'b1;
+    cycles(2);
+    cycles(INIT_CYCLES);
+    probe_enable = 1'b0;
+    if (!bist_after_reset) begin
+      wait_ready(READY_AFTER_RESET);
+      // the ignored link pulses must not have added a request credit
+      hold_credits = 1'b1;
+      cycles(150);
+      hold_credits = 1'b0;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    gen_left = 0;
+    wait_sent(5000);
+    wait_quiet(30, 20000);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] status;
+    int waited;
+    int cut;
+    int carried;
+    bit taken;
+    longint unsigned command_cycle;
+    build_pool(16, 8, 7000);
+    age_instance = find_instance(1, 99, 3, 0, 4321);
+    start_core();
+    apb_write(ADDR_AGE_LIMIT, 32'd180);
+
+    // mid-traffic, with apb running
+    gen_mode = MODE_RANDOM;
+    gen_density = 70;
+    gen_left = 100000;
+    randomize_link();
+    cycles(700);
+    fork
+      background_apb(12);
+      begin
+        cycles(40);
+        reset_with_probes(RESET_CYCLES);
+      end
+    join
+    gen_left = 400;
+    drain(20000);
+
+    // the core takes AGE_LIMIT from the register after a reset
+    link_defaults();
+    set_age_limit(45);
+    core_reset(RESET_CYCLES);
+    wait_ready(READY_AFTER_RESET);
+    warm_age_instance();
+    check_age_close(45, "AGE_LIMIT after a core reset");
+
+    // STATUS during a reset, and a command written during it runs after it
+    bist_after_reset = 1'b1;
+    rst_hold = 120;
+    cycles(40);
+    apb_expect(ADDR_STATUS, 32'h0, 32'h1);
+    apb_write(ADDR_CTRL, 32'h2);
+    command_cycle = cycle;
+    if (rst_hold == 0)
+      fail("the reset ended before the command was written");
+    wait (rst_hold == 0);
+    wait_bist(command_cycle, status);
+    bist_after_reset = 1'b0;
+    wait_ready(400);
+
+    // the reset edge swept across a BIST command on its way from apb to the core
+    cut = 0;
+    carried = 0;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+      ready_low_count = 0;
+      apb_write(ADDR_CTRL, 32'h2);
+      command_cycle = cycle;
+      cycles(offset);
+      taken = ready_low_count > 0;
+      bist_after_reset = 1'b1;
+      reset_with_probes(RESET_CYCLES);
+      cycles(READY_AFTER_RESET - INIT_CYCLES + 4);
+      if (!s_cand_ready) begin
+        if (taken)
+          fail($sformatf("a BIST taken %0d cycles before a core reset is carried out again after it", offset));
+        wait_bist(command_cycle, status);
+        carried++;
+      end else begin
+        if (offset == 0)
+          fail("a BIST command written just before a core reset is lost");
+        repeat (4) @(posedge apb_clk);
+        apb_expect(ADDR_STATUS, 32'h1, 32'h17);
+        cut++;
+      end
+      bist_after_reset = 1'b0;
+      wait_ready(400);
+    end
+    note($sformatf("BIST command against a core reset: %0d carried out after it, %0d cut short", carried, cut));
+    waited = 0;
+    do begin
+      apb_status(status);
+      waited++;
+    end while (status[4] && waited < 20);
+    if (status[4])
+      fail("CMD_PENDING stays set after the core resets");
+    apb_expect(ADDR_AGE_LIMIT, 32'd45, 32'hFFFF_FFFF);
+    gen_left = 300;
+    drain(20000);
+  endtask
+
+  task automatic apb_reset_then_write(int length, logic [31:0] value);
+    logic [31:0] rdata;
+    logic slverr;
+    // a write in the first apb_clk cycle after the reset must either wait or take effect
+    apb_transfer(APB_RESET_WRITE, ADDR_AGE_LIMIT, value, length, rdata, slverr);
+    if (slverr)
+      fail("apb_pslverr on the first write after the apb reset");
+    age_limit_written = value;
+    apb_expect(ADDR_AGE_LIMIT, value, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic apb_reset(int length);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (length) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    age_limit_written = 256;
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic slverr;
+    int dropped;
+    int completed;
+    longint unsigned command_cycle;
+    build_pool(16, 8, 7500);
+    age_instance = find_instance(2, 98, 1, 0, 1234);
+    start_core();
+
+    // mid-traffic; the core must not notice
+    gen_mode = MODE_RANDOM;
+    gen_density = 70;
+    gen_left = 100000;
+    randomize_link();
+    apb_write(ADDR_AGE_LIMIT, 32'd90);
+    cycles(500);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (APB_RESET_CYCLES) @(negedge apb_clk);
+    // an access while the apb side is in reset waits and completes after it
+    fork
+      apb_transfer(APB_WRITE, ADDR_AGE_LIMIT, 32'd77, 0, value, slverr);
+      begin
+        repeat (6) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+    join
+    apb_expect(ADDR_AGE_LIMIT, 32'd77, 32'hFFFF_FFFF);
+    apb_reset_then_write(APB_RESET_CYCLES, 32'd123);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h1, 32'h17);
+    gen_left = 600;
+    drain(20000);
+
+    // after an apb reset the core ages batches at 256 again
+    link_defaults();
+    warm_age_instance();
+    set_age_limit(0);
+    apb_reset(APB_RESET_CYCLES);
+    repeat (2) @(negedge apb_clk);
+    cycles(10);
+    check_age_close(256, "AGE_LIMIT after an apb reset");
+
+    // the apb reset swept across a BIST command that waits behind a flush
+    dropped = 0;
+    completed = 0;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 10; offset++) begin
+      ready_low_count = 0;
+      flush();
+      apb_write(ADDR_CTRL, 32'h2);
+      command_cycle = cycle;
+      repeat (offset) @(negedge apb_clk);
+      apb_reset(APB_RESET_CYCLES);
+      cycles(300);
+      if (ready_low_count > 0) begin
+        wait_bist(command_cycle, status);
+        completed++;
+      end else begin
+        repeat (2) @(posedge apb_clk);
+        apb_expect(ADDR_STATUS, 32'h1, 32'h13);
+        dropped++;
+      end
+      wait_ready(400);
+      apb_expect(ADDR_AGE_LIMIT, 32'd256, 32'hFFFF_FFFF);
+    end
+    note($sformatf("BIST command against an apb reset: %0d dropped, %0d run", dropped, completed));
+    gen_left = 300;
+    drain(20000);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] status;
+    build_pool(16, 8, 7900);
+    start_core();
+    gen_mode = MODE_RANDOM;
+    gen_density = 60;
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 24; trial++) begin
+      randomize_link();
+      ready_mode = trial % 3 == 0 ? READY_RANDOM : READY_ALWAYS;
+      ready_percent = 50;
+      gen_left = 100000;
+      cycles(100 + rand_below(200));
+      if (trial % 2 == 0)
+        flush();
+      else
+        apb_write(ADDR_AGE_LIMIT, 32'd50 + 32'(trial));
+      cycles(3 * trial);
+      fork
+        reset_with_probes(RESET_CYCLES);
+        apb_reset_then_write(APB_RESET_CYCLES, 32'd200 + 32'(trial));
+      join
+      ready_mode = READY_ALWAYS;
+      repeat (4) @(posedge apb_clk);
+      apb_expect(ADDR_STATUS, 32'h1, 32'h17);
+    end
+    gen_left = 200;
+    drain(20000);
+  endtask
+
+  task automatic test_random();
+    logic [63:0] vectors[0:4095];
+    logic [447:0] data;
+    logic [55:0] word;
+    int slot;
+    int mismatches;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4096; index++)
+      vectors[index] = '0;
+    $readmemh("tests/cases/cull_vectors.hex", vectors);
+    start_core();
+
+    // every flag combination from the model's table
+    mismatches = 0;
+    slot = 0;
+    data = '0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4096; index++) begin
+      if (record(vectors[index][39:16]) != vectors[index][15:0]
+          || survive(vectors[index][47:40], vectors[index][55:48], vectors[index][15:0]) != vectors[index][60])
+        mismatches++;
+      word = make_candidate(vectors[index][39:16], vectors[index][47:40], vectors[index][55:48]);
+      data[56 * slot +: 56] = word;
+      slot++;
+      if (slot == 8) begin
+        push_word(8'hFF, data, 0);
+        slot = 0;
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("%0d cull vectors disagree with the bench's rule or records", mismatches));
+    if (vectors[4095] == '0)
+      fail("cull vectors are missing");
+    drain(20000);
+
+    // mixed traffic
+    build_pool(40, 10, 9000);
+    gen_mode = MODE_RANDOM;
+    /* verilator unroll_disable */
+    for (int phase = 0; phase < 12; phase++) begin
+      randomize_link();
+      gen_density = 10 + rand_below(90);
+      ready_mode = rand_below(3) == 0 ? READY_RANDOM : READY_ALWAYS;
+      ready_percent = 20 + rand_below(80);
+      gen_left = 400;
+      case (rand_below(4))
+        0: apb_write(ADDR_AGE_LIMIT, 1 + rand_below(300));
+        1: flush();
+        2: apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+        default: hold_credits = 1'b1;
+      endcase
+      cycles(150);
+      hold_credits = 1'b0;
+      wait_sent(20000);
+    end
+    ready_mode = READY_ALWAYS;
+    drain(30000);
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    prng_state = {32'h9E37_79B9, 32'(seed)} ^ {test_name.len(), 32'h1CF0_0001};
+    void'(rand32());
+    mirror_clear();
+    /* verilator unroll_disable */
+    for (int part = 0; part < 4; part++)
+      stream_cursor[part] = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 64; index++)
+      workload_instance[index] = '0;
+    $display("test %s, seed %0d, clk %0.5f ns", test_name, seed, period_ns);
+
+    // apb out of reset first
+    apb_rst_n = 1'b0;
+    repeat (APB_RESET_CYCLES + 1) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+
+    case (test_name)
+      "workload": begin watchdog_cycles = 40000; test_workload(); end
+      "latency": begin watchdog_cycles = 20000; test_latency(); end
+      "miss": begin watchdog_cycles = 150000; test_miss(); end
+      "fill_order": begin watchdog_cycles = 100000; test_fill_order(); end
+      "batch_stall": begin watchdog_cycles = 150000; test_batch_stall(); end
+      "columns": begin watchdog_cycles = 150000; test_columns(); end
+      "l1_credit": begin watchdog_cycles = 200000; test_l1_credit(); end
+      "apb_bist": begin watchdog_cycles = 400000; test_apb_bist(); end
+      "reset_core": begin watchdog_cycles = 200000; test_reset_core(); end
+      "reset_apb": begin watchdog_cycles = 200000; test_reset_apb(); end
+      "reset_both": begin watchdog_cycles = 200000; test_reset_both(); end
+      "random": begin watchdog_cycles = 300000; test_random(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
