@@ -268,6 +268,19 @@ module ibar_icf
 
   assign init_done_all = &init_done_q;
 
+  // A partition lowers init_done while it drains for BIST and still needs its fills, so the
+  // link stays enabled from the first init_done after a core reset until the next core reset.
+  logic link_enable_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      link_enable_q <= 1'b0;
+    end
+    else if (init_done_all) begin
+      link_enable_q <= 1'b1;
+    end
+  end
+
   // partitions
   icf_partition u_partition0 (
     .clk           (part_clk[0]),
@@ -390,6 +403,7 @@ module ibar_icf
     icf_surv_return u_surv_return (
       .clk           (core_clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .surv_valid    (surv_valid_q[g]),
       .surv_ray      (surv_ray_q[g]),
       .surv_instance (surv_instance_q[g]),
@@ -450,6 +464,7 @@ module ibar_icf
   icf_batch_readout u_batch_readout (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .offer_valid    (offer_valid),
     .offer_slot     (offer_slot),
     .offer_key      (offer_key),
@@ -476,7 +491,7 @@ module ibar_icf
   icf_l1_unit u_l1_unit (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .link_enable      (init_done_all),
+    .link_enable      (link_enable_q),
     .part_miss_valid  (miss_valid_q),
     .part_miss_line   (l1_miss_line),
     .part_miss_credit (l1_miss_credit),
@@ -494,6 +509,12 @@ module ibar_icf
   );
 
   // control, status and bist
+  // INIT_DONE reads 0 for the whole BIST. it rises with bist_busy low, a cycle after bist_done,
+  // so no apb edge samples it high with BIST_DONE still low.
+  logic status_init_done;
+
+  assign status_init_done = init_done_all & !bist_busy;
+
   icf_apb_regs u_apb_regs (
     .apb_clk_g       (apb_clk_g),
     .apb_rst_sync_n  (apb_rst_sync_n),
@@ -510,7 +531,7 @@ module ibar_icf
     .flush_pulse     (flush_pulse),
     .bist_pulse      (bist_pulse),
     .age_limit       (age_limit),
-    .init_done_all   (init_done_all),
+    .init_done_all   (status_init_done),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail)

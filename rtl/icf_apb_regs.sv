@@ -65,8 +65,15 @@ module icf_apb_regs (
   assign bist_pulse = core_command[1];
 
   // age limit, apb side
+  // the toggle is sent once in the first cycle after an apb reset, so the core takes the reset
+  // value even when it loaded the word before the apb side left reset.
   logic [11:0] age_word;
   logic        age_toggle;
+  logic        apb_reset_seen;
+
+  always_ff @(posedge apb_clk_g) begin
+    apb_reset_seen <= !apb_rst_sync_n;
+  end
 
   always_ff @(posedge apb_clk_g) begin
     if (!apb_rst_sync_n) begin
@@ -75,6 +82,8 @@ module icf_apb_regs (
     end else if (write_access && (apb_paddr == ADDR_AGE_LIMIT)) begin
       age_word <= apb_pwdata[11:0];
       age_toggle <= !age_toggle;
+    end else if (apb_reset_seen) begin
+      age_toggle <= 1'b1;
     end
   end
 
@@ -109,7 +118,8 @@ module icf_apb_regs (
 
   // status synchronizers
   // init_done_all can be a gate of several flops, so it is registered here to
-  // give its synchronizer a single source
+  // give its synchronizer a single source. the apb reset leaves the
+  // synchronizers running, so the first read after it is exact.
   logic        init_done_reg;
   logic [26:0] status_core;
   logic [26:0] status_sync;
@@ -131,7 +141,7 @@ module icf_apb_regs (
   for (genvar bit_index = 0; bit_index < 27; bit_index++) begin : g_status
     icf_sync u_status_sync (
       .clk   (apb_clk_g),
-      .rst_n (apb_rst_sync_n),
+      .rst_n (1'b1),
       .d     (status_core[bit_index]),
       .q     (status_sync[bit_index])
     );

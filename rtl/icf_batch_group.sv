@@ -337,7 +337,6 @@ module icf_batch_group
       for (int s = 0; s < N; s++) begin
         count0_q[s] <= '0;
         count1_q[s] <= '0;
-        age_q[s] <= '0;
       end
     end
     else begin
@@ -361,12 +360,6 @@ module icf_batch_group
             count1_q[s] <= count1_up[s];
           end
         end
-        if (alloc[s]) begin
-          age_q[s] <= AGE_BITS'(1);
-        end
-        else if (open_q[s] & (age_q[s] != '1)) begin
-          age_q[s] <= age_q[s] + AGE_BITS'(1);
-        end
       end
 
       // a new slot becomes the youngest, the one of entry 1 after the one of entry 0
@@ -389,6 +382,18 @@ module icf_batch_group
     end
   end
 
+  // ages count only while open, so they need no reset
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < N; s++) begin
+      if (alloc[s]) begin
+        age_q[s] <= AGE_BITS'(1);
+      end
+      else if (open_q[s] & (age_q[s] != '1)) begin
+        age_q[s] <= age_q[s] + AGE_BITS'(1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < N; s++) begin
       if (alloc0 & first_free[s]) begin
@@ -401,11 +406,15 @@ module icf_batch_group
   end
 
   // compares for the next cycle against the table as it stands now
+  // A waiting survivor keeps its stored match. A slot open now has held its key since that match
+  // was made or was allocated by a forwarded entry, so only the open mask is applied.
+  assign entry_rematch[0] = entry_match_q[0] & open_q;
+  assign entry_rematch[1] = entry_match_q[1] & open_q;
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int s = 0; s < N; s++) begin
         head_match[k][s] = open_q[s] & (head_key_word[k] == key_q[s]);
-        entry_rematch[k][s] = open_q[s] & (entry_key_q[k] == key_q[s]);
       end
     end
   end

@@ -3,6 +3,7 @@ module icf_batch_readout
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic [PARTITIONS-1:0]             offer_valid,
   input  logic [PARTITIONS*SLOT_BITS-1:0]   offer_slot,
@@ -32,39 +33,44 @@ module icf_batch_readout
   // beats, beat 1 two cycles after beat 0. A full batch is offered on the edge of its last bank
   // write, so with the port idle beat 0 is valid four edges later (start, two row reads, push).
   // A new batch starts at least three cycles after the last, so at most one row is captured and
-  // one beat is pushed in any cycle.
+  // one beat is pushed in any cycle. While the port holds a beat, the whole read pipeline stops
+  // and the banks keep their read data, because the bank output changes only on a read.
   localparam int STAGES = 5;
-  localparam int DEPTH = OUT_FIFO_DEPTH;
-  localparam int LEVEL_BITS = $clog2(DEPTH + 1);
-  localparam int BEAT_WORD = 1 + INSTANCE_BITS + BEAT_ENTRIES + BEAT_BITS;
+  localparam int BEAT_WORD = INSTANCE_BITS + BEAT_ENTRIES + BEAT_BITS;
+  localparam int INFO_BITS = KEY_BITS + 2 * COUNT_BITS;
 
   // read pipeline
   logic [STAGES-1:0]        stage_valid_q;
   logic [1:0]               stage_group_q [STAGES];
   logic [SLOT_BITS-1:0]     stage_slot_q [STAGES];
-  logic [STAGES-1:0]        stage_info_q;
-  logic                     info_next_q;
-  logic [KEY_BITS-1:0]      info_key_q [2];
-  logic [COUNT_BITS-1:0]    info_count0_q [2];
-  logic [COUNT_BITS-1:0]    info_count1_q [2];
+
+  logic                     offer_clk;
+  logic                     info_clk;
+  logic [INFO_BITS-1:0]     offer_reg_q [PARTITIONS];
+  logic                     started_q;
+  logic [INFO_BITS-1:0]     offer_info_q;
+  logic [INFO_BITS-1:0]     info_q;
   logic [1:0]               last_group_q;
   logic [2*BANK_BITS-1:0]   hold_q;
 
-  // output fifo, entry 0 drives the port
-  logic [BEAT_WORD-1:0]     fifo_q [DEPTH];
-  logic [LEVEL_BITS-1:0]    level_q;
+  // output register
+  logic                     out_valid_q;
+  logic                     out_last_q;
+  logic [BEAT_WORD-1:0]     out_q;
 
-  logic [LEVEL_BITS:0]      pending;
+  logic                     stall;
   logic                     can_start;
   logic [PARTITIONS-1:0]    eligible;
   logic                     start;
   logic [1:0]               pick;
-  logic [1:0]               capture_group;
+  logic [PARTITIONS-1:0]    capture_hot_q;
+  logic [PARTITIONS-1:0]    push_hot_q;
   logic                     capture;
+  logic                     capture_clk;
   logic                     push;
+  logic                     push_clk;
   logic                     push_last;
   logic [1:0]               push_group;
-  logic                     push_info;
   logic [2*BANK_BITS-1:0]   capture_rdata;
   logic [2*BANK_BITS-1:0]   push_rdata;
   logic [COUNT_BITS-1:0]    push_count0;
@@ -72,21 +78,12 @@ module icf_batch_readout
   logic [KEY_BITS-1:0]      push_key;
   logic [BEAT_ENTRIES-1:0]  push_mask;
   logic [BEAT_WORD-1:0]     push_word;
-  logic                     pop;
+
+  assign stall = out_valid_q & !batch_ready;
 
   // start, round robin over groups
   always_comb begin
-    pending = '0;
-    if (stage_valid_q[2]) begin
-      pending = pending + (LEVEL_BITS + 1)'(2);
-    end
-    if (stage_valid_q[3]) begin
-      pending = pending + (LEVEL_BITS + 1)'(1);
-    end
-    if (stage_valid_q[4]) begin
-      pending = pending + (LEVEL_BITS + 1)'(1);
-    end
-    can_start = !stage_valid_q[0] & !stage_valid_q[1] & ((LEVEL_BITS + 1)'(level_q) + pending <= (LEVEL_BITS + 1)'(DEPTH - 2));
+    can_start = !stage_valid_q[0] & !stage_valid_q[1] & !stall;
     for (int g = 0; g < PARTITIONS; g++) begin
       eligible[g] = offer_valid[g] & !(stage_valid_q[2] & (stage_group_q[2] == 2'(g)));
     end
@@ -105,32 +102,65 @@ module icf_batch_readout
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
-      info_next_q <= 1'b0;
       last_group_q <= '0;
     end
-    else begin
+    else if (!stall) begin
       stage_valid_q <= {stage_valid_q[STAGES-2:0], start};
       if (start) begin
-        info_next_q <= !info_next_q;
         last_group_q <= pick;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_group_q[0] <= pick;
-    stage_slot_q[0] <= offer_slot[pick*SLOT_BITS +: SLOT_BITS];
-    stage_info_q[0] <= info_next_q;
-    for (int k = 1; k < STAGES; k++) begin
-      stage_group_q[k] <= stage_group_q[k-1];
-      stage_slot_q[k] <= stage_slot_q[k-1];
-      stage_info_q[k] <= stage_info_q[k-1];
+    if (!stall) begin
+      stage_group_q[0] <= pick;
+      stage_slot_q[0] <= offer_slot[pick*SLOT_BITS +: SLOT_BITS];
+      for (int k = 1; k < STAGES; k++) begin
+        stage_group_q[k] <= stage_group_q[k-1];
+        stage_slot_q[k] <= stage_slot_q[k-1];
+      end
     end
-    if (start) begin
-      info_key_q[info_next_q] <= offer_key[pick*KEY_BITS +: KEY_BITS];
-      info_count0_q[info_next_q] <= offer_count0[pick*COUNT_BITS +: COUNT_BITS];
-      info_count1_q[info_next_q] <= offer_count1[pick*COUNT_BITS +: COUNT_BITS];
+  end
+
+  // The offers are registered every cycle, and the one taken is kept on the edge after its
+  // start, so the offer's slot search stays out of the start path. It moves to the push side as
+  // the batch leaves stage 1, when the batch before has pushed its last beat.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < PARTITIONS; g++) begin
+      offer_reg_q[g] <= {offer_key[g*KEY_BITS +: KEY_BITS], offer_count1[g*COUNT_BITS +: COUNT_BITS], offer_count0[g*COUNT_BITS +: COUNT_BITS]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started_q <= 1'b0;
+    end
+    else begin
+      started_q <= start;
+    end
+  end
+
+  icf_clock_gate u_offer_gate (
+    .clk     (clk),
+    .enable  (started_q),
+    .scan_en (scan_en),
+    .gclk    (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_info_q <= offer_reg_q[stage_group_q[0]];
+  end
+
+  icf_clock_gate u_info_gate (
+    .clk     (clk),
+    .enable  (stage_valid_q[1] & !stall),
+    .scan_en (scan_en),
+    .gclk    (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
+    info_q <= offer_info_q;
   end
 
   // bank reads, row k of the batch in stage k
@@ -140,7 +170,7 @@ module icf_batch_readout
       read_addr[g*6 +: 6] = '0;
       for (int k = 0; k < 4; k++) begin
         if (stage_valid_q[k] & (stage_group_q[k] == 2'(g))) begin
-          read_en[g] = 1'b1;
+          read_en[g] = !stall;
           read_addr[g*6 +: 6] = {stage_slot_q[k], 2'(k)};
         end
       end
@@ -150,31 +180,49 @@ module icf_batch_readout
   // free the slot once its last row has been read
   always_comb begin
     for (int g = 0; g < PARTITIONS; g++) begin
-      free_valid[g] = stage_valid_q[4] & (stage_group_q[4] == 2'(g));
+      free_valid[g] = stage_valid_q[4] & (stage_group_q[4] == 2'(g)) & !stall;
     end
   end
 
   assign free_slot = stage_slot_q[4];
 
   // even rows are held, odd rows complete a beat
-  assign capture = stage_valid_q[1] | stage_valid_q[3];
-  assign capture_group = stage_valid_q[1] ? stage_group_q[1] : stage_group_q[3];
-  assign push = stage_valid_q[2] | stage_valid_q[4];
+  assign capture = (stage_valid_q[1] | stage_valid_q[3]) & !stall;
+  assign push = (stage_valid_q[2] | stage_valid_q[4]) & !stall;
   assign push_last = stage_valid_q[4];
   assign push_group = stage_valid_q[2] ? stage_group_q[2] : stage_group_q[4];
-  assign push_info = stage_valid_q[2] ? stage_info_q[2] : stage_info_q[4];
-  assign capture_rdata = bank_rdata[capture_group*2*BANK_BITS +: 2*BANK_BITS];
-  assign push_rdata = bank_rdata[push_group*2*BANK_BITS +: 2*BANK_BITS];
 
+  // bank pair selects, decoded a cycle ahead
   always_ff @(posedge clk) begin
-    if (capture) begin
-      hold_q <= capture_rdata;
+    if (!stall) begin
+      for (int g = 0; g < PARTITIONS; g++) begin
+        capture_hot_q[g] <= (stage_valid_q[0] & (stage_group_q[0] == 2'(g))) | (stage_valid_q[2] & (stage_group_q[2] == 2'(g)));
+        push_hot_q[g] <= (stage_valid_q[1] & (stage_group_q[1] == 2'(g))) | (stage_valid_q[3] & (stage_group_q[3] == 2'(g)));
+      end
     end
   end
 
-  assign push_key = info_key_q[push_info];
-  assign push_count0 = info_count0_q[push_info];
-  assign push_count1 = info_count1_q[push_info];
+  always_comb begin
+    capture_rdata = '0;
+    push_rdata = '0;
+    for (int g = 0; g < PARTITIONS; g++) begin
+      capture_rdata = capture_rdata | ({2*BANK_BITS{capture_hot_q[g]}} & bank_rdata[g*2*BANK_BITS +: 2*BANK_BITS]);
+      push_rdata = push_rdata | ({2*BANK_BITS{push_hot_q[g]}} & bank_rdata[g*2*BANK_BITS +: 2*BANK_BITS]);
+    end
+  end
+
+  icf_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    hold_q <= capture_rdata;
+  end
+
+  assign {push_key, push_count1, push_count0} = info_q;
 
   // entries fill each bank column in order
   always_comb begin
@@ -184,38 +232,34 @@ module icf_batch_readout
     end
   end
 
-  assign push_word = {push_last, push_key[KEY_BITS-1:2], push_group, push_key[1:0], push_mask, push_rdata[2*BANK_BITS-1:BANK_BITS], hold_q[2*BANK_BITS-1:BANK_BITS], push_rdata[BANK_BITS-1:0], hold_q[BANK_BITS-1:0]};
+  assign push_word = {push_key[KEY_BITS-1:2], push_group, push_key[1:0], push_mask, push_rdata[2*BANK_BITS-1:BANK_BITS], hold_q[2*BANK_BITS-1:BANK_BITS], push_rdata[BANK_BITS-1:0], hold_q[BANK_BITS-1:0]};
 
-  // output fifo
-  assign pop = batch_valid & batch_ready;
+  // output register
+  icf_clock_gate u_push_gate (
+    .clk     (clk),
+    .enable  (push),
+    .scan_en (scan_en),
+    .gclk    (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    out_q <= push_word;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      level_q <= '0;
+      out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
     end
-    else begin
-      level_q <= level_q + LEVEL_BITS'(push) - LEVEL_BITS'(pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (pop) begin
-        if (push & (level_q == LEVEL_BITS'(e + 1))) begin
-          fifo_q[e] <= push_word;
-        end
-        else if (e < DEPTH - 1) begin
-          fifo_q[e] <= fifo_q[(e + 1) % DEPTH];
-        end
-      end
-      else if (push & (level_q == LEVEL_BITS'(e))) begin
-        fifo_q[e] <= push_word;
-      end
+    else if (!stall) begin
+      out_valid_q <= push;
+      out_last_q <= push & push_last;
     end
   end
 
-  assign batch_valid = level_q != '0;
-  assign {batch_last, batch_instance, batch_mask, batch_data} = fifo_q[0];
-  assign idle = !(|stage_valid_q) & (level_q == '0);
+  assign batch_valid = out_valid_q;
+  assign batch_last = out_last_q;
+  assign {batch_instance, batch_mask, batch_data} = out_q;
+  assign idle = !(|stage_valid_q) & !out_valid_q;
 
 endmodule

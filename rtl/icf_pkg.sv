@@ -39,7 +39,6 @@ package icf_pkg;
   localparam int BANK_BITS = 64;
   localparam int BEAT_BITS = 256;
   localparam int BEAT_ENTRIES = 16;
-  localparam int OUT_FIFO_DEPTH = 5;
 
   // partition internals
   localparam int CAND_KEEP_BITS = 54;
