@@ -587,7 +587,7 @@ outside the listed fields read 0.
    * - 0x008
      - AGE_LIMIT
      - RW
-     - bits 11:0 age limit in ``clk`` cycles, 0 disables aging, reset value 256
+     - bits 11:0 age limit in ``clk`` cycles, 0 disables aging, reset value 1024
    * - 0x00C
      - STATUS
      - RO

@@ -241,6 +241,14 @@ first update at which any of these holds:
 * its group needs a slot, none is free and none is closed awaiting readout, and
   it is the oldest open batch of the group.
 
+The reset value of ``AGE_LIMIT`` is 1024 cycles. Aging is meant for instances
+that receive few rays, so the limit must be well above the time that a batch of
+the sustained workload takes to fill. With 16 instances in a group, two survivors
+a cycle and seven in eight candidates surviving, a batch fills in about
+16 x 32 / (2 x 0.875) = 293 cycles. At the earlier value of 256 the workload's
+batches closed by age at 28 to 30 entries and the rate fell to 7,833 candidates
+per 1,000 cycles (see the run table).
+
 A survivor that finds no free slot waits. A closed slot becomes eligible for
 readout only after its last bank write, and a slot is reused only after its rows
 have been read. The first write to a reused slot comes at least one edge after
@@ -609,7 +617,7 @@ APB reset
 
 An APB reset returns the APB registers to their reset values. A command that the
 core has not taken is dropped, and one it has taken runs to completion. After the
-reset the APB side sends the ``AGE_LIMIT`` toggle once, so the core uses 256
+reset the APB side sends the ``AGE_LIMIT`` toggle once, so the core uses 1024
 within one ``apb_clk`` cycle and four ``clk`` cycles of the end of the reset.
 Traffic on the candidate, batch and L1 ports goes on unchanged.
 

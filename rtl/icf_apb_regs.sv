@@ -29,7 +29,7 @@ module icf_apb_regs (
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_BIST_FAIL = 12'h010;
   localparam logic [31:0] ID_VALUE = 32'h1CF0_0001;
-  localparam logic [11:0] AGE_LIMIT_RESET = 12'd256;
+  localparam logic [11:0] AGE_LIMIT_RESET = 12'd1024;
 
   // access decode
   logic mapped;

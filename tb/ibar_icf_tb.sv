@@ -226,7 +226,8 @@ module ibar_icf_tb;
   logic apb_slverr_result[int];
   int apb_low_edges = 0;
   int apb_high_edges = 100;
-  logic [31:0] age_limit_written = 32'd256;
+  localparam int AGE_LIMIT_RESET = 1024;
+  logic [31:0] age_limit_written = AGE_LIMIT_RESET;
   logic [23:0] age_instance = 24'h0;
 
   // pseudo-random numbers, the same in every simulator
@@ -1617,7 +1618,7 @@ module ibar_icf_tb;
 
     // registers
     apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
-    apb_expect(ADDR_AGE_LIMIT, 32'd256, 32'hFFFF_FFFF);
+    apb_expect(ADDR_AGE_LIMIT, AGE_LIMIT_RESET, 32'hFFFF_FFFF);
     apb_expect(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF);
     apb_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFF7);
     apb_write(ADDR_ID, 32'h0);
@@ -1881,7 +1882,7 @@ module ibar_icf_tb;
     apb_rst_n = 1'b0;
     repeat (length) @(negedge apb_clk);
     apb_rst_n = 1'b1;
-    age_limit_written = 256;
+    age_limit_written = AGE_LIMIT_RESET;
   endtask
 
   task automatic test_reset_apb();
@@ -1920,14 +1921,14 @@ module ibar_icf_tb;
     gen_left = 600;
     drain(20000);
 
-    // after an apb reset the core ages batches at 256 again
+    // after an apb reset the core ages batches at the reset value again
     link_defaults();
     warm_age_instance();
     set_age_limit(0);
     apb_reset(APB_RESET_CYCLES);
     repeat (2) @(negedge apb_clk);
     cycles(10);
-    check_age_close(256, "AGE_LIMIT after an apb reset");
+    check_age_close(AGE_LIMIT_RESET, "AGE_LIMIT after an apb reset");
 
     // the apb reset swept across a BIST command that waits behind a flush
     dropped = 0;
@@ -1950,7 +1951,7 @@ module ibar_icf_tb;
         dropped++;
       end
       wait_ready(400);
-      apb_expect(ADDR_AGE_LIMIT, 32'd256, 32'hFFFF_FFFF);
+      apb_expect(ADDR_AGE_LIMIT, AGE_LIMIT_RESET, 32'hFFFF_FFFF);
     end
     note($sformatf("BIST command against an apb reset: %0d dropped, %0d run", dropped, completed));
     gen_left = 300;
