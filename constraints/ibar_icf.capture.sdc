@@ -1,0 +1,90 @@
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name clk -period 941.18 [get_ports clk]
+
+# apb clock
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+# scan clock
+# The shift clock counter and its gates run on scan_clk in every mode. The clock
+# multiplexers keep the gated phases off the core and APB clocks here.
+create_clock -name scan_clk -period 1000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# capture mode: test bypasses on, clock multiplexers on clk and apb_clk, launch and capture at clk
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the batch banks have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# apb to core crossing
+# Commands cross by a four-phase handshake and AGE_LIMIT as a word qualified by a
+# toggle, each through two-flop synchronizers, so the path is bounded to one core
+# period and has no hold check.
+set_max_delay 941.18 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# core to apb crossing
+# The acknowledge and the status bits reach the APB registers through two-flop
+# synchronizers, so the path is bounded to one core period and has no hold check.
+set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+
+# resets
+# In capture the tester holds both resets steady around the capture pulses, and
+# the test bypass takes them straight to the registers and to apb_pready, so they
+# are timed as inputs with the whole period.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock apb_clk -max 0 [get_ports apb_rst_n]
+set_input_delay -clock apb_clk -min 0 [get_ports apb_rst_n]
+
+# candidate port
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 376 [get_ports {cand_valid* cand_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {cand_valid* cand_data*}]
+set_output_delay {*}$outside -max 376 [get_ports cand_ready]
+set_output_delay {*}$outside -min 0 [get_ports cand_ready]
+
+# batch port
+set_input_delay {*}$outside -max 470 [get_ports batch_ready]
+set_input_delay {*}$outside -min 0 [get_ports batch_ready]
+set_output_delay {*}$outside -max 470 [get_ports {batch_valid batch_last batch_instance* batch_mask* batch_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {batch_valid batch_last batch_instance* batch_mask* batch_data*}]
+
+# l1 link
+set_input_delay {*}$outside -max 423 [get_ports {l1_req_credit l1_fill_valid l1_fill_line* l1_fill_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {l1_req_credit l1_fill_valid l1_fill_line* l1_fill_data*}]
+set_output_delay {*}$outside -max 423 [get_ports {l1_req_valid l1_req_line* l1_fill_credit}]
+set_output_delay {*}$outside -min 0 [get_ports {l1_req_valid l1_req_line* l1_fill_credit}]
+
+# scan ports
+# Scan data moves only in shift, so here the ports leave the whole period to the
+# block: the chain ends may then sit anywhere in the band, far from the north edge.
+set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# apb port
+set outside [at_mean_arrival apb_clk]
+set_input_delay {*}$outside -max 4500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$outside -max 4500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]

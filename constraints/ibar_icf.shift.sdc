@@ -1,0 +1,78 @@
+source /opt/signoff/sdc.tcl
+
+# scan clock
+create_clock -name scan_clk -period 1000 [get_ports scan_clk]
+
+# shift phases
+# Each phase is a generated clock on the output of its gate in the shift clock
+# generator: one 0.5 ns pulse of scan_clk in every four, phase N starting N ns late.
+foreach gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] {
+  if {[regexp {shift_clock_gen.*phase\D*(\d)} [get_full_name $gate] -> phase]} {
+    create_generated_clock -name shift_clk$phase -source [get_ports scan_clk] \
+      -edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 2}] [expr {2 * $phase + 9}]] \
+      [get_pins [get_full_name $gate]/GCLK]
+  }
+}
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# shift mode: test bypasses on, clock multiplexers on the shift phases
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the batch banks have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# resets
+# In shift the test bypass takes both resets straight to the registers and to
+# apb_pready, and the tester drives them with the other inputs on shift_clk0.
+set outside [at_mean_arrival shift_clk0]
+set_input_delay {*}$outside -max 1600 [get_ports {rst_n apb_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n apb_rst_n}]
+
+# partition chains, each on its partition's phase
+for {set partition 0} {$partition < 4} {incr partition} {
+  set outside [at_mean_arrival shift_clk$partition]
+  set bits {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lappend bits [expr {8 * $partition + $chain}]
+  }
+  set inputs [get_ports [lmap bit $bits {string cat "scan_in\[" $bit "\]"}]]
+  set outputs [get_ports [lmap bit $bits {string cat "scan_out\[" $bit "\]"}]]
+  set_input_delay {*}$outside -max 1600 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 1600 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
+# top chains on shift_clk0
+set outside [at_mean_arrival shift_clk0]
+set inputs [get_ports [lmap bit {32 33 34 35 36 37 38 39} {string cat "scan_in\[" $bit "\]"}]]
+set outputs [get_ports [lmap bit {32 33 34 35 36 37 38 39} {string cat "scan_out\[" $bit "\]"}]]
+set_input_delay {*}$outside -max 1600 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 1600 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# functional ports
+# Every top register shifts on shift_clk0, so the functional ports take the scan
+# ports' budget against that phase.
+set functional_inputs [get_ports {cand_valid* cand_data* batch_ready l1_req_credit l1_fill_valid l1_fill_line* l1_fill_data* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set functional_outputs [get_ports {cand_ready batch_valid batch_last batch_instance* batch_mask* batch_data* l1_req_valid l1_req_line* l1_fill_credit apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$outside -max 1600 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 1600 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs

@@ -1,0 +1,132 @@
+ICF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+PYTHON_EXE ?= python3
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
+# DFFHQx4 has no scan twin: flops map to DFFHQN, which the scan script swaps for SDFH.
+# Flops stay LVT or RVT, so timing repair may not move them to SLVT either.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL
+
+PART_WORK := $(ICF_ROOT)/build/flow/icf_partition
+PART_RESULTS := $(PART_WORK)/results/asap7/icf_partition/base
+TOP_WORK := $(ICF_ROOT)/build/flow/ibar_icf
+TOP_RESULTS := $(TOP_WORK)/results/asap7/ibar_icf/base
+
+# ORFS follows files, not settings: a stage whose configuration or hook is newer
+# than its database is run again, with every stage after it
+define restart
+	@for input in $(3); do \
+	  if [ -f $(1)/$(2).odb ] && [ $$input -nt $(1)/$(2).odb ]; then \
+	    echo "$$input changed: rerunning from $(2)"; cd $(1) && rm -f $(4); break; \
+	  fi; \
+	done
+endef
+FLOORPLAN_ON = 2_*.odb 2_*.sdc 3_*.odb 3_*.sdc
+PLACE_ON = 3_3_*.odb 3_4_*.odb 3_5_*.odb 3_6_*.odb 3_place.odb 3_place.sdc
+
+PART_FLOORPLAN_INPUTS = $(ICF_ROOT)/flow/icf_partition/config.mk $(ICF_ROOT)/flow/icf_partition/pdn.tcl \
+	$(ICF_ROOT)/flow/scan_replace.tcl
+PART_PLACE_INPUTS = $(ICF_ROOT)/flow/post_global_place.tcl $(ICF_ROOT)/flow/scan_stitch.tcl \
+	$(ICF_ROOT)/flow/connect_supplies.tcl
+TOP_FLOORPLAN_INPUTS = $(ICF_ROOT)/flow/ibar_icf/config.mk $(ICF_ROOT)/flow/ibar_icf/pdn.tcl \
+	$(ICF_ROOT)/flow/scan_replace.tcl
+TOP_PLACE_INPUTS = $(PART_PLACE_INPUTS)
+
+define orfs
+env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ICF_ROOT)/flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=base \
+	ICF_ROOT=$(ICF_ROOT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+endef
+
+ORFS_PART = $(call orfs,icf_partition,$(PART_WORK))
+ORFS_TOP = $(call orfs,ibar_icf,$(TOP_WORK))
+
+.PHONY: part-synth part-floorplan part-gpl part-place part-abstract top-synth top-place check-floorplan
+
+# partition
+part-synth:
+	$(ORFS_PART) synth
+
+part-floorplan: part-synth
+	$(call restart,$(PART_RESULTS),2_1_floorplan,$(PART_FLOORPLAN_INPUTS),$(FLOORPLAN_ON))
+	$(call restart,$(PART_RESULTS),3_3_place_gp,$(PART_PLACE_INPUTS),$(PLACE_ON))
+	$(ORFS_PART) floorplan
+
+# CI: through global placement, then each mode's constraints, the macros and the
+# supplies are checked on the placed database
+part-gpl: part-floorplan
+	$(ORFS_PART) $(PART_RESULTS)/3_3_place_gp.odb
+	$(ORFS_PART) vars
+	for mode in func shift capture; do \
+	  CHECK_VARS=$(PART_WORK)/objects/asap7/icf_partition/base/vars.tcl \
+	  CHECK_ODB=$(PART_RESULTS)/3_3_place_gp.odb \
+	  CHECK_SDC=$(ICF_ROOT)/constraints/icf_partition.$$mode.sdc \
+	  CHECK_LAYOUT=$$([ $$mode = func ] && echo 1 || echo 0) \
+	  ICF_ROOT=$(ICF_ROOT) \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/check_gpl.tcl || exit 1; \
+	done
+
+part-place: part-floorplan
+	$(ORFS_PART) place
+	$(ORFS_PART) place_repair_timing
+
+# The top is placed against a timing view of the partition with its clock tree,
+# at the slow corner only: before the tree, the unbuffered clock net reads as a
+# 2.2 ns clock path in the view. The tree step repairs nothing yet, since hold at
+# the SRAM pins needs more than the stock repair's buffer budget.
+part-abstract: part-place
+	$(ORFS_PART) cts SKIP_CTS_REPAIR_TIMING=1
+	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=4_cts
+
+# top
+top-synth: part-abstract
+	$(ORFS_TOP) synth
+
+top-place: top-synth
+	$(call restart,$(TOP_RESULTS),2_1_floorplan,$(TOP_FLOORPLAN_INPUTS),$(FLOORPLAN_ON))
+	$(call restart,$(TOP_RESULTS),3_3_place_gp,$(TOP_PLACE_INPUTS),$(PLACE_ON))
+	$(ORFS_TOP) place
+	$(ORFS_TOP) place_repair_timing
+
+# floorplan and scan targets on each placed level
+check-floorplan:
+	$(ORFS_PART) vars
+	export FLOW_HOME=$(FLOW_HOME) && . $(PART_WORK)/objects/asap7/icf_partition/base/vars.sh && \
+	  CHECK_ODB=$(PART_RESULTS)/3_6_place_repair_timing.odb openroad -exit -no_splash -threads 1 $(ICF_ROOT)/flow/check_floorplan.tcl
+	$(ORFS_TOP) vars
+	export FLOW_HOME=$(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/ibar_icf/base/vars.sh && \
+	  CHECK_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb openroad -exit -no_splash -threads 1 $(ICF_ROOT)/flow/check_floorplan.tcl
+
+# slack of each placed level in every mode, at the slow corner
+.PHONY: report-modes
+report-modes:
+	for mode in func shift capture; do \
+	  CHECK_VARS=$(PART_WORK)/objects/asap7/icf_partition/base/vars.tcl CHECK_ODB=$(PART_RESULTS)/3_6_place_repair_timing.odb \
+	  CHECK_SDC=$(ICF_ROOT)/constraints/icf_partition.$$mode.sdc ICF_ROOT=$(ICF_ROOT) \
+	  openroad -exit -no_splash -threads 1 $(ICF_ROOT)/flow/report_modes.tcl > $(PART_RESULTS)/modes.$$mode.txt || exit 1; \
+	  CHECK_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/base/vars.tcl CHECK_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+	  CHECK_SDC=$(ICF_ROOT)/constraints/ibar_icf.$$mode.sdc ICF_ROOT=$(ICF_ROOT) \
+	  openroad -exit -no_splash -threads 1 $(ICF_ROOT)/flow/report_modes.tcl > $(TOP_RESULTS)/modes.$$mode.txt || exit 1; \
+	done
+	grep -h '^MODE' $(PART_RESULTS)/modes.*.txt $(TOP_RESULTS)/modes.*.txt
+
+# layout pictures for the run records
+LEVEL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+IMAGE_STAGE ?= 3_6_place_repair_timing
+
+define layout_image
+CHECK_ODB=$(1)/$(IMAGE_STAGE).odb DEF_OUT=$(1)/$(IMAGE_STAGE).def openroad -exit -no_splash $(ICF_ROOT)/flow/write_def.tcl
+$(PYTHON_EXE) $(ICF_ROOT)/flow/layout_image.py $(1)/$(IMAGE_STAGE).def $(1)/$(IMAGE_STAGE).png $(LEVEL_LEFS) $(2)
+endef
+
+.PHONY: part-image top-image
+part-image:
+	$(call layout_image,$(PART_RESULTS))
+
+top-image:
+	$(call layout_image,$(TOP_RESULTS),$(PART_RESULTS)/icf_partition.lef)

@@ -1,0 +1,72 @@
+# partitions, all R0 so that every pin edge faces south: u_partition2 and
+# u_partition3 on the band, u_partition1 on u_partition2 and u_partition0 on
+# u_partition1, with one channel between each and the east channel between the
+# columns. Banks in the band along the south edge, in facing pairs.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set west [expr {[$core xMin] / double($dbu)}]
+set south [expr {[$core yMin] / double($dbu)}]
+set width [expr {[$core dx] / double($dbu)}]
+set band 40.23
+set band_halo 2.97
+set channel 11.88
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+set partition_master [[ord::get_db] findMaster icf_partition]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+
+# partitions
+set row_y [expr {$south + $band + $band_halo}]
+foreach name [instances_of $block icf_partition] {
+  regexp {(\d+)$} $name -> index
+  switch $index {
+    0 { set location [list $west [expr {$row_y + 2 * ($partition_height + $channel)}]] }
+    1 { set location [list $west [expr {$row_y + $partition_height + $channel}]] }
+    2 { set location [list $west $row_y] }
+    3 { set location [list [expr {$west + $partition_width + $channel}] $row_y] }
+  }
+  place_macro -macro_name $name -location $location -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# banks: bank 2g mirrored and bank 2g+1 upright, so each pair's pins face a shared channel
+set banks [instances_of $block fakeregfile_64x64]
+set bank_master [[ord::get_db] findMaster fakeregfile_64x64]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set pin_channel 6.48
+set pair_gap 4.32
+set pair_width [expr {2 * $bank_width + $pin_channel}]
+set pairs [expr {[llength $banks] / 2}]
+set x [expr {$west + round(($width - $pairs * $pair_width - ($pairs - 1) * $pair_gap) / 2 / 0.054) * 0.054}]
+set y [expr {$south + 4.32}]
+foreach {even odd} $banks {
+  place_macro -macro_name $even -location [list $x $y] -orientation MY -exact
+  place_macro -macro_name $odd -location [list [expr {$x + $bank_width + $pin_channel}] $y] -orientation R0 -exact
+  set x [expr {$x + $pair_width + $pair_gap}]
+}
+foreach name $banks {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# keep-outs: no standard cell within 1.08 um of a bank
+set margin [expr {round(1.08 * $dbu)}]
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $margin}] [expr {max([$box yMin] - $margin, [$core yMin])}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}

@@ -1,0 +1,82 @@
+# L outline: the die is W x H, and its north-east quarter (x > W/2, y > H/2) is
+# left to the neighbouring block. The notch loses its rows, takes no cell and is
+# blocked on every layer, so only the L is used.
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set notch_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set notch_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# rows
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  if {$y < $notch_y} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($notch_x - $x) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
+
+# notch blockages
+odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer $notch_x $notch_y [$die xMax] [$die yMax]
+  }
+}
+
+# pin groups
+proc ports_like {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set notch_left [expr {$notch_x / double($dbu)}]
+set notch_bottom [expr {$notch_y / double($dbu)}]
+set band 40.23
+set partition_width 114.48
+set channel 11.88
+
+# l1 link on the notch's horizontal inner edge, spread over the region above u_partition3
+set l1_ports [ports_like $block {l1_*}]
+set start [expr {$notch_left + 2.0}]
+set step [expr {($width - $notch_left - 4.0) / [llength $l1_ports]}]
+set y [expr {$notch_bottom - 0.048}]
+set index 0
+foreach port $l1_ports {
+  set x [expr {round(($start + $step * ($index + 0.5)) / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name $port -layer M5 -location [list $x $y] -pin_size {0.024 0.096}
+  incr index
+}
+
+# candidates and the core clock and reset enter on the band's west edge
+set_io_pin_constraint -pin_names [ports_like $block {clk rst_n cand_*}] -region [format "left:1.0-%.2f" $band]
+
+# batches leave on the south edge, under the banks
+set_io_pin_constraint -pin_names [ports_like $block {batch_*}] -region [format "bottom:20-%.2f" [expr {$width - 20}]]
+
+# apb, scan and test come in on the north edge over the east channel, which carries them down
+set_io_pin_constraint -pin_names [ports_like $block {apb_* scan_* test_mode}] \
+  -region [format "top:%.2f-%.2f" [expr {$partition_width - 50}] [expr {$partition_width + $channel}]]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096 \
+  -exclude [format "top:%.2f-%.2f" $notch_left $width] \
+  -exclude [format "right:%.2f-%.2f" $notch_bottom $height]

@@ -1,0 +1,43 @@
+export PLATFORM = asap7
+export DESIGN_NAME = icf_partition
+export DESIGN_NICKNAME = icf_partition
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+ICF_RTL ?= $(ICF_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(ICF_RTL)/*.sv))
+export SDC_FILE = $(ICF_ROOT)/flow/icf_partition/flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# flag cache SRAMs, timed by the kit's views; our own models stay out of synthesis
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# floorplan
+export DIE_AREA = 0 0 114.48 114.48
+export CORE_AREA = 0.54 0.54 113.94 113.94
+export FOOTPRINT_TCL = $(ICF_ROOT)/flow/icf_partition/pins.tcl
+export POST_FLOORPLAN_TCL = $(ICF_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(ICF_ROOT)/flow/icf_partition/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(ICF_ROOT)/flow/icf_partition/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ICF_ROOT)/flow/post_global_place.tcl
+export POST_RESIZE_TCL = $(ICF_ROOT)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(ICF_ROOT)/flow/connect_supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ICF_ROOT)/flow/connect_supplies.tcl
+export SCAN_CHAINS = 8

@@ -1,0 +1,110 @@
+# Stitch the scan flops into SCAN_CHAINS chains of equal length by placement. The
+# flops are cut into vertical strips of equal count, one a chain, and each chain
+# runs north through the west half of its strip and back south through the east
+# half, so that it starts and ends near the south edge. SDFH has only QN, so every
+# chain inverts at each flop. With SCAN_FIRST set, chain k uses scan_in and
+# scan_out bit SCAN_FIRST + k.
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set first [expr {[info exists ::env(SCAN_FIRST)] ? $::env(SCAN_FIRST) : 0}]
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a port's net past any buffers that the flow put on it
+proc port_input_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${port}_scan"]
+    [$block findBTerm $port] connect $net
+  }
+  return $net
+}
+
+# the input pin that finally drives an output port, past any buffers
+proc port_output_pin {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set pin $bterm
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
+  }
+  return $pin
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [center_of $inst] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set start [expr {$count * $chain / $chains}]
+  set end [expr {$count * ($chain + 1) / $chains}]
+  set strip [lrange $flops $start [expr {$end - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set order [concat \
+    [lsort -integer -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+
+  set bit [expr {$first + $chain}]
+  set previous [port_input_net $block "scan_in\[$bit\]"]
+  foreach entry $order {
+    set inst [lindex $entry 2]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # the chain's end replaces the constant that the RTL put on its scan output
+  set pin [port_output_pin $block "scan_out\[$bit\]"]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $previous
+  if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 1} {
+    foreach iterm [$old getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  lappend lengths [llength $order]
+}
+
+utl::info FLW 902 "scan: $count flops in $chains chains of [join $lengths {, }]"
