@@ -22,7 +22,7 @@ four-state:
 	bash tb/four_state/run.sh
 
 cases:
-	python3 model/gen_cases.py
+	python3 -m model.gen_cases
 
 model-selftest:
 	python3 -m model.selftest
@@ -38,3 +38,19 @@ signoff: part-route top-route
 
 clean:
 	rm -rf build/flow build/check build/signoff
+
+# CI checks on the partition placed through global placement and the top's netlist
+PART_BASE := build/flow/icf_partition/results/asap7/icf_partition/base
+TOP_BASE := build/flow/ibar_icf/results/asap7/ibar_icf/base
+
+.PHONY: part-check part-early top-early
+part-check: part-gpl
+	$(ORFS_PART) vars
+	export FLOW_HOME=$(FLOW_HOME) && . build/flow/icf_partition/objects/asap7/icf_partition/base/vars.sh && \
+	  CHECK_ODB=$(abspath $(PART_BASE))/3_3_place_gp.odb openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl
+
+part-early: part-gpl
+	$(SIGNOFF) run signoff/icf_partition.toml --early $(PART_BASE)/3_3_place_gp.odb -j $(JOBS) --out build/check/early_partition
+
+top-early: top-synth
+	$(SIGNOFF) run signoff/ibar_icf.toml --early $(TOP_BASE)/1_2_yosys.v -j $(JOBS) --out build/check/early_top

@@ -4,8 +4,12 @@ Ibar-ICF design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below is a failing case that was worked
 through the plan. R1 to R10 come from the first review and C1 to C6 from a second
-one. The design in the specification fixes all of them. A run named "bench run X"
-is the top-level testbench run X.
+one. B1 was found by running the testbench. The design in the specification fixes
+all of them except R10, which is open. A run named "bench run X" is the top-level
+testbench run X, and the Murphi models are those of the specification's section on
+model checking. The status gives the result of the named runs on the
+present RTL. The testbench's mutant and coverage runs are not repeated here (see
+the run table).
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +30,7 @@ is the top-level testbench run X.
        the FIFO could not take every lookup in flight, and a survivor with no
        slot waits, which reaches ``cand_ready`` through the credits.
      - bench run batch_stall, bench run random
-     - not yet run
+     - bench runs pass
    * - R2
      - A fill built from the tag row that its miss saw overwrites a later fill
        to the same set, so a line's tag points at another line's records.
@@ -34,7 +38,7 @@ is the top-level testbench run X.
      - Fill in two cycles, reading the row and then writing the merged row with
        the data. A fill of a line already present writes nothing.
      - bench run fill_order, Murphi pipeline model
-     - not yet run
+     - bench run passes, model reports no error
    * - R3
      - Bank choice by rotation ignores the instance, so an instance that always
        arrives on one lane fills one column and its batch closes at 4 entries.
@@ -42,7 +46,7 @@ is the top-level testbench run X.
      - Replaced by group-owned banks (C3). A batch's two columns hold 16 entries
        each and fill to 32.
      - bench run workload, bench run columns
-     - not yet run
+     - bench runs pass
    * - R4
      - A single 12 um spine had to carry 896 partition wires against 578 usable
        tracks.
@@ -50,7 +54,7 @@ is the top-level testbench run X.
      - Band floorplan with every partition pin edge facing south and the upper
        partitions reached on M7 over the lower ones.
      - flow/check_floorplan, top global route
-     - not yet run
+     - floorplan check clean in flow run top-place-1, top not yet routed
    * - R5
      - Shift phases made from a counter's outputs and their inverses leave two
        phases high when ``scan_clk`` stops, so switching ``scan_en`` makes an
@@ -59,7 +63,8 @@ is the top-level testbench run X.
      - Counter held at zero while ``scan_en`` is low, and each phase a gated
        pulse of ``scan_clk``, low whenever ``scan_clk`` is low.
      - scan shift simulation, tb/four_state
-     - not yet written, not yet run
+     - scan shift simulation not yet written, tb/four_state runs with
+       ``scan_en`` low only
    * - R6
      - Tag SRAMs power up random, so a candidate soon after reset reads unknown
        tags and the two lane copies disagree.
@@ -67,7 +72,7 @@ is the top-level testbench run X.
      - Tag initialization of all 128 rows after every core reset, with
        ``cand_ready`` low until every partition is done.
      - tb/four_state, bench run reset_core
-     - not yet run
+     - four-state run and bench run pass
    * - R7
      - A core reset drops fills in flight and their credits never return, so
        after a few resets the link stops.
@@ -75,7 +80,7 @@ is the top-level testbench run X.
      - Core reset restores both credit counts, the L1 resets its end with the
        same reset, and link inputs are ignored until the initialization ends.
      - bench run l1_credit, bench run reset_core, Murphi link model
-     - not yet run
+     - bench runs pass, model reports no error
    * - R8
      - Two lanes missing one cold line in one cycle allocate two entries, and the
        line is fetched twice and evicts a live line.
@@ -83,22 +88,24 @@ is the top-level testbench run X.
      - Each miss is compared with the other lane's miss and with allocations
        still in the pipeline.
      - bench run miss, Murphi pipeline model
-     - not yet run
+     - bench run passes, model reports no error
    * - R9
      - With three lanes, twelve survivors a cycle meet eight banks and two land
        on one bank.
      - medium
      - A group takes at most two survivors a cycle, one to each of its banks,
        whatever ``LANES`` is, and the rest wait.
-     - bench run random with ``LANES`` = 3
-     - not yet run
+     - the batch path's unit runs at ``LANES`` = 3
+     - unit runs only. A top-level run at ``LANES`` = 3 is not yet written,
+       because the testbench may not override parameters.
    * - R10
      - The top's cell and area budgets were a third of what its flops need.
      - medium
      - Budgets recounted from flop counts at real cell areas, and the band's
        height set from what it holds.
      - first synthesis cell count
-     - not yet run
+     - open, the top maps to 47,610 cells against its limit of 36,000 (see
+       the specification's cell budget)
    * - C1
      - A survivor compared one cycle ahead can join a batch that closed in that
        same cycle, so its ray is written into a batch already leaving.
@@ -107,7 +114,7 @@ is the top-level testbench run X.
        corrected by the previous cycle's allocations, so the survivor opens a
        new batch. A closed slot is read only after its last bank write.
      - bench run columns (small age limit)
-     - not yet run
+     - bench run passes
    * - C2
      - With all eight miss entries busy, a ninth missing line has no entry and
        its candidate waits for ever.
@@ -115,7 +122,7 @@ is the top-level testbench run X.
      - The candidate is parked as "no entry" and becomes ready whenever a miss
        entry is free.
      - bench run miss, Murphi pipeline model
-     - not yet run
+     - bench run passes, model reports no error
    * - C3
      - Bank columns shared by all groups cannot take eight survivors a cycle
        when their batches have room in one bank, and eight dependent bank
@@ -124,7 +131,7 @@ is the top-level testbench run X.
      - Each group owns two banks and takes at most two survivors a cycle, one
        to each bank, so the loop chooses between two survivors only.
      - bench run workload (figure), bench run columns
-     - not yet run
+     - bench runs pass
    * - C4
      - BIST leaves valid rows with tag 0x1FFF in the cache and runs while
        candidates still flow.
@@ -133,7 +140,7 @@ is the top-level testbench run X.
        rerun the tag initialization, and the top flushes and drains before its
        banks are tested.
      - bench run apb_bist
-     - not yet run
+     - bench run passes
    * - C5
      - Valid and ready across the register stages of the miss and fill streams
        lose or repeat transfers.
@@ -141,7 +148,7 @@ is the top-level testbench run X.
      - Credits on both streams (``miss_credit``, ``fill_credit``) with buffers
        sized for the round trip.
      - bench run miss, bench run l1_credit, Murphi link model
-     - not yet run
+     - bench runs pass, model reports no error
    * - C6
      - Leaving shift while ``apb_clk`` is high gives the APB registers an extra
        edge through their clock multiplexer.
@@ -149,6 +156,15 @@ is the top-level testbench run X.
      - The tester rule covers ``apb_clk`` as well as ``clk`` and ``scan_clk``.
      - scan shift simulation, the interface's tester rule
      - not yet written
+   * - B1
+     - With ``AGE_LIMIT`` at its earlier reset value of 256, the workload's
+       batches closed by age at 28 to 30 entries, and the rate fell to 7,833
+       candidates per 1,000 cycles.
+     - medium
+     - Reset value 1024, well above the 293 cycles in which a batch of the
+       sustained workload fills.
+     - bench run workload
+     - fixed, 7,990 candidates per 1,000 cycles
 
 Review of the changes
 ---------------------
@@ -179,10 +195,16 @@ instead of two until the nine batches have closed.
        cycle.
      - The group takes one survivor instead of two in that cycle. At full
        survival a group has no spare intake, so the cycle is not made up and
-       ``cand_ready`` soon falls. Bench run workload measures the rate.
+       ``cand_ready`` soon falls. Bench run workload measures it together
+       with W2.
    * - W2
-     - When all 16 slots of a group are in use, a survivor of an instance whose
-       batch has just closed waits until that slot has been read.
-     - Up to five cycles in which the group takes fewer than two survivors,
-       with the same effect as W1. It arises only when a group has 16 live
-       instances.
+     - With 16 instances in a group and 16 slots, every batch that closes full
+       leaves its instance without a slot until the readout frees one, about 7
+       cycles later. The group waits meanwhile, because the survivor at the head
+       of its buffer cannot be placed.
+     - A backlog builds in the survivor buffer and reaches ``cand_ready``
+       through the credits. Bench run workload measures 7,990 candidates per
+       1,000 cycles against 8,000. Open. Two fixes are candidates: survivors of
+       other instances may pass a waiting survivor, or a slot is freed once its
+       first beat has been read, with a proof that a new batch cannot reach the
+       rows not yet read.

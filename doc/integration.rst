@@ -12,7 +12,8 @@ Hand-off views
 --------------
 
 The Makefile builds every view for both levels. None has been built yet, and the
-design is not signed off.
+design is not signed off. The flow has so far taken the partition through
+placement and the top through detailed placement.
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +66,11 @@ rests on them is an estimate.
 Outline and pins
 ----------------
 
-The outline is about 226 x 391 um, with the notch at x > 113 um and y > 195.5 um.
-These sizes are estimates pending the first synthesis. The block routes M1 to M7
-for signals and uses M8 and M9 for power only, so chip signals cannot be routed
-over it.
+The die is now 253.8 x 411.48 um, with the notch at x > 126.9 um and
+y > 205.74 um. The height of the band along the south edge is still to be set from
+the top's next synthesis, so the outline may grow in height before the RTL freeze.
+The block routes M1 to M7 for signals and uses M8 and M9 for power only, so chip
+signals cannot be routed over it.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +78,7 @@ over it.
 
    * - Edge
      - Ports
-   * - west, lowest 60 um
+   * - west, along the band
      - ``cand_*``, ``clk``, ``rst_n``
    * - south
      - ``batch_*``
@@ -112,15 +114,19 @@ any order or together.
      - ``cand_ready`` rises no later than 150 ``clk`` cycles after it rises
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
-     - the core's traffic is not affected
+     - the core's traffic is not affected, and an APB access waits until the
+       second ``apb_clk`` edge after it rises
 
 The L1 must reset its end of the link with the same ``rst_n``. Its reset must
 return its fill credit counter to four, empty its request buffer so that it can
-take four requests, and discard the requests it held. It must leave reset within
-128 ``clk`` cycles after ``rst_n`` rises and send nothing that it took before the
-reset. Anything it sends before the block's tag initialization ends is ignored.
-In operation it must send exactly one fill for each request. The link stays
-enabled through a BIST, because the partitions' drain waits for their fills.
+take four requests, and discard every request it held, both those still in its
+input and those it had accepted and returned a credit for. It must never send a
+fill for any of them. It must leave reset within 128 ``clk`` cycles after
+``rst_n`` rises, and every fill or credit that it sent before the reset must reach
+the block before the block's tag initialization ends, because the block ignores
+the link until then. In operation it must send exactly one fill for each request.
+The link stays enabled through a BIST, because the partitions' drain waits for
+their fills.
 
 Transform fetch must reset with ``rst_n`` or discard a batch's first beat that a
 core reset leaves without its second. Candidates in flight at a core reset are
@@ -151,17 +157,17 @@ BIST tests all 24 macros with March C- in functional mode:
 3. Read STATUS until BIST_DONE is 1.
 4. Read BIST_FAIL. A set bit names a failing macro.
 
-Traffic resumes by itself when ``cand_ready`` rises. Without the drain, a BIST
-takes about 4,000 ``clk`` cycles (3.8 us). The partitions' march on their 256x64
-SRAMs takes 2,560 of them, and the banks' march with two backgrounds 1,280. This
-is an estimate.
+Traffic resumes by itself when ``cand_ready`` rises. In bench run apb_bist, with
+little work to drain, a BIST took about 4,200 ``clk`` cycles (4.0 us) from the
+command. The partitions' part, with their drain and tag initialization, is about
+2,900 cycles, and the banks' march with two backgrounds 1,280.
 
 Power grid
 ----------
 
 The block's top grid has M8 and M9 straps fed by VDD and VSS bumps, each supply on
 a 50 um pitch over the whole outline, the two offset from each other by 25 um.
-That is about 26 bumps of each supply, and the chip's bump plan must place them
+That is about 31 bumps of each supply, and the chip's bump plan must place them
 on this grid. The block's static IR budget is 2.4% of 0.63 V at its measured
 power, from its bumps to its cells, so the chip's drop up to the bumps comes on
 top. The SRAMs draw an estimated 33.6 mW at full rate and 1.2 mW in shift. The

@@ -170,7 +170,8 @@ input or output delay to the named clock. ``LANES`` is 2.
      - 1
      - ``apb_clk``
      - 4.5 ns
-     - high except while the APB logic is in reset
+     - the synchronized APB reset, low in an APB reset and until the second
+       ``apb_clk`` edge after ``apb_rst_n`` rises
    * - ``apb_pslverr``
      - out
      - 1
@@ -357,15 +358,19 @@ link.
 
 The L1 must send exactly one fill for each request, in any order. The block never
 has two requests for one line in flight. A line may be requested again after its
-fill has arrived. A fill that matches no miss entry is dropped and its credit
-returned.
+fill has arrived. At a core reset the L1 must discard every request it holds,
+accepted or not, and never send a fill for it. A fill that matches no miss entry
+writes nothing, and its credit is returned.
 
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition and sits on its south
-edge. The functional budget is the top's share of the flop-to-flop channel path,
-so the partition keeps 273 ps of the period after the uncertainty.
+Every partition port sits on its south edge, and every port except ``test_mode``
+and ``scan_en`` is registered inside the partition. Those two are static test
+controls. They go without a register to the memory wrappers' test bypass and to
+the clock gates' ``SE``, because a register on them would be a scan flop that the
+shift overwrites. The functional budget is the top's share of the flop-to-flop
+channel path, so the partition keeps 273 ps of the period after the uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +510,7 @@ so the partition keeps 273 ps of the period after the uncertainty.
      - 1
      - none
      - static in a mode
-     - as at the top
+     - as at the top, not registered in the partition
    * - ``scan_in``
      - in
      - 8
@@ -552,7 +557,7 @@ position.
    * - fills
      - 2
      - top
-     - ``fill_credit``, one for each fill written, found present or dropped
+     - ``fill_credit``, one for each fill written, found present or unmatched
 
 The partition writes the valid slots of one ``cand_valid`` word into its queue in
 slot order, and they leave in that order. Survivors leave in FIFO order, the older
@@ -562,7 +567,8 @@ partition sends at most one miss request a cycle.
 APB registers
 -------------
 
-Accesses have zero wait states. An access to an address not listed, including
+Outside an APB reset, accesses have zero wait states. An access to an address not
+listed, including
 one with bits 1:0 not zero, completes with ``apb_pslverr`` high, reads 0 and
 writes nothing. A write to a read-only register is ignored without error, and bits
 outside the listed fields read 0.
@@ -607,15 +613,17 @@ raises its acknowledge. A flush closes every open batch at the next batch table
 update. A BIST is taken when ``cand_ready`` is forced low, and a BIST command
 taken while a BIST runs has no effect.
 
-INIT_DONE is high when every partition reports ``init_done`` and no BIST runs. BIST_BUSY is high
-from the BIST command's being taken until the BIST ends. BIST_DONE is high from
+INIT_DONE is high when every partition reports ``init_done`` and BIST_BUSY is
+low, so it reads 0 for the whole of a BIST. BIST_BUSY is high from the BIST
+command's being taken until the BIST ends. BIST_DONE is high from
 the end of a BIST until the next BIST is taken or a core reset. BIST_FAIL (any) is
 the OR of the BIST_FAIL register. The BIST_FAIL register is valid while BIST_DONE
 reads 1, and has no defined value otherwise.
 
 A write to AGE_LIMIT takes effect in the core within five ``clk`` cycles of the
-``apb_clk`` edge that completes it. STATUS follows the core within three
-``apb_clk`` cycles.
+``apb_clk`` edge that completes it. After an APB reset the AGE_LIMIT register's
+reset value of 1024 is sent to the core once. STATUS follows the core within
+three ``apb_clk`` cycles.
 
 Where requests meet
 -------------------
@@ -688,10 +696,12 @@ waits. The ports of the other domain carry on.
        discard such a first beat.
    * - L1 link
      - At a core reset, ``l1_req_valid`` and ``l1_fill_credit`` are low from
-       edge 3 at the latest. ``l1_fill_valid`` and ``l1_req_credit`` are ignored
-       from then until every partition reports ``init_done``. Requests and fills
-       in flight are lost at both ends, and the L1 must reset its end with the
-       same ``rst_n``.
+       edge 3 at the latest. From then until every partition first reports
+       ``init_done``, no request is sent and ``l1_fill_valid`` and
+       ``l1_req_credit`` are ignored. Requests and fills in flight are lost at
+       both ends, and the L1 must reset its end with the same ``rst_n``. Every
+       fill or credit that the L1 had sent before the reset must arrive in that
+       window.
    * - APB
      - At an APB reset, ``apb_pready`` is low from edge 2 at the latest until
        the second ``apb_clk`` edge after ``apb_rst_n`` rises, so a transfer

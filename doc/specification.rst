@@ -61,11 +61,15 @@ Candidate queue
 The queue holds 32 candidates (``CAND_QUEUE_DEPTH``) in eight single-write banks of
 four entries. The valid slots of one transfer are ranked in slot order, and rank r
 is written to bank (w + r) mod 8, where w is the bank after the last one written.
-Each entry therefore needs no eight-input multiplexer. Up to ``LANES`` candidates
-leave a cycle in arrival order, and each freed entry returns one credit
-(``cand_credit``). The queue keeps 54 bits of each candidate, because ray flag bits
-54 and 55 are not used. Instance bits 3:2 are kept, since a partition is not told
-its own index and returns the whole instance ID with each survivor.
+A bank takes at most one candidate a cycle, so its four entries share one input
+multiplexer, and each entry is written through its own clock gate. Up to ``LANES``
+candidates leave a cycle in arrival order, and each freed entry returns one credit
+(``cand_credit``). While the queue holds fewer candidates than there are lanes, the
+lanes past the stored entries take arriving candidates straight from the input
+register. The queue keeps 54 bits of each candidate (bits 53:0), because ray flag
+bits 54 and 55 are not used, and the partition's input register drops them.
+Instance bits 3:2 are kept, since a partition is not told its own index and
+returns the whole instance ID with each survivor.
 
 Flag cache
 ~~~~~~~~~~
@@ -104,52 +108,94 @@ Lane pipeline
 ~~~~~~~~~~~~~
 
 Each lane issues one lookup a cycle. At issue the tag SRAM is read with the set
-(instance bits 10:4). In the next cycle the tags are compared with instance bits
-23:11, and the hit way drives the data SRAM address. In the third cycle the record
-selected by instance bits 1:0 goes through the cull rule, and a survivor is
-registered. A tag read that finds neither way valid with a matching tag is a miss.
+(instance bits 10:4). In the compare stage the tags are compared with instance
+bits 23:11, and the hit way drives the data SRAM address. A tag read that finds
+neither way valid with a matching tag is a miss, and the hit or miss is registered
+at the end of the compare stage. In the select stage the record selected by
+instance bits 1:0 goes through the cull rule, a survivor is registered, and a miss
+is handed to miss tracking. A hit without contention reaches the partition's
+output register four edges after it was taken into the partition's input register.
 
-Issue takes, in order of priority, the two cycles of a fill, then candidates from
-the replay queue that are ready, then new candidates from the queue head. Issue
-also stops while the survivor FIFO could not take every lookup already issued, and
-new candidates issue only while the replay queue can take every candidate already
-past issue.
+Issue takes, in order of priority:
+
+1. F1 and F2 of a fill, which take the issue slots of both lanes,
+2. ready candidates from the replay queue, which take lanes from the top down,
+3. new candidates from the queue head, which take the remaining lanes from lane 0
+   upward in queue order, so lane 0 holds the older of two new candidates.
+
+Lookups of both kinds stop while the survivor FIFO's entries, the lookups in the
+compare and select stages and the survivor register, and ``LANES`` more would
+exceed its 16 entries. A fill never stops for the survivor FIFO. New candidates
+issue only while the free replay places at the start of the cycle number at least
+the new candidates in the compare and select stages plus ``LANES``. A place freed
+by a hit is counted one cycle late, and a replayed candidate keeps its own place,
+so it needs none.
 
 Miss tracking and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Eight miss entries hold the 20-bit partition line addresses (instance bits 23:4)
-that are being fetched. A miss is compared with the entries, with the other lane's
-miss in the same cycle and with the allocations of the cycles still in the
-pipeline, so one line never holds two entries. A miss whose line has no entry
-allocates one and queues the line for ``miss_line``. The request queue has eight
+that are being fetched. The entry of a miss is chosen in the select stage and
+written at the select stage's edge. The miss is compared with the entry table,
+which already holds every allocation of earlier cycles, and lane 1 is also
+compared with lane 0's miss of the same cycle, so one line never holds two
+entries. A miss whose line has no entry allocates the lowest free entry, lane 0
+first, and queues the line for ``miss_line``. The request queue has eight
 places, one for each entry, so it never refuses an allocation. A request leaves it
 only against a miss credit. The ``miss_credit`` port takes the place of a ready
 signal, because a ready signal cannot cross the channel register stages without
 losing or repeating transfers.
 
-Every miss is parked in the 32-entry replay queue, tagged with its entry. When
-all eight entries are busy and the line has none, the candidate is parked with the
-mark "no entry". Such candidates become ready whenever any miss entry is free, and
-on replay they look up again, so they hit, join an entry, or allocate one. When an
-entry is released, its parked candidates become ready. A replayed candidate keeps
-its replay place until it hits, and a second miss parks it again in the same
-place, so a replay never needs a free place. Ready candidates replay in any order.
+Every miss is parked in the 32-entry replay queue (``REPLAY_DEPTH``), tagged with
+its entry. When all eight entries are busy and the line has none, the candidate is
+parked with the mark "no entry". Such candidates become ready in every cycle in
+which an entry is free, and on replay they look up again, so they hit, join an
+entry, or allocate one. When an entry is released, its parked candidates become
+ready. A replayed candidate keeps its replay place until it hits, and a second miss
+parks it again in the same place, so a replay never needs a free place.
+
+.. list-table:: Replay place states
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning
+   * - free
+     - holds no candidate
+   * - waiting
+     - parked on miss entry e, ready when e is released
+   * - no entry
+     - parked with no entry, ready while any entry is free
+   * - ready
+     - may be picked for issue
+   * - in flight
+     - issued as a replay, back to free on a hit or parked again on a miss
+
+Place s belongs to lane group s mod ``LANES``, and each group offers its lowest
+ready place, chosen a cycle ahead from registers. A place made ready by its own
+park waits one more cycle. New misses take the free places picked a cycle ahead,
+lane 0 first.
 
 Fill
 ~~~~
 
 Fills wait in a two-entry fill buffer (``FILL_BUF_DEPTH``) and take two issue
-cycles on both lanes. In F1 both tag copies read the set's row. In F2 the merged
-row is written to both tag copies, and the line to both data copies at way = FIFO
-bit, and the FIFO bit toggles. A fill whose line is already present writes
-nothing. A lookup whose tag read came before F1 reads its data during F1, so it
-still sees the old contents. A miss that meets the line being filled in the
-pipeline goes straight to the replay queue and becomes ready after F2. The entry
-is released after F2 and its parked candidates become ready. A fill that matches
-no entry is dropped. Every fill, written, present or dropped, frees its buffer
-place and returns one ``fill_credit``, which takes the place of a ready signal
-for the same reason as on the miss port.
+cycles on both lanes, F1 and F2 directly after it, and no lookup issues in either.
+In F1 both tag copies read the set's row and the fill's line is looked up in the
+entry table. In F2 the merged row is written to both tag copies, and the line to
+both data copies at way = FIFO bit, and the FIFO bit toggles. A fill whose line is
+already present writes nothing. A second fill's F1 may follow the first fill's F2
+directly. A lookup whose tag read came before F1 reads its data during F1, so it
+still sees the old contents.
+
+The line being filled is the line of any fill in the fill buffer, including the
+one in F1 or F2. Its entry stays live until F2, so a miss on that line finds the
+entry and is parked on it, and it is parked ready when it reaches the select stage
+in the F2 cycle. It cannot replay before F2. The entry is released at F2 and its
+parked candidates become ready. A fill that matches no entry still takes F1 and F2,
+writes nothing and releases nothing. Every fill, written, present or unmatched,
+frees its buffer place and returns one ``fill_credit``, which takes the place of a
+ready signal for the same reason as on the miss port.
 
 Survivor FIFO
 ~~~~~~~~~~~~~
@@ -166,10 +212,11 @@ On ``bist_start`` the partition finishes everything in flight until its queue,
 replay queue, miss entries and survivor FIFO are empty. Fills and credits go on as
 usual meanwhile, and the top sends no candidate after ``bist_start``. The
 partition then runs March C- (10N) on its four SRAMs, reruns the tag
-initialization, and raises ``bist_done`` with one fail bit for each
-SRAM. ``init_done`` is low from
-``bist_start`` until the initialization ends, so no stale tag (such as 0x1FFF with
-valid set) survives a BIST.
+initialization, and raises ``bist_done`` with one fail bit for each SRAM.
+``init_done`` is low from ``bist_start`` until the initialization ends, so no
+stale tag (such as 0x1FFF with valid set) survives a BIST. Without traffic a
+partition's BIST takes about 2,900 cycles, of which 2,560 are the march over 256
+rows and 128 the initialization.
 
 Top
 ---
@@ -182,16 +229,22 @@ queue credit counter for each partition, starting at 32, and ``cand_ready`` is a
 register that is high only when every partition can take eight more candidates,
 so any split of eight is accepted. One register stage carries the candidate word
 and the four masks to the partitions. The top puts the same number of register
-stages (one each way in the RTL) on every path to and from every partition.
+stages (one each way in the RTL) on every path to and from every partition. The
+core reset is the exception, since each partition registers it at its own port.
 
 Survivor return
 ~~~~~~~~~~~~~~~
 
 Survivors pass one channel register stage and enter a 16-entry buffer for their
-partition. The buffer is bypassed when it is empty, and it returns one
-``surv_credit`` for each survivor that leaves it. A survivor that cannot be placed
-waits in the buffer, and the wait reaches the partition through the credits and
-``cand_ready`` through the queue credits.
+partition (``SURV_BUF_DEPTH``). The buffer is built as banks that are written in
+arrival order, two banks of eight entries for ``LANES`` of 1 or 2 and four banks
+of four for ``LANES`` = 3, so each bank takes at most one write and gives at most
+one read a cycle. Every arrival is written, each entry through its own clock gate.
+The group takes the two oldest survivors, straight from the channel register while
+the buffer holds fewer than two, and the read side steps over the entries taken
+that way. One ``surv_credit`` returns for each survivor that the group takes. A
+survivor that cannot be placed waits in the buffer, and the wait reaches the
+partition through the credits and ``cand_ready`` through the queue credits.
 
 Batch table and banks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +300,7 @@ the sustained workload takes to fill. With 16 instances in a group, two survivor
 a cycle and seven in eight candidates surviving, a batch fills in about
 16 x 32 / (2 x 0.875) = 293 cycles. At the earlier value of 256 the workload's
 batches closed by age at 28 to 30 entries and the rate fell to 7,833 candidates
-per 1,000 cycles (see the run table).
+per 1,000 cycles in bench run workload.
 
 A survivor that finds no free slot waits. A closed slot becomes eligible for
 readout only after its last bank write, and a slot is reused only after its rows
@@ -257,14 +310,18 @@ the last read of its rows.
 Readout
 ~~~~~~~
 
-Readouts start one at a time, round robin over the groups that have a slot
-eligible, and at most once every three cycles. A readout reads rows 4s to 4s+3 of
-both banks of the slot's group on four consecutive cycles. Each even row is held,
-and the odd row after it completes a beat, so beat 1 is complete two cycles after
-beat 0. Beats enter a small output FIFO that drives the port, so the two beats of
-a batch leave in order with no beat of another batch between them. The slot is
-freed once its fourth row has been read. Beat j, word k (``batch_data`` bits
-64k+63 to 64k) is:
+Each group offers its oldest closed batch whose last bank write is done.
+Readouts start one at a time, round robin over the groups that offer one, at most
+once every three cycles, and at most once every four cycles for the same group. A
+readout reads rows 4s to 4s+3 of both banks of the slot's group on four consecutive
+cycles. Each even row is held in a register, and the odd row after it completes a
+beat in the output register, so beat 1 follows beat 0 two cycles later. The output
+register is the only beat storage. While it holds a beat that the port has not
+taken, the whole read pipeline stops with the bank reads off, and the banks keep
+their read data, because a bank's output changes only on a read. The two beats of
+a batch therefore leave in order with no beat of another batch between them. The
+slot is freed once its fourth row has been read. Beat j, word k (``batch_data``
+bits 64k+63 to 64k) is:
 
 .. list-table:: Readout word order
    :header-rows: 1
@@ -283,11 +340,12 @@ freed once its fourth row has been read. Beat j, word k (``batch_data`` bits
 
 ``batch_mask`` follows from c0 and c1, because each column fills from entry 0.
 When the bank write that fills a batch's 32nd entry is at edge W and the port is
-idle, the slot becomes eligible at W+1, the readout starts at W+2, and after two
-row reads beat 0 is valid after edge W+4. This is the readout latency R_OUT given
-in the interface specification. Every batch leaves as two beats. At eight
-survivors a cycle and full batches, a batch leaves every four cycles, within the
-readout's rate of one every three, and the port is half busy.
+idle, the batch is offered from edge W, the readout starts at edge W+1, rows 0 and
+1 are read at edges W+2 and W+3, and beat 0 is valid after edge W+4. This is the
+readout latency R_OUT = 4 given in the interface specification. Every batch leaves
+as two beats. At eight survivors a cycle and full batches, a batch leaves every
+four cycles, within the readout's rate of one every three, and the port is half
+busy.
 
 L1 unit and link
 ~~~~~~~~~~~~~~~~
@@ -318,14 +376,20 @@ The link runs on credits in both directions:
        ``l1_fill_credit``
 
 The core reset returns the block's request counter to 4 and empties the fill
-buffers. The L1 must reset its end of the link with the same ``rst_n``, which
-returns its fill counter to 4 and discards the requests it holds. From the core
-reset until every partition first reports ``init_done`` after it, the block
-ignores ``l1_fill_valid`` and ``l1_req_credit``, so a fill or credit that was
-already on its way from the L1 is dropped at both ends. A fill that finds no miss
-entry is dropped with its credit returned. A BIST does not stop the link, because
-the partitions' drain needs their fills and ``init_done`` is low throughout a
-BIST.
+buffers. The link is enabled by a register that is set at the first edge after a
+core reset at which every partition reports ``init_done``, and only the core reset
+clears it. While it is clear, the block sends no request and ignores
+``l1_fill_valid`` and ``l1_req_credit``. A BIST does not stop the link, because
+the partitions' drain needs their fills while their ``init_done`` is low.
+
+The L1 must reset its end of the link with the same ``rst_n``, which returns its
+fill counter to 4. At the reset it must discard every request it holds, both those
+still in its input and those it has accepted and returned a credit for, and it must
+never send a fill for any of them. Every fill or credit in the link's register
+stages at the reset must arrive before the link is enabled, so that it is ignored.
+With such an L1 a fill always finds its miss entry. A fill that finds none is
+still carried through F1 and F2 in its partition, writes nothing and returns its
+credit.
 
 APB registers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,9 +423,9 @@ Latency
 -------
 
 A hit without contention is written to its bank ten edges after the candidate's
-port transfer (edge 0), against the limit of 13 cycles. The three spare cycles
-are kept for register stages that placement may show are needed. Such a stage is
-added to every partition's paths alike.
+port transfer (edge 0), against the limit of 13 cycles, and bench run latency
+measures 10. The three spare cycles are kept for register stages that placement
+may show are needed. Such a stage is added to every partition's paths alike.
 
 .. list-table:: Hit latency
    :header-rows: 1
@@ -414,9 +478,10 @@ credit loop covers is sized for its round trip at full rate.
      - Round trip
      - Size
    * - candidate queue
-     - 8 cycles from a transfer to the use of its returned credit, at two a
-       cycle for a partition, so 16 credits in flight
-     - 16 in flight plus the 8 that ``cand_ready`` keeps is 24, against 32
+     - a credit leaves the counter at the edge after its transfer and is back
+       four edges later, so at two a cycle for a partition 8 credits are out
+     - 8 out plus the 16 that ``cand_ready`` holds back while high (8 for a
+       transfer not yet counted and 8 for the next) is 24, against 32
    * - survivor buffer
      - 7 cycles from a survivor leaving the partition to the reuse of its
        credit, at two a cycle, so 14 credits in flight
@@ -428,8 +493,10 @@ credit loop covers is sized for its round trip at full rate.
 A group takes at most two survivors a cycle, which equals a partition's output at
 ``LANES`` = 2. When every candidate survives, a group has no spare intake, and a
 cycle in which a survivor waits (for a slot in readout, or for the one bank that
-its batch still has room in) is lost for good and soon lowers ``cand_ready``. The
-workload run measures the rate (see the run table).
+its batch still has room in) is lost for good and soon lowers ``cand_ready``.
+Bench run workload measures 7,990 candidates per 1,000 cycles against 8,000. The
+shortfall comes from the slot wait listed as an open weakness in the design review
+record.
 
 Memories
 --------
@@ -503,14 +570,18 @@ Clocks and modes
      - scan shift
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. The shift
-clock generator has a two-bit counter on ``scan_clk`` that is held at zero while
-``scan_en`` is low. Phase N is ``scan_clk`` passed by a clock gate
-(``ICGx1_ASAP7_75t_R``) enabled when the count is N, so each phase is a 0.5 ns
-pulse every 4 ns, every phase is low while ``scan_clk`` is low, and ``shift_clk0``
-gives the first pulse after ``scan_en`` rises. Each generated clock is defined on
-its gate's output.
+clock generator has a two-bit counter on ``scan_clk`` that is cleared
+asynchronously while ``scan_en`` is low (``DFFASRHQNx1``, not a scan flop), so a
+shift always starts on phase 0, even when ``scan_clk`` stopped in mid-sequence.
+Phase N is ``scan_clk`` passed by a clock gate (``ICGx1_ASAP7_75t_R``, with
+``SE`` tied low) enabled when the count is N, so each phase is a 0.5 ns pulse
+every 4 ns, every phase is low while ``scan_clk`` is low, and ``shift_clk0`` gives
+the first pulse after ``scan_en`` rises. Each generated clock is defined on its
+gate's output.
 
-Clock multiplexers in the top, selected by ``scan_en``, feed each domain:
+Clock multiplexers in the top, selected by ``scan_en``, feed each domain. Each is
+an ``INVx1_ASAP7_75t_R`` and an ``AO22x1_ASAP7_75t_R`` instantiated in the RTL, so
+synthesis cannot restructure the clock path.
 
 .. list-table::
    :header-rows: 1
@@ -563,11 +634,11 @@ Resets
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active
 low and asynchronous at the port. Each is synchronized by two stages on its own
 clock and used synchronously, because no ASAP7 scan flop has an asynchronous
-reset. The first stage clears with the port, so a reset asserts at the first or
-second edge and releases two edges after the port rises. In test mode the port
-drives the reset directly. The partitions take the top's synchronized core reset
-through the channel register stage and register it at their port, so their reset
-follows the top's by two edges. The clocks must run during a reset.
+reset. Both stages sample the port, so a reset asserts at the first or second edge
+at which the port is low and releases two edges after the port rises. In test mode
+the port drives the reset directly. The partitions take the top's synchronized
+core reset without a channel stage and register it at their port, so their reset
+follows the top's by one edge. The clocks must run during a reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``cand_ready``
 and ``batch_valid`` are low, the link inputs are ignored and ``l1_req_valid`` is
@@ -602,15 +673,18 @@ at which it is low:
    * - 1, 2
      - the synchronizer asserts (the first sample may resolve either way)
    * - 3
-     - the top's registers, including its channel stages, are cleared
-   * - 4, 5
-     - the reset crosses the channel stage and the partition's port register
-   * - 6
+     - the top's registers, including its channel stages, are cleared, and the
+       partitions' port registers take the reset
+   * - 4
      - the partitions' registers, including their output registers, are cleared
-   * - 7
-     - the top's channel registers hold the cleared partition outputs
+   * - 5 to 7
+     - spare, so that a channel stage can be added on the reset path without
+       changing the minimum
    * - 8
      - one cycle for the asynchronous fall of ``rst_n`` between edges
+
+At the release the top leaves reset one edge before the partitions, while their
+outputs are still cleared.
 
 APB reset
 ~~~~~~~~~
@@ -625,7 +699,9 @@ Traffic on the candidate, batch and L1 ports goes on unchanged.
 synchronizer, the third clears the APB registers and drops a held command request,
 and in the fourth the core sees the request low and drops its acknowledge, which
 takes at most four ``clk`` cycles (3.8 ns). The APB side therefore leaves reset
-with the handshake idle.
+with the handshake idle. ``apb_pready`` is the synchronized APB reset itself. It is
+low from the first or second ``apb_clk`` edge at which ``apb_rst_n`` is low until
+the second edge after ``apb_rst_n`` rises, so an access in that window waits.
 
 Test
 ----
@@ -634,10 +710,19 @@ Every flop is a scan flop except the shift clock counter and the first stage of
 each synchronizer. There are eight chains in each partition and eight in the top,
 balanced to within 2% at each level, with 40 scan inputs and outputs at the top.
 No chain crosses levels or phases, so none needs a lockup latch. If balancing ever
-makes a chain cross phases, a lockup latch (``DLLx1``) is inserted there. Clock
-gates use ``ICGx1_ASAP7_75t_R`` with ``SE`` driven by ``scan_en``. Scan is inserted
-by the flow's own script, which swaps flops for ``SDFH`` cells and stitches by
-placement.
+makes a chain cross phases, a lockup latch (``DLLx1``) is inserted there. Scan is
+inserted by the flow's own script, which swaps flops for ``SDFH`` cells and
+stitches by placement.
+
+Clock gates use ``ICGx1_ASAP7_75t_R`` with ``SE`` driven by ``scan_en``, except
+the four of the shift clock generator. The partition has 102, one on each storage
+row: 32 in the queue, 32 in the replay queue, 16 in the miss tracker, 2 in the
+fill buffer, 16 in the survivor FIFO and one on each SRAM wrapper's bypass
+register. ``test_mode`` and ``scan_en`` enter the partition without a register and
+go straight to the wrappers' bypass and the gates' ``SE``. This is the one
+exception to the registered partition ports. A register on either would be a scan
+flop whose value the shift overwrites, and both are static within a mode and set
+by case analysis in each mode's constraints, so they need no register for timing.
 
 Capture runs at speed, and the wrappers' test bypass keeps the SRAM outputs away
 from the scan flops. At-speed capture is needed for faults that only a two-pattern
@@ -653,18 +738,17 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition sizes are estimates pending the first synthesis. About 4,400 scan
-flops (0.3645 um2 each) and 19,600 other cells (about 0.07 um2) come to 2,976 um2,
-or 3,422 um2 with 15% for the clock tree and repair. The four SRAMs add 2,127 um2.
-At 54% utilization the core is 10,276 um2, or about 101 x 101 um. Each further
-1,000 flops adds about 780 um2 of core. The storage that the queue, the replay
-queue and the survivor FIFO need is already about 4,300 bits, so the flop count
-is more likely to grow than to shrink.
+The partition's core is sized from its cells as placed in flow run part-place-1.
+The standard cells (4,761 um2), the taps (59 um2) and the four SRAMs (2,127 um2)
+come to 6,947 um2, so at 54% utilization the core is 12,865 um2, or 113.4 x
+113.4 um in a die of 114.48 um square. Flow run part-place-2 placed the partition
+in it at 53.4% with 6,117 scan flops.
 
 The four SRAMs lie in a row along the north edge, opposite the pins, each with its
 pin edge toward its lane's logic. The candidate queue, the survivor FIFO and the
 port registers sit at the south edge, and the lanes between. Every port is on the
-south edge and registered inside. The partition routes M1 to M6.
+south edge and registered inside, except ``test_mode`` and ``scan_en``. The
+partition routes M1 to M6.
 
 Top
 ~~~
@@ -689,13 +773,16 @@ and ``u_partition0`` stand on ``u_partition2`` in turn.
         | band: input registers, survivor buffers, batch table, banks |
         +-------------------------------------------------------------+ y=0
 
-The band's height t follows from what it holds. The top counts about 10,600 flops
-and 18,100 other cells (see the cell budget), or 5,900 um2 with the tree and
-repair. The L1 unit, the APB slave, the BIST sequencer and the clock and reset
-logic (565 um2) sit in the region above ``u_partition3``. The band holds the rest
-and the eight banks (1,873 um2), 7,208 um2 in all, so at 54% it needs 13,350 um2,
-and t = 60 um over the width of 226 um. This figure is an estimate pending the
-first synthesis, and the floorplan takes t as a parameter.
+The band's height t follows from what it holds, and the floorplan takes it as a
+parameter. The L1 unit, the APB slave, the BIST sequencer and the clock and reset
+logic sit in the region above ``u_partition3`` and the band holds the rest. The
+flow now uses t = 40.23 um. Flow run top-place-1, made before the top's survivor
+buffers and readout were reduced, found the band too full. The reduced top maps
+to about 6,700 um2 of cells with 10,244 flops (see the cell budget). With 15% for
+the tree and repair and the eight banks (1,873 um2) that is about 9,600 um2, or
+17,800 um2 at 54%. A band that held it all would need t of about 70 um over the
+width of 252.72 um, less what the region above ``u_partition3`` takes. t is to be
+set from the next top synthesis.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -705,23 +792,25 @@ first synthesis, and the floorplan takes t as a parameter.
      - Value
      - Derivation
    * - partition a x b
-     - 101 x 101 um
-     - from 54% utilization
+     - 114.48 x 114.48 um
+     - the partition's die
    * - channel c
-     - 12 um
-     - the limit for top channels
+     - 11.88 um
+     - 44 cell rows, within the limit of 12 um for top channels
    * - band t, halo h
-     - 60 um, 4 um
-     - band contents at 54%
+     - 40.23 um, 2.97 um
+     - the flow's present value of t
    * - W
-     - 226 um
+     - 252.72 um
      - 2a + 2c
    * - H
-     - 391 um
+     - 410.4 um
      - t + h + 3b + 2c
    * - area
-     - 66,300 um2
+     - 77,800 um2
      - three quarters of W x H
+
+The die is 0.54 um larger than this core on every side.
 
 M7 is vertical and belongs to the top over the partitions. The wires of
 ``u_partition1`` leave its pins in ch12 and run down to the band on M7 over
@@ -731,11 +820,11 @@ the pins of ``u_partition1`` in ch12 and goes on to those of ``u_partition0`` in
 ch01. No east-west top wire crosses a partition.
 
 A partition has 228 private signal pins besides the 448 broadcast pins. Across
-101 um, M7 (64 nm pitch) has 1,578 tracks. Over ``u_partition2`` the top needs
-448 + 2 x 228 = 904 wires, or 57% before the power straps, and over
-``u_partition1`` 676, or 43%. A 12 um channel holds 44 cell rows. A register stage
-for the paths of ``u_partition0``, if placement needs it in ch12, takes about
-660 flops, or 20% of the channel's row length.
+113.4 um, M7 (64 nm pitch) has 1,771 tracks. Over ``u_partition2`` the top needs
+448 + 2 x 228 = 904 wires, or 51% before the power straps, and over
+``u_partition1`` 676, or 38%. A register stage for the paths of
+``u_partition0``, if placement needs it in ch12, takes about 660 flops, or 18% of
+the channel's row length.
 
 The east channel (x from a to a + c) runs from the north edge down to the band and
 separates ``u_partition2`` from ``u_partition3``. It is the only channel that
@@ -774,7 +863,7 @@ The partition has M1 and M2 rails, M5 straps, and M6 straps that are its supply
 pins. A grid of M5 straps crosses the SRAMs' M4 rails. The top adds M7 straps,
 which join the partitions' M6 pins, and M8 and M9 straps fed by VDD and VSS
 bumps, each on a 50 um pitch over the whole outline and offset from each other by
-25 um, so there are about 26 bumps of each supply.
+25 um, so there are about 31 bumps of each supply.
 
 The static IR limit is 3% per rail at 1.25 times the power. Static drop scales
 with current, so the limit is 2.4% at the measured power. Because the drops of
@@ -787,103 +876,133 @@ and 1.2 mW in shift.
 Cell budget
 -----------
 
-These counts are estimates. The first synthesis reports each unit at both levels,
-and the sizes above are then set from it. At most 32% of the cells may be SLVT,
-and flops and clock buffers are LVT or RVT.
+The requirements estimate 24,000 cells for a partition and 18,000 for the top,
+114,000 in all, and the sign-off limits are twice the estimates (48,000 and
+36,000). At most 32% of the cells may be SLVT, and flops and clock buffers are LVT
+or RVT.
+
+The tables give the plan's budget beside the first mapped counts of the RTL, made
+with Yosys at the ASAP7 cells with each unit kept as its own module. These counts
+are estimates before placement. Unit counts come from the unit's own module and do
+not add up exactly to the total.
 
 .. list-table:: Partition
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Unit
-     - Cells
+     - Plan
+     - Mapped
    * - candidate queue
      - 6,000
-   * - lanes
+     - 7,727
+   * - lanes with cull test (2)
      - 3,000
-   * - miss tracking and replay
+     - 730
+   * - miss tracking and replay (replay queue 8,172, miss tracker 2,629)
      - 6,000
+     - 10,801
    * - survivor FIFO
      - 1,500
-   * - SRAM wrappers
+     - 3,546
+   * - SRAM wrappers (4)
      - 2,000
+     - 1,918
    * - BIST
      - 1,000
-   * - port registers
+     - 373
+   * - port and boundary registers
      - 3,000
-   * - rest
+     - about 660
+   * - rest (fill 570, issue 309)
      - 1,500
+     - 879
    * - total
      - 24,000
+     - about 26,600, of which 6,117 flops
 
-.. list-table:: Top
+.. list-table:: Top, with the partitions and banks as black boxes
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 50 25 25
 
    * - Unit
-     - Flops
-     - Other
-     - Cells
+     - Plan
+     - Mapped
    * - input stage and credit counters
-     - 480
-     - 400
      - 880
-   * - broadcast register stage
-     - 480
-     - 300
-     - 780
-   * - other channel stages
-     - 810
-     - 100
-     - 910
-   * - survivor buffers (4 x 16 x 40 bits)
-     - 2,560
-     - 3,200
+     - 823
+   * - broadcast and other channel register stages
+     - 1,690
+     - in the total only
+   * - survivor buffers, as survivor return (4)
      - 5,760
-   * - group input registers and slot compare
-     - 450
-     - 4,400
-     - 4,850
-   * - batch table (64 slots)
-     - 2,940
-     - 5,200
-     - 8,140
-   * - bank wrappers, write path, readout and output
-     - 1,840
-     - 2,700
-     - 4,540
+     - 8,016 (4 x 2,004)
+   * - batch table with group registers and slot compare, as batch groups (4)
+     - 12,990
+     - 29,744 (4 x 7,436)
+   * - readout
+     - 4,540, with the bank wrappers
+     - 1,852
+   * - bank wrappers (8)
+     -
+     - 5,424 (8 x 678)
    * - L1 unit
-     - 800
-     - 700
      - 1,500
-   * - APB, crossings, BIST, clocks and resets
-     - 200
-     - 1,100
+     - 3,461
+   * - APB, crossings, BIST sequencer, clocks and resets
      - 1,300
+     - 923 (BIST sequencer 640, APB 283)
    * - total
-     - 10,560
-     - 18,100
      - 28,660
+     - 47,610, of which 10,244 flops
+
+The partition is 11% over the estimate. Its storage is where the plan fell short.
+The candidate queue and the replay queue each hold 32 candidates of 54 bits, and
+the survivor FIFO 16 survivors of 40 bits, so these three units alone hold about
+4,400 flops. The lanes, the BIST and the port registers came in well under their
+budgets.
+
+The top is 2.6 times the estimate and 1.3 times its sign-off limit. The batch
+groups make up most of the excess. Each holds 16 slots with their keys, counts,
+age counters and age order, the slot compare a cycle ahead for two survivors and
+the placement of two survivors a cycle. With four partitions at about 26,600 the
+block comes to about 154,000 cells against the estimate of 114,000.
+
+The flow's own synthesis (ORFS, with the abc speed script) gives more cells. In
+flow run part-synth-1 the partition mapped to 39,651 cells, which fall to 31,152
+as placed in part-place-2, with 18.1% SLVT. Flow run top-synth-1 gave 87,289 cells
+for the top, but it was made before the survivor buffers and the readout were
+reduced, and the reduced top has not yet been through the flow's synthesis.
+
+``LANES`` is 2. It gives exactly the 24 macros of the requirements (four SRAMs in
+each of the four partitions and eight banks), and it is the smallest legal value
+that sustains eight candidates a cycle, since ``LANES`` = 1 gives four.
+``LANES`` = 3 cannot raise the rate, because the port carries eight candidates and
+a group takes two survivors a cycle, and it would add eight SRAMs and a third lane
+of logic in every partition, moving the block further from the estimate.
 
 Model checking
 --------------
 
-The miss and fill link and the partition's lookup pipeline are model-checked in
-Murphi (``make model``) before their RTL is final. The link model has two
-partitions, three lines, two miss entries and buffers and credits of one, with the
-channel registers as separate places, and a core reset in any state. It checks
-credit conservation in every counter, that every sent miss is owed a fill, and
-that every miss entry is answered once resets stop. In it, the L1 forgets the
-requests it held at the reset, and a fill or credit already on its way arrives
-during the initialization and is dropped. The pipeline model is to cover two lanes,
-the miss entries, the replay queue and the two fill cycles, and is to check that
-no line holds two entries and that every parked candidate hits in the end. It is
-not yet written. Neither model covers data values, the batch table or the APB
-side. Their results, and a test for each counterexample, are listed in the design
-review record.
+The miss and fill link and the partition's lookup pipeline are checked by two
+Murphi models (``make model``, outside CI). The link model has two partitions,
+three lines, two miss entries each and every credit count 1, with the channel
+register stages as separate places and a core reset in any state. The pipeline
+model has two lanes, one set of two ways, three lines, two miss entries, two or
+three replay places, one fill place and four candidates. Wider runs take every
+credit count to 2 and five candidates. The models found the rules given under
+miss tracking, fill and the L1 link above, and with them they report no error.
+
+The link model leaves out the lane pipeline, the candidate and survivor paths,
+BIST and the four-deep counts of the design. The pipeline model leaves out the
+queue's banks, the survivor FIFO (a stall input only), the cull rule, more than
+one set, the request queue and miss credits, resets, BIST and ``LANES`` of 1 or
+3. Neither covers data values beyond a line's own number, the batch table or the
+APB side. The models' description (Murphi models, sections Running and Limits)
+gives the sizes, results and limits in full, and a testbench scenario for each
+counterexample.
 
 RTL freeze
 ----------
 
-The RTL is not yet frozen. The sizes and budgets above stay estimates until the
-first synthesis, and the outline joins the sign-off limits at the freeze.
+The RTL is not yet frozen. The outline joins the sign-off limits at the freeze.

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/ibar_icf/results/asap7/ibar_icf/base/1_synth.v"
+synth = "build/flow/ibar_icf/results/asap7/ibar_icf/base/1_2_yosys.v"
 odb = "build/flow/ibar_icf/results/asap7/ibar_icf/base/6_final.odb"
 gds = "build/flow/ibar_icf/results/asap7/ibar_icf/base/6_final.gds"
 
@@ -23,7 +23,7 @@ sdc = ["constraints/ibar_icf.capture.sdc"]
 name = "icf_partition"
 lef = "build/flow/icf_partition/results/asap7/icf_partition/base/icf_partition.lef"
 gds = "build/flow/icf_partition/results/asap7/icf_partition/base/6_final.gds"
-lib = { slow = "build/flow/icf_partition/views/icf_partition_slow.lib", fast = "build/flow/icf_partition/views/icf_partition_fast.lib" }
+lib = { slow = "build/flow/icf_partition/results/asap7/icf_partition/base/icf_partition_typ.lib" }
 report = "build/signoff/icf_partition/report.json"
 
 [[macro]]

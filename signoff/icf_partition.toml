@@ -2,7 +2,7 @@ include = "signoff/icf_partition.limits.toml"
 design = "designs/icf_partition.json"
 
 [files]
-synth = "build/flow/icf_partition/results/asap7/icf_partition/base/1_synth.v"
+synth = "build/flow/icf_partition/results/asap7/icf_partition/base/1_2_yosys.v"
 odb = "build/flow/icf_partition/results/asap7/icf_partition/base/6_final.odb"
 gds = "build/flow/icf_partition/results/asap7/icf_partition/base/6_final.gds"
 
