@@ -315,10 +315,12 @@ Readouts start one at a time, round robin over the groups that offer one, at mos
 once every three cycles, and at most once every four cycles for the same group. A
 readout reads rows 4s to 4s+3 of both banks of the slot's group on four consecutive
 cycles. Each even row is held in a register, and the odd row after it completes a
-beat in the output register, so beat 1 follows beat 0 two cycles later. The output
-register is the only beat storage. While it holds a beat that the port has not
-taken, the whole read pipeline stops with the bank reads off, and the banks keep
-their read data, because a bank's output changes only on a read. The two beats of
+beat in the output register, so beat 1 follows beat 0 two cycles later. A beat
+that finds the output register held by the port goes into one skid entry. While
+the skid entry is full, the whole read pipeline stops with the bank reads off, and
+the banks keep their read data, because a bank's output changes only on a read.
+``batch_ready`` therefore loads only the output register and the skid entry, and
+reaches no deeper logic within its 470 ps input delay. The two beats of
 a batch therefore leave in order with no beat of another batch between them. The
 slot is freed once its fourth row has been read. Beat j, word k (``batch_data``
 bits 64k+63 to 64k) is:

@@ -33,8 +33,10 @@ module icf_batch_readout
   // beats, beat 1 two cycles after beat 0. A full batch is offered on the edge of its last bank
   // write, so with the port idle beat 0 is valid four edges later (start, two row reads, push).
   // A new batch starts at least three cycles after the last, so at most one row is captured and
-  // one beat is pushed in any cycle. While the port holds a beat, the whole read pipeline stops
-  // and the banks keep their read data, because the bank output changes only on a read.
+  // one beat is pushed in any cycle. A beat that finds the output register held goes to the skid
+  // entry, and the read pipeline stops only while the skid entry is full. This keeps batch_ready
+  // off everything but the output and skid load enables. While the pipeline is stopped, the banks
+  // keep their read data, because a bank's output changes only on a read.
   localparam int STAGES = 5;
   localparam int BEAT_WORD = INSTANCE_BITS + BEAT_ENTRIES + BEAT_BITS;
   localparam int INFO_BITS = KEY_BITS + 2 * COUNT_BITS;
@@ -53,10 +55,13 @@ module icf_batch_readout
   logic [1:0]               last_group_q;
   logic [2*BANK_BITS-1:0]   hold_q;
 
-  // output register
+  // output register and skid entry
   logic                     out_valid_q;
   logic                     out_last_q;
   logic [BEAT_WORD-1:0]     out_q;
+  logic                     skid_valid_q;
+  logic                     skid_last_q;
+  logic [BEAT_WORD-1:0]     skid_q;
 
   logic                     stall;
   logic                     can_start;
@@ -68,7 +73,10 @@ module icf_batch_readout
   logic                     capture;
   logic                     capture_clk;
   logic                     push;
-  logic                     push_clk;
+  logic                     out_load;
+  logic                     out_clk;
+  logic                     skid_load;
+  logic                     skid_clk;
   logic                     push_last;
   logic [1:0]               push_group;
   logic [2*BANK_BITS-1:0]   capture_rdata;
@@ -79,7 +87,7 @@ module icf_batch_readout
   logic [BEAT_ENTRIES-1:0]  push_mask;
   logic [BEAT_WORD-1:0]     push_word;
 
-  assign stall = out_valid_q & !batch_ready;
+  assign stall = skid_valid_q;
 
   // start, round robin over groups
   always_comb begin
@@ -234,26 +242,46 @@ module icf_batch_readout
 
   assign push_word = {push_key[KEY_BITS-1:2], push_group, push_key[1:0], push_mask, push_rdata[2*BANK_BITS-1:BANK_BITS], hold_q[2*BANK_BITS-1:BANK_BITS], push_rdata[BANK_BITS-1:0], hold_q[BANK_BITS-1:0]};
 
-  // output register
-  icf_clock_gate u_push_gate (
+  // output register and skid entry
+  assign out_load = (skid_valid_q | push) & (!out_valid_q | batch_ready);
+  assign skid_load = push & out_valid_q & !batch_ready;
+
+  icf_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (push),
+    .enable  (out_load),
     .scan_en (scan_en),
-    .gclk    (push_clk)
+    .gclk    (out_clk)
   );
 
-  always_ff @(posedge push_clk) begin
-    out_q <= push_word;
+  always_ff @(posedge out_clk) begin
+    out_q <= skid_valid_q ? skid_q : push_word;
+  end
+
+  icf_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= push_word;
+    skid_last_q <= push_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_last_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end
-    else if (!stall) begin
-      out_valid_q <= push;
-      out_last_q <= push & push_last;
+    else if (!out_valid_q | batch_ready) begin
+      out_valid_q <= skid_valid_q | push;
+      out_last_q <= skid_valid_q ? skid_last_q : push & push_last;
+      skid_valid_q <= 1'b0;
+    end
+    else if (push) begin
+      skid_valid_q <= 1'b1;
     end
   end
 
