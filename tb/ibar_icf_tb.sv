@@ -17,6 +17,10 @@ module ibar_icf_tb;
   // core cycles that a command takes from its apb write to the end of its handshake
   localparam int SWEEP_CYCLES = 72;
 
+  // a BIST without traffic marches 256 partition rows, initializes 128 tag rows and then
+  // marches 64 bank rows with two backgrounds, March C- taking ten cycles a row
+  localparam int BIST_MIN_CYCLES = 10 * 256 + 128 + 2 * 10 * 64;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_AGE_LIMIT = 12'h008;
@@ -133,6 +137,9 @@ module ibar_icf_tb;
   bit started = 1'b0;
   bit ready_since_rise = 1'b0;
   bit bist_after_reset = 1'b0;
+  bit previous_ready = 1'b0;
+  longint unsigned release_after = 0;
+  longint unsigned release_edge = 0;
   int ready_low_count = 0;
 
   // candidate driver
@@ -229,6 +236,7 @@ module ibar_icf_tb;
   localparam int AGE_LIMIT_RESET = 1024;
   logic [31:0] age_limit_written = AGE_LIMIT_RESET;
   logic [23:0] age_instance = 24'h0;
+  longint unsigned age_write_edge = 0;
 
   // pseudo-random numbers, the same in every simulator
   function automatic logic [31:0] rand32();
@@ -529,6 +537,9 @@ module ibar_icf_tb;
       fail($sformatf("cand_ready is still low %0d cycles after rst_n rises", READY_AFTER_RESET));
     if (rst_n && !s_cand_ready)
       ready_low_count++;
+    if (rst_n && s_cand_ready && !previous_ready && release_edge == 0 && cycle > release_after)
+      release_edge = cycle;
+    previous_ready = rst_n && s_cand_ready;
 
     batch_step(previous_rst);
     l1_step();
@@ -829,6 +840,11 @@ module ibar_icf_tb;
       apb_low_edges = 0;
       apb_high_edges++;
     end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr == ADDR_AGE_LIMIT)
+      age_write_edge = cycle;
   end
 
   // one process drives the apb port; tasks queue their transfers to it
@@ -1352,6 +1368,66 @@ module ibar_icf_tb;
     for (int count = 0; count < 4; count++)
       inject_line.push_back(b[23:2]);
     drain(20000);
+
+    // lines whose tags differ from a resident line's in exactly one bit, for each way and tag bit
+    core_reset(RESET_CYCLES);
+    wait_ready(READY_AFTER_RESET);
+    link_defaults();
+    near_tag_round(0);
+    near_tag_round(1);
+    near_tag_round(2);
+    near_tag_round(3);
+  endtask
+
+  // sets 8 + k hold the base line in way 0, sets 24 + k hold it in way 1 behind a filler
+  function automatic logic [21:0] near_tag_line(int partition, int bit_index, int way, int kind);
+    logic [12:0] tag;
+    tag = 13'h0B5A;
+    if (kind == 1)
+      tag ^= 13'd1 << bit_index;
+    if (kind == 2)
+      tag = ~tag;
+    return {tag, 7'(8 + 16 * way + bit_index), 2'(partition)};
+  endfunction
+
+  // round 0 fills base and filler lines, 1 the near lines of way 0 and base lines of way 1,
+  // 2 the near lines of way 1, and round 3 expects every base and near line to hit
+  task automatic near_tag_round(int round);
+    logic [21:0] sent[$];
+    logic [21:0] wanted[$];
+    logic [21:0] line;
+    clear_requests();
+    /* verilator unroll_disable */
+    for (int partition = 0; partition < 4; partition++)
+      for (int bit_index = 0; bit_index < 13; bit_index++) begin
+        sent.delete();
+        case (round)
+          0: begin
+            sent.push_back(near_tag_line(partition, bit_index, 0, 0));
+            sent.push_back(near_tag_line(partition, bit_index, 1, 2));
+          end
+          1: begin
+            sent.push_back(near_tag_line(partition, bit_index, 0, 1));
+            sent.push_back(near_tag_line(partition, bit_index, 1, 0));
+          end
+          2: sent.push_back(near_tag_line(partition, bit_index, 1, 1));
+          default: begin
+            for (int way = 0; way < 2; way++)
+              for (int kind = 0; kind < 2; kind++)
+                sent.push_back(near_tag_line(partition, bit_index, way, kind));
+          end
+        endcase
+        foreach (sent[index]) begin
+          line = sent[index];
+          send_one({line, 2'(bit_index % 4)}, 8'hFF, 8'h00, (bit_index + index) % 8);
+          if (round < 3)
+            wanted.push_back(line);
+        end
+      end
+    wait_sent(5000);
+    wait_quiet(60, 10000);
+    expect_requests(wanted, $sformatf("near tags round %0d", round));
+    drain(5000);
   endtask
 
   task automatic test_batch_stall();
@@ -1575,6 +1651,22 @@ module ibar_icf_tb;
     note($sformatf("BIST took about %0d core cycles", cycle - command_cycle));
   endtask
 
+  // the first rise of cand_ready once a BIST has begun marks its end
+  task automatic watch_release();
+    release_after = cycle + 200;
+    release_edge = 0;
+  endtask
+
+  task automatic check_bist_length(longint unsigned command_cycle, string what);
+    if (release_edge == 0)
+      fail($sformatf("%s: cand_ready never rises after the BIST", what));
+    else if (release_edge < command_cycle + longint'(BIST_MIN_CYCLES))
+      fail($sformatf("%s: cand_ready rises %0d cycles after the BIST command, a full march takes at least %0d",
+                     what, release_edge - command_cycle, BIST_MIN_CYCLES));
+    else
+      note($sformatf("%s: cand_ready released %0d cycles after the command", what, release_edge - command_cycle));
+  endtask
+
   task automatic bist_and_wait(output logic [31:0] status);
     longint unsigned command_cycle;
     apb_write(ADDR_CTRL, 32'h2);
@@ -1596,6 +1688,43 @@ module ibar_icf_tb;
              || batch_first_edges[0] > start_edge + longint'(limit) + HIT_LATENCY_LIMIT + R_OUT + 16)
       fail($sformatf("%s: the batch leaves %0d cycles after its candidate with AGE_LIMIT %0d", what,
                      batch_first_edges[0] - start_edge, limit));
+  endtask
+
+  // an AGE_LIMIT write below the age of an open batch closes it after the same delay,
+  // whichever way the write turns the register's toggle
+  task automatic check_age_load_delay();
+    int delay;
+    int shortest;
+    int longest;
+    shortest = 1 << 30;
+    longest = 0;
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 8; trial++) begin
+      // three writes a trial, so the measured write turns the toggle up and down in turn
+      apb_write(ADDR_AGE_LIMIT, 32'd0);
+      apb_write(ADDR_AGE_LIMIT, 32'd0);
+      cycles(40);
+      clear_batches();
+      send_one(age_instance, 8'hFF, 8'h00, 3);
+      wait_sent(200);
+      cycles(150 + 7 * trial);
+      if (batch_sizes.size() != 0)
+        fail("age load: a batch closes although AGE_LIMIT is 0");
+      apb_write(ADDR_AGE_LIMIT, 32'd20);
+      cycles(80);
+      if (batch_sizes.size() != 1) begin
+        fail($sformatf("age load trial %0d: %0d batches close after AGE_LIMIT drops below their age", trial,
+                       batch_sizes.size()));
+      end else begin
+        delay = int'(batch_first_edges[0] - age_write_edge);
+        shortest = delay < shortest ? delay : shortest;
+        longest = delay > longest ? delay : longest;
+      end
+    end
+    // the write's apb_clk edge falls anywhere within a clk cycle, so the delays may differ by one
+    if (longest - shortest > 1)
+      fail($sformatf("age load: a batch leaves %0d to %0d cycles after the AGE_LIMIT write", shortest, longest));
+    note($sformatf("age load: batches leave %0d to %0d cycles after the AGE_LIMIT write", shortest, longest));
   endtask
 
   task automatic warm_age_instance();
@@ -1678,6 +1807,7 @@ module ibar_icf_tb;
     check_age_close(200, "age 200");
     set_age_limit(1);
     check_age_close(1, "age 1");
+    check_age_load_delay();
     set_age_limit(256);
 
     // BIST of all 24 macros in mid-traffic, with apb accesses and commands while it runs
@@ -1688,6 +1818,7 @@ module ibar_icf_tb;
     cycles(200);
     apb_write(ADDR_CTRL, 32'h2);
     command_cycle = cycle;
+    watch_release();
     fork
       wait_bist(command_cycle, status);
       begin
@@ -1702,6 +1833,7 @@ module ibar_icf_tb;
       end
     join
     probe_enable = 1'b0;
+    check_bist_length(command_cycle, "BIST in mid-traffic");
     if (status[3])
       fail("STATUS.BIST_FAIL is set");
     apb_expect(ADDR_BIST_FAIL, 32'd0, 32'h00FF_FFFF);
@@ -1736,9 +1868,19 @@ module ibar_icf_tb;
     // a second BIST, with FLUSH and BIST merged in one write
     apb_write(ADDR_CTRL, 32'h3);
     command_cycle = cycle;
+    watch_release();
     wait_bist(command_cycle, status);
+    check_bist_length(command_cycle, "second BIST");
     wait_ready(400);
     drain(5000);
+
+    // a third BIST right after the second, so no march starts from the state of the one before
+    apb_write(ADDR_CTRL, 32'h2);
+    command_cycle = cycle;
+    watch_release();
+    wait_bist(command_cycle, status);
+    check_bist_length(command_cycle, "third BIST");
+    wait_ready(400);
   endtask
 
   // random traffic from a random start, with apb reads that must hold throughout
@@ -1811,15 +1953,17 @@ module ibar_icf_tb;
     warm_age_instance();
     check_age_close(45, "AGE_LIMIT after a core reset");
 
-    // STATUS during a reset, and a command written during it runs after it
+    // STATUS during a reset, and commands written during it run after it
+    // the FLUSH is written while the BIST's handshake waits for the reset to end, so both must be carried out
     bist_after_reset = 1'b1;
-    rst_hold = 120;
+    rst_hold = 200;
     cycles(40);
     apb_expect(ADDR_STATUS, 32'h0, 32'h1);
     apb_write(ADDR_CTRL, 32'h2);
     command_cycle = cycle;
+    apb_write(ADDR_CTRL, 32'h1);
     if (rst_hold == 0)
-      fail("the reset ended before the command was written");
+      fail("the reset ended before the commands were written");
     wait (rst_hold == 0);
     wait_bist(command_cycle, status);
     bist_after_reset = 1'b0;
