@@ -23,7 +23,7 @@ sdc = ["constraints/ibar_icf.capture.sdc"]
 name = "icf_partition"
 lef = "build/flow/icf_partition/results/asap7/icf_partition/base/icf_partition.lef"
 gds = "build/flow/icf_partition/results/asap7/icf_partition/base/6_final.gds"
-lib = { slow = "build/flow/icf_partition/results/asap7/icf_partition/base/icf_partition_typ.lib" }
+lib = { slow = "build/flow/icf_partition/views/icf_partition_slow.lib", typical = "build/flow/icf_partition/views/icf_partition_typical.lib", fast = "build/flow/icf_partition/views/icf_partition_fast.lib" }
 report = "build/signoff/icf_partition/report.json"
 
 [[macro]]

@@ -1,16 +1,20 @@
 ibar_icf placed on the L outline with the partition's timing view
+=================================================================
+
 
 Floorplan: core 252.72 x 410.4 um with the north-east quarter notched out,
 partitions R0 at (0.54, 43.74), (0.54, 170.10), (0.54, 296.46) and
-(126.90, 43.74), banks in facing pairs along the band's south edge, l1_ pins
-on the notch's inner edge, cand_/clk/rst_n west on the band, batch_ south,
-apb_/scan_/test_mode north over the east channel. No cell lies in the notch.
+(126.90, 43.74), banks in facing pairs along the band's south edge, ``l1_`` pins
+on the notch's inner edge, ``cand_``, ``clk`` and ``rst_n`` west on the band, ``batch_`` south,
+``apb_``, ``scan_`` and ``test_mode`` north over the east channel. No cell lies in the notch.
 
 Synthesis gave 87,289 cells (see top-synth-1), 2.4 times the specification's
 36,000, so the band is far fuller than planned. Global placement did not
 converge: the routability loop could not reach its target and the run
 reverted to an overflow of 0.240 (global_place.txt). Detailed placement
 legalized all 95,377 instances (88,601 cells, 6,788 taps).
+
+::
 
   stage                 WNS ps    TNS ps        hold ps   note
   3_5 detailed place    -305.5    -212,147.5    +31.8     func SDC, ideal clocks

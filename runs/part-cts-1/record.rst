@@ -1,8 +1,12 @@
 icf_partition clock tree, stock settings (make cts on the placed partition)
+===========================================================================
+
 
 With the stock repair after the tree, hold repair stopped at RSZ-0060 (max
 buffer count) after inserting 6,827 hold buffers. Without repair
 (SKIP_CTS_REPAIR_TIMING=1), the tree alone gives:
+
+::
 
   clock latency 238 to 432 ps (clock gate CLK pins earliest), setup skew 222 ps
   worst setup slack -299.1 ps, TNS -26,787 ps, 1,417 hold violations

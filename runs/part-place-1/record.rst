@@ -1,8 +1,12 @@
 icf_partition placed on a 124.2 x 124.2 um core
+===============================================
+
 
 The core was sized as the architecture's sketch does: synthesized cells plus
 the scan swap plus 15% for the tree and repair, with the SRAMs, at 54%:
 (4953 + 444) x 1.15 + 2127 = 8334 um2, / 0.54 = 15433 um2.
+
+::
 
   stage                 WNS ps   TNS ps   hold   util
   3_5 detailed place     -34.2   -116.3   0 viol 44.6%

@@ -1,9 +1,13 @@
 icf_partition placed on its 113.4 x 113.4 um core (die 114.48 um square)
+========================================================================
+
 
 The RTL was frozen into a snapshot for the run, since it was still changing.
 Global placement, resizing, detailed placement and repair at the slow corner
 with ideal clocks, 5% derates and 28 ps setup uncertainty; flow SDC is the
 functional one with test_mode and scan_en left free.
+
+::
 
   stage                 worst slack ps   TNS ps   hold ps
   3_5 detailed place        +40.3           0       -

@@ -1,7 +1,11 @@
 icf_partition through global placement with the CI checks (make part-gpl)
+=========================================================================
+
 
 The first runs of flow/check_gpl.tcl on 3_3_place_gp.odb failed; each failure
 was a real fault of the flow:
+
+::
 
   check                        seen                                      fix
   supplies                     4710 supply pins of port and placer        global_connect after global
