@@ -56,3 +56,8 @@ output_ns = [0.0, 0.565]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# the top's banks, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
