@@ -39,15 +39,16 @@ signoff: part-route top-route
 clean:
 	rm -rf build/flow build/check build/signoff
 
-# CI checks on the partition placed through global placement and the top's netlist
+# CI checks: the partition's constraints on its global placement, its floorplan
+# and scan targets on its legal placement, and the top's netlist
 PART_BASE := build/flow/icf_partition/results/asap7/icf_partition/base
 TOP_BASE := build/flow/ibar_icf/results/asap7/ibar_icf/base
 
 .PHONY: part-check part-early top-early
-part-check: part-gpl
+part-check: part-place
 	$(ORFS_PART) vars
 	export FLOW_HOME=$(FLOW_HOME) && . build/flow/icf_partition/objects/asap7/icf_partition/base/vars.sh && \
-	  CHECK_ODB=$(abspath $(PART_BASE))/3_3_place_gp.odb openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl
+	  CHECK_ODB=$(abspath $(PART_BASE))/3_6_place_repair_timing.odb openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl
 
 part-early: part-gpl
 	$(SIGNOFF) run signoff/icf_partition.toml --early $(PART_BASE)/3_3_place_gp.odb -j $(JOBS) --out build/check/early_partition
