@@ -47,13 +47,15 @@ set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # resets
-# In capture the tester holds both resets steady around the capture pulses, and
-# the test bypass takes them straight to the registers and to apb_pready, so they
-# are timed as inputs with the whole period.
-set_input_delay -clock clk -max 0 [get_ports rst_n]
-set_input_delay -clock clk -min 0 [get_ports rst_n]
-set_input_delay -clock apb_clk -max 0 [get_ports apb_rst_n]
-set_input_delay -clock apb_clk -min 0 [get_ports apb_rst_n]
+# In capture the test bypass takes both resets straight to the registers and to
+# apb_pready, so they are timed as inputs: rst_n with the candidate port's budget
+# beside it on the west edge, apb_rst_n with the apb port's.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 376 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set outside [at_mean_arrival apb_clk]
+set_input_delay {*}$outside -max 4500 [get_ports apb_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports apb_rst_n]
 
 # candidate port
 set outside [at_mean_arrival clk]
@@ -75,11 +77,10 @@ set_output_delay {*}$outside -max 423 [get_ports {l1_req_valid l1_req_line* l1_f
 set_output_delay {*}$outside -min 0 [get_ports {l1_req_valid l1_req_line* l1_fill_credit}]
 
 # scan ports
-# Scan data moves only in shift, so here the ports leave the whole period to the
-# block: the chain ends may then sit anywhere in the band, far from the north edge.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# Scan data moves only in shift. Here the ports get the candidate port's budget.
+set_input_delay {*}$outside -max 376 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 376 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # apb port

@@ -43,3 +43,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# scan data moves only in shift: in func and capture the scan ports get the
+# candidate port's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+# in capture the reset reaches the registers through the test bypass
+[[timing.port]]
+name = ["rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 0.376]
+
+# in shift every other port is held by the tester like the scan ports
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
