@@ -111,17 +111,12 @@ report-modes:
 	done
 	grep -h '^MODE' $(PART_RESULTS)/modes.*.txt $(TOP_RESULTS)/modes.*.txt
 
-# layout pictures for the run records
-LEVEL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-
+# layout pictures for the run records, drawn from the instance boxes
 IMAGE_STAGE ?= 3_6_place_repair_timing
 
 define layout_image
-CHECK_ODB=$(1)/$(IMAGE_STAGE).odb DEF_OUT=$(1)/$(IMAGE_STAGE).def openroad -exit -no_splash $(ICF_ROOT)/flow/write_def.tcl
-$(PYTHON_EXE) $(ICF_ROOT)/flow/layout_image.py $(1)/$(IMAGE_STAGE).def $(1)/$(IMAGE_STAGE).png $(LEVEL_LEFS) $(2)
+CHECK_ODB=$(1)/$(IMAGE_STAGE).odb BOXES_OUT=$(1)/$(IMAGE_STAGE).boxes openroad -exit -no_splash $(ICF_ROOT)/flow/dump_boxes.tcl
+$(PYTHON_EXE) $(ICF_ROOT)/flow/layout_picture.py $(1)/$(IMAGE_STAGE).boxes $(1)/$(IMAGE_STAGE).png
 endef
 
 .PHONY: part-image top-image
@@ -129,4 +124,4 @@ part-image:
 	$(call layout_image,$(PART_RESULTS))
 
 top-image:
-	$(call layout_image,$(TOP_RESULTS),$(PART_RESULTS)/icf_partition.lef)
+	$(call layout_image,$(TOP_RESULTS))

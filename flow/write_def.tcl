@@ -1,2 +1,0 @@
-read_db $::env(CHECK_ODB)
-write_def $::env(DEF_OUT)

@@ -1,0 +1,144 @@
+Run table
+=========
+
+Every run that decided something, with its record in the folder of the same
+name. Flow runs are at the slow corner with ideal clocks unless the record says
+otherwise; slack is in ps, area in um2. DRC is not counted before routing.
+
+Flow runs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (area)
+     - Decided
+   * - part-synth-1
+     - icf_partition
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 39,651 (7,080 with SRAMs)
+     - first synthesis of the full RTL sizes the partition
+   * - part-place-1
+     - icf_partition
+     - placement repair
+     - +1.9
+     - 0
+     - met
+     -
+     -
+     - 31,163 (6,883, 44.6%)
+     - a 124.2 um core is too large, resized to 113.4 um for 54%
+   * - part-gpl-1
+     - icf_partition
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - the CI checks found unconnected supplies, untimed gated registers, idle SI pins and a rail without vias, all fixed
+   * - part-place-2
+     - icf_partition
+     - placement repair
+     - +36.7
+     - 0
+     - +15.3
+     -
+     -
+     - 31,152 (6,873, 53.4%)
+     - the partition's placement, repeated exactly at 8 threads
+   * - part-cts-1
+     - icf_partition
+     - clock tree
+     - -299.1
+     - -26,787
+     - 1,417 misses
+     -
+     -
+     -
+     - the stock hold repair fails (RSZ-0060), so the tree is kept only for the timing view
+   * - top-synth-1
+     - ibar_icf
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 87,289
+     - the first top was 2.4 times its planned cells
+   * - top-place-1
+     - ibar_icf
+     - placement repair
+     - -165.2
+     - -93,448
+     - +31.9
+     - 0.240
+     -
+     - 88,601 (85.8% of the L)
+     - the L floorplan holds, the band is too full, and batch_ready and the slot compare are long paths
+   * - part-place-3
+     - icf_partition
+     - placement repair
+     - +36.7
+     - 0
+     - +15.3
+     -
+     -
+     - 31,148 (53.4%)
+     - the partition from the current RTL, equal to part-place-2
+   * - top-place-2
+     - ibar_icf
+     - placement repair
+     - -23.1
+     - -93.7
+     - +26.1
+     - 0.194
+     -
+     - 66,700 (82.4% of the L)
+     - the reduced top is within 47 ps; the worst path is the batch group's loop, and shift misses by 1,146 ps on the unbuffered scan_en
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Decided
+   * - bench, AGE_LIMIT reset 256
+     - a039217
+     - 12 of 12 runs pass; 7,833 candidates per 1,000 cycles; hit latency 10
+     - batches of the workload closed by age (mean 29.6 entries), so the reset value became 1024
+   * - bench
+     - 80a423a
+     - 12 of 12 runs pass; 7,990 candidates per 1,000 cycles; mean batch 32.0; hit latency 10
+     - the remaining miss is the slot wait of design review W2
+   * - mutants, first draw
+     - 80a423a
+     - 23 of 30 and 15 of 20 (control)
+     - survivors 14, 15, 16 and 20 got better tests
+   * - mutants
+     - 826e673
+     - 27 of 30 and 16 of 20 (control)
+     - passes; survivors 5, 13 and 25 remain (25 only shows in test mode)
+   * - protocol models (make model)
+     - aea412a
+     - link 177,040 states, pipeline 97,205 and 196,805 states, no error
+     - nine deliberately bad rules are each caught; the decisions are in the specification
