@@ -104,8 +104,9 @@ the run table).
      - Budgets recounted from flop counts at real cell areas, and the band's
        height set from what it holds.
      - first synthesis cell count
-     - open, the top maps to 47,610 cells against its limit of 36,000 (see
-       the specification's cell budget)
+     - open, the top maps to 47,610 cells by unit and to 64,455 in the
+       flow's synthesis against its planned 36,000 (see the specification's
+       cell budget and run top-place-2)
    * - C1
      - A survivor compared one cycle ahead can join a batch that closed in that
        same cycle, so its ray is written into a batch already leaving.

@@ -964,17 +964,19 @@ the survivor FIFO 16 survivors of 40 bits, so these three units alone hold about
 4,400 flops. The lanes, the BIST and the port registers came in well under their
 budgets.
 
-The top is 2.6 times the estimate and 1.3 times its sign-off limit. The batch
+By the mapped unit counts the top is 2.6 times the estimate and 1.3 times its
+planned size. The batch
 groups make up most of the excess. Each holds 16 slots with their keys, counts,
 age counters and age order, the slot compare a cycle ahead for two survivors and
 the placement of two survivors a cycle. With four partitions at about 26,600 the
-block comes to about 154,000 cells against the estimate of 114,000.
+mapped block comes to about 154,000 cells against the estimate of 114,000.
 
 The flow's own synthesis (ORFS, with the abc speed script) gives more cells. In
 flow run part-synth-1 the partition mapped to 39,651 cells, which fall to 31,152
 as placed in part-place-2, with 18.1% SLVT. Flow run top-synth-1 gave 87,289 cells
-for the top, but it was made before the survivor buffers and the readout were
-reduced, and the reduced top has not yet been through the flow's synthesis.
+for the top before the survivor buffers and the readout were reduced. The reduced
+top synthesized to 64,455 cells and placed at 66,700 with 17.4% SLVT in run
+top-place-2, so the placed block comes to about 191,000 cells.
 
 ``LANES`` is 2. It gives exactly the 24 macros of the requirements (four SRAMs in
 each of the four partitions and eight banks), and it is the smallest legal value
