@@ -69,3 +69,8 @@ part-views: part-abstract
 	cp $(PART_BASE)/icf_partition_typ.lib $(PART_VIEWS)/icf_partition_fast.lib
 	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNER=WC
 	cp $(PART_BASE)/icf_partition_typ.lib $(PART_VIEWS)/icf_partition_slow.lib
+
+# the bench on a copy of the RTL with LANES = 3
+.PHONY: lanes3
+lanes3:
+	bash tests/lanes3/run.sh

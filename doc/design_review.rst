@@ -95,9 +95,9 @@ the run table).
      - medium
      - A group takes at most two survivors a cycle, one to each of its banks,
        whatever ``LANES`` is, and the rest wait.
-     - the batch path's unit runs at ``LANES`` = 3
-     - unit runs only. A top-level run at ``LANES`` = 3 is not yet written,
-       because the testbench may not override parameters.
+     - the top-level bench on a copy of the RTL built with ``LANES`` = 3
+       (``make lanes3``), runs random and workload
+     - both runs pass; the workload gives 8,000 candidates per 1,000 cycles
    * - R10
      - The top's cell and area budgets were a third of what its flops need.
      - medium

@@ -981,9 +981,11 @@ top-place-2, so the placed block comes to about 191,000 cells.
 ``LANES`` is 2. It gives exactly the 24 macros of the requirements (four SRAMs in
 each of the four partitions and eight banks), and it is the smallest legal value
 that sustains eight candidates a cycle, since ``LANES`` = 1 gives four.
-``LANES`` = 3 cannot raise the rate, because the port carries eight candidates and
-a group takes two survivors a cycle, and it would add eight SRAMs and a third lane
-of logic in every partition, moving the block further from the estimate.
+``LANES`` = 3 would add eight SRAMs and a third lane of logic in every partition,
+moving the block further from the estimate. Note that it does reach 8,000
+candidates per 1,000 cycles in the workload (``make lanes3``), against 7,990 at
+``LANES`` = 2. The difference has not been analysed yet. The port still carries at most eight candidates
+a cycle and a group still takes at most two survivors.
 
 Model checking
 --------------

@@ -51,6 +51,7 @@ ideal clocks, before the clock tree and routing, so they are not sign-off figure
 | `make four-state` | the four-state simulation in Icarus (`tb/four_state/run.sh`) |
 | `make model` | the Murphi protocol models (needs the Debian package `rumur`; outside CI) |
 | `make part-place`, `make top-place` | the flow through placement, partition then top |
+| `make lanes3` | the bench on a copy of the RTL built with `LANES` = 3 |
 | `make part-gpl`, `make part-check`, `make part-early`, `make top-early` | the CI's flow steps |
 | `make signoff` | every level from a clean checkout, then `signoff run` on both (routing and GDS are not scripted yet, so it stops at the first missing stage) |
 
