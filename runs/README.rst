@@ -138,6 +138,14 @@ Function runs
      - 826e673
      - 27 of 30 and 16 of 20 (control)
      - passes; survivors 5, 13 and 25 remain (25 only shows in test mode)
+   * - coverage
+     - 826e673
+     - 99.2% of lines, 98.3% of branches
+     - passes; test mode, the shift clock counter and two BIST sequencer branches are not reached
+   * - bench at ``LANES`` = 3 (make lanes3)
+     - 826e673
+     - random and workload pass; 8,000 candidates per 1,000 cycles
+     - review R9 is covered at the top level
    * - protocol models (make model)
      - aea412a
      - link 177,040 states, pipeline 97,205 and 196,805 states, no error

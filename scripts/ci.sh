@@ -29,7 +29,7 @@ mkdir -p build/ci
 step lock signoff lock
 step model_selftest python3 -m model.selftest
 step cases_current python3 -m model.gen_cases --check
-step bench_top signoff run signoff/ibar_icf.toml --only lock,design,bench,mutants -j 12 --out build/ci/top
+step bench_top signoff run signoff/ibar_icf.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/top
 step bench_partition signoff run signoff/icf_partition.toml --only lock,design,bench --out build/ci/part
 step four_state bash tb/four_state/run.sh
 step lanes3 bash tests/lanes3/run.sh

@@ -38,7 +38,7 @@ ideal clocks, before the clock tree and routing, so they are not sign-off figure
 | hit latency, port to bank write | 13 cycles at most | 10 | bench run latency, 826e673 |
 | size | about 114,000 cells and 24 macros | 24 macros; 4 x 31,148 + 66,700 = 191,292 placed cells | part-place-3, top-place-2 |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | CI, 826e673 |
-| coverage | 90% of lines and branches | not run (CI adds it at RTL freeze) | |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches; the rest is test mode and the shift clock | CI, this commit |
 | sign-off, both levels, three modes | SIGNOFF PASS | not run whole; clock trees, routing and GDS not built | |
 
 ## Using the repository
