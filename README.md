@@ -26,8 +26,8 @@ ideal clocks, before the clock tree and routing, so they are not sign-off figure
 | clock at SS, placed slack (trial) | 941.2 ps, WNS no worse than -47 ps | partition +36.7 ps, top -23.1 ps (TNS -93.7 ps) | part-place-3, top-place-2, 63cae33 |
 | shift mode, placed | 4 ns phases | partition met; top -1,146 ps, `scan_en` unbuffered | top-place-2, 63cae33 |
 | hold in shift at the fast corner, every phase offset | met | not run | |
-| setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI, this commit |
-| port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs; early check passes at both levels | CI, this commit |
+| setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI run on 1074011 |
+| port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs; early check passes at both levels | CI run on 1074011 |
 | partition utilization | 54% | 53.4% | part-place-3 |
 | top channels | 12 um at most | 11.88 um | top-place-2 |
 | SLVT share | 32% of cells at most | partition 18.1%, top 17.4%; 138 SLVT scan flops at the top break the LVT or RVT rule for flops | part-place-3, top-place-2 |
@@ -37,8 +37,8 @@ ideal clocks, before the clock tree and routing, so they are not sign-off figure
 | sustained throughput | 8,000 candidates per 1,000 cycles | 7,990 (16 instances a group) | bench run workload, 826e673 |
 | hit latency, port to bank write | 13 cycles at most | 10 | bench run latency, 826e673 |
 | size | about 114,000 cells and 24 macros | 24 macros; 4 x 31,148 + 66,700 = 191,292 placed cells | part-place-3, top-place-2 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | CI, 826e673 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches; the rest is test mode and the shift clock | CI, this commit |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | mutant run, 826e673 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches; the rest is test mode and the shift clock | coverage run, 826e673 |
 | sign-off, both levels, three modes | SIGNOFF PASS | not run whole; clock trees, routing and GDS not built | |
 
 ## Using the repository
