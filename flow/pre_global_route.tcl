@@ -23,7 +23,31 @@ proc ::global_route {args} {
     utl::info FLW 941 "global route: incremental call skipped, nothing was repaired"
     return
   }
-  ::icf_global_route {*}$args
+  if {[info exists ::env(ICF_GRT_SHADOW_LAYER)] && $::env(ICF_GRT_SHADOW_LAYER) ne ""} {
+    icf_route_with_shadow_layer $args
+  } else {
+    ::icf_global_route {*}$args
+  }
+}
+
+# Global route blocks the top routing layer over a block whose obstructions reach
+# the layer below it, so with M7 on top the partitions left the top no vertical
+# layer and their wires were routed across them on M3 and M5 (run top-route-3).
+# One layer more is opened for the route with no capacity, and the layer range is
+# restored afterwards, so that detailed route stays on M7 and below.
+proc icf_route_with_shadow_layer {arguments} {
+  set shadow $::env(ICF_GRT_SHADOW_LAYER)
+  set top $::env(MAX_ROUTING_LAYER)
+  set bottom $::env(MIN_ROUTING_LAYER)
+  set clock_bottom $::env(MIN_CLK_ROUTING_LAYER)
+  set_routing_layers -signal $bottom-$shadow -clock $clock_bottom-$shadow
+  set_global_routing_layer_adjustment $shadow 1.0
+  utl::info FLW 943 "global route: $shadow opened with no capacity, so that $top stays free over the blocks"
+  set failed [catch {::icf_global_route {*}$arguments} message options]
+  set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
+  if {$failed} {
+    return -options $options $message
+  }
 }
 
 # Over the overflow, the parasitics from global route were refused after the first

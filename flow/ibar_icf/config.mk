@@ -24,11 +24,13 @@ export SYNTH_REPEATABLE_BUILD = 1
 # batch banks and the hardened partition, each by its abstract and timing view
 # Synthesis and placement read the partition's early views, from its clock tree;
 # the clock tree and routing read the final ones once they exist.
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                         $(PARTITION_VIEWS)/early/icf_partition.lef
+# The abstract is read at the floorplan: the final one once it exists, since
+# sign-off compares the partition's placed abstract with its final LEF.
+PARTITION_TIMING = $(if $(wildcard $(PARTITION_VIEWS)/icf_partition_slow.lib),$(PARTITION_VIEWS),$(PARTITION_VIEWS)/early)
+PARTITION_ABSTRACT = $(if $(wildcard $(PARTITION_VIEWS)/icf_partition.lef),$(PARTITION_VIEWS),$(PARTITION_VIEWS)/early)/icf_partition.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PARTITION_ABSTRACT)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PARTITION_VIEWS)/early/icf_partition_slow.lib
-PARTITION_TIMING = $(if $(wildcard $(PARTITION_VIEWS)/icf_partition_slow.lib),$(PARTITION_VIEWS),$(PARTITION_VIEWS)/early)
 export GDS_ALLOW_EMPTY = fake.*
 # the partition's layout, from its ECO, is merged into the top's GDS
 export ADDITIONAL_GDS = $(ICF_ROOT)/build/flow/icf_partition/results/asap7/icf_partition/eco/6_final.gds
@@ -111,17 +113,19 @@ export GND_NETS_VOLTAGES =
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ICF_ROOT)/flow/pre_global_route.tcl
+# With M7 on top, global route blocks it over the partitions, whose obstructions
+# reach M6 (run top-route-3); M8 is opened for global route with no capacity.
+export ICF_GRT_SHADOW_LAYER = M8
 export POST_GLOBAL_ROUTE_TCL = $(ICF_ROOT)/flow/post_repair.tcl
-# The first routed top is wanted even with overflow left: global route hands what
-# it has to detailed route after 8 passes, and detailed route makes one pass, so
-# that sign-off counts what remains. Global route ends with an overflow of about
-# 199,000 (146,000 on M3, run top-route-2), over which each pass of detailed route
-# would take far longer than the partition's.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 8 -congestion_report_iter_step 4 -allow_congestion -verbose
+# Global route hands what overflow it has left to detailed route, which stops
+# after five passes, so that sign-off counts what remains. With M7 open over the
+# partitions the overflow fell from 203,595 to 27,892 on the same tree (run
+# top-route-4).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 4 -allow_congestion -verbose
 # the kit has no antenna rules, and over the overflow the stage's antenna check
 # came before the refused parasitics (run top-route-2)
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # the flow's metric reports take longer than the stages at this size; sign-off
 # measures the routed top
