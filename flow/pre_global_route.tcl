@@ -42,6 +42,8 @@ proc icf_route_with_shadow_layer {arguments} {
   set clock_bottom $::env(MIN_CLK_ROUTING_LAYER)
   set_routing_layers -signal $bottom-$shadow -clock $clock_bottom-$shadow
   set_global_routing_layer_adjustment $shadow 1.0
+  # M7 holds no cell pins, so it keeps its whole capacity
+  set_global_routing_layer_adjustment $top 0.0
   utl::info FLW 943 "global route: $shadow opened with no capacity, so that $top stays free over the blocks"
   set failed [catch {::icf_global_route {*}$arguments} message options]
   set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top

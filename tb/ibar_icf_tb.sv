@@ -131,7 +131,9 @@ module ibar_icf_tb;
   logic s_l1_fill_credit = 1'b0;
 
   // core reset
-  int rst_hold = RESET_CYCLES;
+  // at power-up the core reset is held until the apb reset has seen four
+  // apb_clk edges, so that no unknown apb command reaches the core
+  int rst_hold = 32'h7FFF_FFFF;
   int rst_low_count = 0;
   int since_rise = 0;
   bit started = 1'b0;
@@ -2799,10 +2801,11 @@ module ibar_icf_tb;
       workload_instance[index] = '0;
     $display("test %s, seed %0d, clk %0.5f ns", test_name, seed, period_ns);
 
-    // apb out of reset first
+    // apb out of reset first, then the core reset's own cycles
     apb_rst_n = 1'b0;
     repeat (APB_RESET_CYCLES + 1) @(negedge apb_clk);
     apb_rst_n = 1'b1;
+    rst_hold = RESET_CYCLES;
 
     // a run may chain tests, separated by commas
     names.delete();
