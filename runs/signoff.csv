@@ -1,4 +1,19 @@
 name,figure,value
+ibar_icf,bench_candidates_per_kcycle,7996
+ibar_icf,bench_hit_latency_cycles,10
+ibar_icf,cell_area_um2,10352.7
+ibar_icf,core_area_um2,114178
+ibar_icf,die_area_um2,114933
+ibar_icf,excepted_endpoints,220
+ibar_icf,exceptions,16
+ibar_icf,hold_slack_ns,-0.45753
+ibar_icf,max_delays_ns,0.94118
+ibar_icf,period_ns,0.94118
+ibar_icf,power_mw,210.04
+ibar_icf,setup_slack_ns,-1.87367
+ibar_icf,synth_cells,67074
+ibar_icf,timed_endpoints,79431
+ibar_icf,wire_length_um,972299
 icf_partition,bench_candidates_per_kcycle,8000
 icf_partition,bench_hit_latency_cycles,10
 icf_partition,cell_area_um2,5024.41
