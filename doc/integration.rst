@@ -13,8 +13,8 @@ Hand-off views
 
 The Makefile builds every view for both levels. The partition's views come from
 its ECO (the flow variant eco) and its sign-off passes. The top's views come from
-its first routed database, which still has the overflow of its global route and
-the violations of its detailed route, so the design is not signed off.
+its second routed database (run top-route-4), which still has 2,525 router
+violations and misses setup and hold, so the design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -27,39 +27,39 @@ the violations of its detailed route, so the design is not signed off.
    * - GDS
      - yes
      - yes, with the partitions
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
    * - LEF abstract
      - yes
      - yes
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
    * - Liberty timing model
      - yes
      - yes
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
    * - netlist (with scan)
      - yes
      - yes
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
    * - SPEF
      - yes
      - yes
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
    * - SDC, one for each mode
      - yes
      - yes
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
    * - timing reports for each mode
      - yes
      - yes
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
    * - IR maps, workload and shift
      - yes
      - yes
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
    * - scan chain order
      - yes
      - yes
-     - partition built; top built from its first routed database
+     - partition built; top built from its second routed database
 
 The macro views have a typical corner only, so every timing and power figure that
 rests on them is an estimate.

@@ -271,6 +271,56 @@ Flow runs
      - 57,175 router violations
      -
      - first routed top and GDS; sign-off not yet run
+   * - top-signoff-1
+     - ibar_icf
+     - whole sign-off run on top-route-3
+     - -1,798.4 (shift SS)
+     - -522.2 ns (func SS)
+     - -537.9 (shift SS)
+     -
+     - 55,838 router violations, 3,873 DRC
+     -
+     - FAIL, 17 pass, 11 fail; global route had no vertical layer over the partitions
+   * - netsim-3
+     - ibar_icf
+     - own netlist scripts on top-route-3
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan shift, BIST and four-state pass on the final netlist
+   * - top-route-4
+     - ibar_icf
+     - placed again, detailed route, GDS
+     - -245.1
+     - -8,780
+     - +7.5, 4,799 buffers
+     - 5,595 (M6 2,085)
+     - 2,376 router markers after five passes
+     -
+     - M8 opened at no capacity keeps M7 free over the partitions; east channel is the last hotspot
+   * - top-signoff-2
+     - ibar_icf
+     - whole sign-off run on top-route-4
+     - -1,873.7 (shift SS)
+     - -443.6 ns (func SS)
+     - -457.5 (shift SS)
+     -
+     - 2,525 router violations, 440 DRC, 59 shorts
+     - 60,576 logic cells
+     - FAIL, 20 pass, 7 fail, 2 open; gatesim, macros, crossings and structure pass
+   * - netsim-4
+     - ibar_icf
+     - own scripts on top-route-4's final netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan, BIST, four-state, shift IR and targets pass; flat timing and workload IR fail
 
 Function runs
 -------------
@@ -334,3 +384,7 @@ Function runs
      - aea412a
      - link 177,040 states, pipeline 97,205 and 196,805 states, no error
      - nine deliberately bad rules are each caught; the decisions are in the specification
+   * - bench power-up reset (gatesim)
+     - 60cdc5d
+     - 24 of 24 gate-level tests pass; 7,996 candidates per 1,000 cycles at seed 1
+     - the bench held rst_n for 8 cycles only, and with random initial states the core took an unknown APB command and ran a BIST

@@ -13,9 +13,12 @@ copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM mac
 
 The design is **not signed off**. The partition `icf_partition` is routed to GDS
 and, after a scripted ECO of Vt swaps, its whole sign-off run gives SIGNOFF PASS
-(run part-eco-2). The top is routed to GDS once (run top-route-3), with 203,595 tracks of global-route overflow and 57,175 detailed-route violations left; its whole sign-off run and the own scripts on its final netlist have not run yet. The RTL is frozen at commit e9e85cb
-(specification, section RTL freeze). Every known miss is listed in
-`signoff/pending` and below.
+(run part-eco-2). The top is routed to GDS (run top-route-4) and its whole
+sign-off run gives SIGNOFF FAIL: 20 checks pass, routing, IR, DRC, LVS, clocks,
+electrical and the throughput goal fail, and size and slack are open (run
+top-signoff-2). The project's own scripts have run on both final netlists (run
+netsim-4). The RTL is frozen at commit e9e85cb (specification, section RTL
+freeze). Every known miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -33,27 +36,30 @@ ideal clocks, so they are not sign-off figures.
 | partition routing | no violation | 0 router violations, DRC 0 beyond the stock markers, LVS clean | part-eco-2 |
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.53% (3.72 mV), 28.5 mW | part-eco-2 |
 | partition clock skew | as sign-off allows | 39 ps, port skew 12 ps | part-eco-2 |
-| top slack | 941.2 ps | -238 ps after the clock tree (flow's figure, 3,953 hold buffers, hold +6.9 ps); no sign-off run yet | top-route-1 |
-| top routing | no overflow, no violation | global route 203,595 overflow (M3 most), detailed route 57,175 violations after two passes | top-route-2, top-route-3 |
-| top sign-off, three modes | SIGNOFF PASS | not run yet on the routed top | |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 7 fail, 2 open | top-signoff-2, 60cdc5d |
+| top setup, SS / TT / FF | no negative slack | func -1,400 / -1,287 / -1,223 ps (TNS 444 / 87 / 54 ns), shift -1,874 / -1,615 / -1,469 ps | top-signoff-2 |
+| top hold, SS / TT / FF | no negative slack | func -130 / -129 / -134 ps, shift -458 / -359 / -300 ps | top-signoff-2 |
+| top routing | no overflow, no violation | global route 5,595 overflow; 2,525 router violations after five passes, 440 DRC markers beyond the stock ones, 59 shorts in the layout trace | top-route-4, top-signoff-2 |
+| top clocks | as sign-off allows | skew 653 ps, clk port skew 188 ps against 47 ps | top-signoff-2 |
+| top slew | 320 ps | 842 pins over at SS, 2.45 ns at worst | top-signoff-2 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-2 |
-| partition utilization | 54% | 52.0% routed (50% placed), with 1,837 hold buffers | part-route-4 |
-| top channels | 12 um at most | 11.88 um by the floorplan (ch01, ch12, east channel 11.81 um); not measured on the routed top | top-place-6 |
-| SLVT share | 32% of cells at most | partition measured at sign-off only as part of the cell counts; top not measured on the routed top | top-place-6 |
-| static IR drop, workload at 1.25 times | 3% per rail | partition 0.53% at the measured power; the top's and the sum not run | part-eco-2 |
-| static IR drop, shift at 1.25 times | 3% per rail | not run on the final netlists | |
-| scan shift simulation, final netlist | every chain | 40 chains pass on the partition's ECO netlist in the top's tree netlist; not yet on the final top netlist | |
-| BIST simulation, final netlist | done and pass read back, a stuck bit reported | passes on the partition's ECO netlist in the top's tree netlist (flops start from seeded states); not yet on the final top netlist | |
-| four-state simulation, netlist | no control output unknown after reset | passes on the partition's ECO netlist in the top's tree netlist; not yet on the final top netlist | |
-| flat timing, both levels | no negative slack | not run | |
-| scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,418 or 1,419 (0.07%) | top-place-6 |
-| sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 in bench run workload (seeds 1 to 160: 9 fall short, the lowest 7,956) | bench, 6afbe9c; unchanged at e9e85cb |
-| hit latency, port to bank write | 13 cycles at most | 10 | bench at e9e85cb |
-| size | about 114,000 cells and 24 macros | 24 macros; partition 32,668 synthesized (34,020 placed); top over the size check's 54,000 (last count 60,261 without buffers and ties) | part-eco-2 |
+| partition utilization | 54% | 52.0% routed, with 1,837 hold buffers | part-eco-2, netsim-4 |
+| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) on the routed top | netsim-4 |
+| SLVT share | 32% of cells at most | partition 17.5%, top 22.3% | netsim-4 |
+| static IR drop, workload | 2.4% at the measured power, summed | 9.44%: partition 0.53%, top 8.91% (62.4 mV on VDD, band corners around the banks) | part-eco-2, top-signoff-2, netsim-4 |
+| static IR drop, shift at 1.25 times | 3% summed | VDD 2.32%, VSS 1.76% | netsim-4 |
+| scan shift simulation, final netlist | every chain | 40 chains pass, both final netlists | netsim-4 |
+| BIST simulation, final netlist | done and pass read back, a stuck bit reported | passes (flops start from seeded states); the stuck cell reads BIST_FAIL 000200 | netsim-4 |
+| four-state simulation, netlist | no control output unknown after reset | passes on both final netlists | netsim-4 |
+| flat timing, both levels | no negative slack | setup -2,273 ps slow and -1,797 ps fast, hold -130 ps (func) and -458 ps (shift) | netsim-4 |
+| scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,418 or 1,419 (0.07%) | netsim-4 |
+| sustained throughput | 8,000 candidates per 1,000 cycles | 7,996 in bench run workload at seed 1 with the power-up reset rule (9 of 160 seeds fell short before, the lowest 7,956) | top-signoff-2 |
+| hit latency, port to bank write | 13 cycles at most | 10 | top-signoff-2 |
+| size | about 114,000 cells and 24 macros | 24 macros; partition 32,668 synthesized (34,020 placed); top 60,576 without buffers and ties against the size check's 54,000 | part-eco-2, top-signoff-2 |
 | mutants | 85% of 30, 70% of 20 control | top: 29 of 30 and 18 of 20 (survivors 13, 90 and 101, argued equivalent below); partition: 93.3% and 90% | mutants at e9e85cb, part-eco-2 |
 | coverage | 90% of lines and branches | top 99.5% of lines and 99.2% of branches at the last CI count; partition 99.3% and 98.7% | CI, part-eco-2 |
-| die outline | from the partitions at 54% and the channels | 262.44 x 437.94 um, notch x > 131.22 um and y > 218.97 um, 86,200 um2 | top-place-6 |
+| die outline | from the partitions at 54% and the channels | 262.44 x 437.94 um, notch x > 131.22 um and y > 218.97 um, 86,200 um2 (sign-off reads the 114,933 um2 bounding box) | top-signoff-2 |
 
 ## Using the repository
 
@@ -69,7 +75,7 @@ ideal clocks, so they are not sign-off figures.
 | `make part-gpl`, `make part-check`, `make part-early`, `make top-early` | the CI's flow steps |
 | `make part-final`, `make top-final` | each level through its clock tree, routing, fill and GDS |
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
-| `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco (not yet working, see below) |
+| `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on both levels and the project's own scripts (`scripts/signoff.sh`) |
 | `make scan-shift-sim`, `make bist-netlist-sim`, `make four-state-netlist`, `make flat-timing`, `make ir-shift`, `make ir-func`, `make targets` | the project's own scripts on the final netlists and layouts, one at a time |
 
@@ -99,26 +105,40 @@ stage when its inputs change.
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
-- The top misses setup by about 215 ps after placement. The throughput fix (early
-  slot free, readout priority and a park register in each batch group) put the
-  group's one-cycle loop to the bank write registers over the period (run
-  top-place-5, against -23 ps before). It needs a register stage between the
-  group's decision and the bank write, so the RTL is not frozen yet.
-- The top's global route did not converge (run top-grt-1): the overflow gathers
-  at the east channel's foot and at the channel crossings, where the batch
-  groups' logic and the clock tree's 14,616 hold buffers crowd between the
-  partitions. So the top has no routed database, GDS or sign-off run, and flat
-  timing and the top's IR analyses have not run.
-- The BIST simulation of the netlist fails: STATUS reads X once BIST starts (run
-  netsim-1). The cause is not found.
-- The partition misses setup by 10.8 ps at six SRAM address pins and has 53 pins
-  over the slew limit, and its scan_out ports have no buffer. The scripted ECO
-  stopped at GRT-0232 (run part-eco-1) and needs to repair from the extracted
-  parasitics instead.
-- The partition's utilization is 58.1% after routing against 54%. The hold
-  buffers of the clock tree (5,350) took the difference.
-- The top synthesizes to more cells than the size check's 54,000 (1.5 times the
-  planned 36,000); the batch groups hold most of it.
+- Top timing. Setup misses by 1,400 ps at SS in func (run top-signoff-2). The
+  broadcast wires from cand_data_q in the band to u_partition0 and u_partition1
+  run about 260 um over the partitions, where no buffer can stand, and the top
+  repairs only from placement estimates, so 842 pins keep slews up to 2.45 ns.
+  Repair after global route, which now converges, and repeaters held in ch12
+  and ch01 are the next changes.
+- Top clocks. The register arrivals of clk spread by 653 ps, and the port
+  registers by 188 ps around their mean against 47 ps. In shift the apb_clk
+  registers arrive 462 ps before the core's. Hold misses by 130 ps in func and
+  458 ps in shift at SS.
+- Top routing. Global route blocks the top routing layer over a block whose
+  obstructions reach the layer below, so the top's global route opens M8 with
+  no capacity to keep M7 over the partitions (flow/pre_global_route.tcl). The
+  overflow fell from 203,595 to 5,595 and the router violations from 55,838 to
+  2,525 (runs top-route-3, top-route-4). What remains sits where the east
+  channel, which holds about 11,900 of the top's cells, meets ch12 and the
+  region under the notch. Keeping logic out of that channel is the next
+  floorplan change.
+- Top IR drop. The band's south-west and south-east corners read 62 mV on VDD
+  (8.91% against 1.8%) across the banks and the cells around them. The banks'
+  budgeted power did not change it, and the grid's weak link there is not yet
+  found. The partition's own drop is 0.53%.
+- Throughput. The bench's power-up reset now follows the reset rule (rst_n held
+  to the fourth apb_clk edge of the APB reset); with the shorter reset, random
+  initial states let the core take an unknown APB command and start a BIST,
+  which stopped every gate-level test. With the rule the workload reads 7,996
+  candidates per 1,000 cycles at seed 1 against 8,000, and 9 of 160 seeds fell
+  short before (the lowest 7,956), because batches close in bursts and the
+  readout starts one batch every 3 cycles.
+- Size. The top synthesizes to 60,576 cells without buffers and ties, over the
+  size check's 54,000 (1.5 times the planned 36,000); the batch groups hold
+  most of it.
+- The outline (262.44 x 437.94 um with its notch, 86,200 um2) is reported for the
+  limits; sign-off reads the 114,933 um2 bounding box as the die area.
 - Mutants 13, 90 and 101 survive, and each changes logic only in a state that
   the design does not reach. Mutant 13 drops the reset of a lane's replay flag,
   which is read only with its valid bit, and the valid bit keeps its reset.
@@ -129,6 +149,6 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   free. Bench runs with the exact mutations applied everywhere, and with
   assertions on those three conditions, passed and never fired; no formal proof
   was run, so the three stand as argued equivalent.
-- The sustained rate is 8,000 on the bench's seed, but 9 of 160 seeds fall short
-  (the lowest 7,956), because batches close in bursts and the readout starts one
-  batch every 3 cycles.
+- The BIST netlist simulation starts every flop from a seeded random state,
+  because a synthesized reset of the BIST sequencer loops through its own flop
+  and four-state simulation cannot clear it.
