@@ -64,7 +64,9 @@ Causes read from the reports:
 - IR. The band's south-west corner reads 0.640 V across banks 0 and 1 and the
   cells between them, not at the banks alone, and the banks' budgeted power
   (1.0 mW each, added after top-signoff-1) changed the drop by less than 1 mV.
-  The grid's weak link there is not yet found.
+  Sign-off's macro power read 168.7 mW in both runs. The drop grows from about
+  20 mV beside the VDD strap of M8 at y = 38 um to 60 mV at the south edge,
+  below which no VDD strap of M8 runs; the grid's weak link is not yet found.
 - Routing, DRC and shorts. They sit where the east channel meets ch12 and the
   region under the notch, and along u_partition1's right edge (M6 shorts).
 - Goals. The workload reads 7,996 candidates per 1,000 cycles at seed 1 after

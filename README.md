@@ -124,9 +124,12 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   region under the notch. Keeping logic out of that channel is the next
   floorplan change.
 - Top IR drop. The band's south-west and south-east corners read 62 mV on VDD
-  (8.91% against 1.8%) across the banks and the cells around them. The banks'
-  budgeted power did not change it, and the grid's weak link there is not yet
-  found. The partition's own drop is 0.53%.
+  (8.91% against 1.8%) across the banks and the cells around them, and the drop
+  grows from about 20 mV beside the VDD strap of M8 at y = 38 um to 60 mV at the
+  south edge, below which no VDD strap of M8 runs. The banks' entry in
+  power.macro_mw changed neither the drop nor sign-off's macro power (168.7 mW
+  in both runs), so how sign-off applies it is not yet understood. The
+  partition's own drop is 0.53%.
 - Throughput. The bench's power-up reset now follows the reset rule (rst_n held
   to the fourth apb_clk edge of the APB reset); with the shorter reset, random
   initial states let the core take an unknown APB command and start a BIST,
