@@ -30,7 +30,7 @@ PART_FLOORPLAN_INPUTS = $(ICF_ROOT)/flow/icf_partition/config.mk $(ICF_ROOT)/flo
 PART_PLACE_INPUTS = $(ICF_ROOT)/flow/post_global_place.tcl $(ICF_ROOT)/flow/scan_stitch.tcl \
 	$(ICF_ROOT)/flow/connect_supplies.tcl $(ICF_ROOT)/flow/post_repair.tcl
 CTS_INPUTS = $(ICF_ROOT)/flow/pre_cts.tcl $(ICF_ROOT)/flow/post_cts.tcl $(ICF_ROOT)/flow/report_clock_groups.tcl \
-	$(ICF_ROOT)/flow/ibar_icf/apb_clock_delay.tcl
+	$(ICF_ROOT)/flow/ibar_icf/apb_clock_delay.tcl $(ICF_ROOT)/flow/ibar_icf/port_clock_balance.tcl
 CTS_ON = 4_*.odb 4_*.sdc 5_*.odb 5_*.sdc 6_*
 TOP_FLOORPLAN_INPUTS = $(ICF_ROOT)/flow/ibar_icf/config.mk $(ICF_ROOT)/flow/ibar_icf/pdn.tcl $(PART_VIEWS)/icf_partition.lef \
 	$(ICF_ROOT)/flow/ibar_icf/macros.tcl $(ICF_ROOT)/flow/ibar_icf/channels.tcl $(ICF_ROOT)/flow/ibar_icf/outline.tcl $(ICF_ROOT)/flow/scan_replace.tcl

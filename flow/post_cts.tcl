@@ -126,6 +126,11 @@ if {[info exists ::env(ICF_APB_CLOCK_ROOT)]} {
   source $::env(ICF_ROOT)/flow/ibar_icf/apb_clock_delay.tcl
 }
 
+# the port registers of clk brought to their mean arrival (top)
+if {[info exists ::env(ICF_PORT_SKEW_PORTS)]} {
+  source $::env(ICF_ROOT)/flow/ibar_icf/port_clock_balance.tcl
+}
+
 # clock latency and skew before repair, and arrival at each hardened block's
 # clock pin, for the run record
 report_clock_latency

@@ -101,13 +101,23 @@ export ICF_CTS_MACRO_PINS = fakeregfile* {rclk wclk}
 export ICF_CTS_ROOT = u_clock_mux_core/u_mux
 export ICF_APB_CLOCK_ROOT = u_clock_mux_apb/u_mux
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Levels are balanced across the clock gates: without it the gated branches came
-# out 215 ps earlier than the ungated registers' tree at SS, and scan neighbours
-# across them missed hold by 120 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -balance_levels
+# The tree builder puts the 70 clock gates on a tree of their own as macro sinks,
+# by default in clusters of up to 4 gates and 233 um across, and the gated
+# registers then spread by 236 ps at SS. In clusters of up to 2 gates and 60 um
+# they spread by 153 ps, with the ungated registers unchanged (experiments on the
+# placement of run top-route-7, run top-cts-3). -balance_levels is obsolete in
+# this OpenROAD (CTS-0132) and was dropped.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                  -macro_clustering_size 2 -macro_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ICF_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(ICF_ROOT)/flow/post_cts.tcl
+# port registers of clk within 20 ps of their mean arrival after the tree, by
+# delay cells on early ones and a level up the tree for late ones; the cells with
+# their delay at SS in ps, shortest first (port_clock_balance.tcl)
+export ICF_PORT_SKEW_PORTS = cand_* batch_* l1_* scan_in* scan_out*
+export ICF_PORT_SKEW_TOLERANCE = 20
+export ICF_PORT_DELAY_CELLS = BUFx2_ASAP7_75t_L 15 HB1xp67_ASAP7_75t_L 25 HB2xp67_ASAP7_75t_L 40 HB3xp67_ASAP7_75t_L 50 HB4xp67_ASAP7_75t_L 65
 export ICF_SCAN_BY_CLOCK = 1
 export ICF_SCAN_END_NEAR_PORT = 1
 

@@ -66,8 +66,27 @@ proc icf_register_loads {net depth} {
 }
 
 set touched [dict create]
+set pin_xs [dict create]
+# The survivor outputs are the exception. Their registers feed the batch group's
+# slot compare and survivor buffer in the band, and from ch01 the wire down to
+# the band and that logic took 877 ps of the 941 ps cycle, 225 ps short with the
+# tree's skew (run top-route-7). Those registers stay in the band where the
+# global placer puts them, by their group, and the wire from the partition's
+# output pin runs within the 565 ps that the port budget leaves outside the
+# partition (Specification, Floorplan).
+set band_outputs {surv_valid* surv_ray* surv_instance*}
 foreach index {0 1 2 3} {
   foreach iterm [[$block findInst u_partition$index] getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set in_band 0
+    foreach pattern $band_outputs {
+      if {[string match $pattern $pin_name]} {
+        set in_band 1
+      }
+    }
+    if {$in_band} {
+      continue
+    }
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
@@ -77,8 +96,12 @@ foreach index {0 1 2 3} {
     } else {
       set registers [icf_register_loads $net 2]
     }
+    lassign [$iterm getAvgXY] ok pin_x pin_y
     foreach inst $registers {
       dict lappend touched [$inst getName] $index
+      if {$ok} {
+        dict lappend pin_xs [$inst getName] $pin_x
+      }
     }
   }
 }
@@ -157,6 +180,15 @@ proc icf_neighbours {inst depth} {
   return $found
 }
 
+# Each register stands under the partition pins that it serves (the mean x of
+# those pins), and its inverters and buffers beside it. Clamped from where the
+# global placer left them, the channel registers of u_partition1 crowded the
+# 17 um of ch12 next to the east channel (about 330 cells), and global route
+# overflowed there on the horizontal layers (run top-route-7).
+set target_x [dict create]
+dict for {name xs} $pin_xs {
+  dict set target_x $name [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+}
 foreach channel {ch01 ch12} {
   set registers $members($channel)
   foreach name $registers {
@@ -164,13 +196,16 @@ foreach channel {ch01 ch12} {
       if {![dict exists $touched $neighbour]} {
         dict set touched $neighbour {}
         lappend members($channel) $neighbour
+        if {[dict exists $target_x $name]} {
+          dict set target_x $neighbour [dict get $target_x $name]
+        }
       }
     }
   }
 }
 
 # fence along the middle of a channel
-proc icf_channel_fence {block name x0 y0 x1 y1 height members} {
+proc icf_channel_fence {block name x0 y0 x1 y1 height members target_x} {
   set middle [expr {($y0 + $y1) / 2}]
   set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
   set bottom [expr {$middle - ($height / $row / 2) * $row}]
@@ -185,12 +220,16 @@ proc icf_channel_fence {block name x0 y0 x1 y1 height members} {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x0 $bottom $x1 $top
   set group [odb::dbGroup_create $region $name]
-  # Members outside the fence are moved to its nearest point, since detailed
-  # placement searches only about 27 um for a legal site.
+  # Members go to their target x, or from outside the fence to its nearest
+  # point, since detailed placement searches only about 27 um for a legal site.
   foreach member $members {
     set inst [$block findInst $member]
     $group addInst $inst
     lassign [$inst getLocation] x y
+    if {[dict exists $target_x $member]} {
+      set x [expr {[dict get $target_x $member] - [[$inst getMaster] getWidth] / 2}]
+      set y [expr {$bottom + ($height / $row / 2) * $row}]
+    }
     set cell_width [[$inst getMaster] getWidth]
     set cell_height [[$inst getMaster] getHeight]
     set x [expr {min(max($x, $x0), $x1 - $cell_width)}]
@@ -202,7 +241,7 @@ proc icf_channel_fence {block name x0 y0 x1 y1 height members} {
 }
 
 # ch01 holds about 200 registers, ch12 about 650 (448 of them the broadcast copy)
-icf_channel_fence $block ch01 [$part_box(0) xMin] [$part_box(1) yMax] [$part_box(0) xMax] [$part_box(0) yMin] [expr {16 * $row}] $members(ch01)
-icf_channel_fence $block ch12 [$part_box(1) xMin] [$part_box(2) yMax] [$part_box(1) xMax] [$part_box(1) yMin] [expr {20 * $row}] $members(ch12)
+icf_channel_fence $block ch01 [$part_box(0) xMin] [$part_box(1) yMax] [$part_box(0) xMax] [$part_box(0) yMin] [expr {16 * $row}] $members(ch01) $target_x
+icf_channel_fence $block ch12 [$part_box(1) xMin] [$part_box(2) yMax] [$part_box(1) xMax] [$part_box(1) yMin] [expr {20 * $row}] $members(ch12) $target_x
 
 
