@@ -644,6 +644,17 @@ are stitched again after the tree with the flops of each clock net kept
 together, so that a chain changes leaf only between groups, and hold repair
 follows at the slow and fast corners.
 
+At the top the tree builder puts the clock gates on a tree of their own as macro
+sinks. They are clustered at most two to a buffer and 60 um across, which cut
+the gated registers' spread from 236 to 153 ps (run top-cts-3). The port
+budgets count from the mean clock arrival at the registers on port paths, which
+must lie within 5% of the period (47 ps) of that mean. After the tree, the
+registers at the ``cand_*``, ``batch_*``, ``l1_*`` and scan ports are measured.
+Each one more than 20 ps early gets a delay cell of its own on its clock pin,
+and each one more than 20 ps late moves one level up the tree. On the tree of
+run top-route-7 this took 318 registers from 553 to 698 ps to 677 to 698 ps
+with 22 delay cells (run top-cts-3).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -888,7 +899,18 @@ channel registers of ``u_partition2`` and ``u_partition3`` and the lower broadca
 copy are in the band under their pins. Those of ``u_partition1`` and the upper
 broadcast copy are fenced in the middle 20 rows of ch12, and those of
 ``u_partition0`` in the middle 16 rows of ch01. They are found by query, as the
-registers at the pins of each partition. The rest of every channel, the east
+registers at the pins of each partition, and each starts under the mean x of
+the pins that it serves, with its inverters and buffers beside it. Placed from
+where the global placer had left them, the channel registers of
+``u_partition1`` crowded the 17 um of ch12 next to the east channel (about 330
+cells), and global route overflowed there (run top-route-7).
+
+The survivor registers (``surv_valid``, ``surv_ray``, ``surv_instance``) are the
+exception. They feed their group's slot compare and survivor buffer in the band,
+and from ch01 the wire down to the band and that logic took 877 ps of the 941 ps
+cycle (run top-route-7). So the survivor registers of every partition stand in
+the band by their group, and the wire from the partition's output pin runs within
+the 565 ps that the port budget leaves outside the partition. The rest of every channel, the east
 channel and the strip east of ``u_partition3`` are kept free of logic in global
 placement, so that only repeaters, clock buffers and hold buffers stand there.
 
@@ -981,6 +1003,14 @@ at SS. The table gives each crossing's budget within the 941 ps cycle.
      - 130 um, M7 over ``u_partition2``
      - the band's halo
      - about 80 ps
+   * - survivor pins of ``u_partition0`` to their registers in the band
+     - 260 um, M7 over two partitions, and up to 120 um along the band
+     - ch12 and the band's halo
+     - about 250 ps, within the 565 ps outside the partition
+   * - survivor pins of ``u_partition1`` to their registers in the band
+     - 130 um, M7 over ``u_partition2``, and up to 120 um along the band
+     - the band's halo
+     - about 160 ps, within the 565 ps outside the partition
    * - miss and fill registers in ch01 and ch12 to the L1 unit
      - up to 120 um along the channel and 230 um down the east channel, M4 to M7
      - every 60 um in the channels

@@ -144,6 +144,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# worst setup paths before repair, for the run record
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew}
+
 # worst hold paths before repair, with their clock paths, for the run record
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew}

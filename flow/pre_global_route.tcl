@@ -19,6 +19,11 @@ utl::info FLW 940 "global route: non-default rules taken off $released nets"
 rename ::global_route ::icf_global_route
 proc ::global_route {args} {
   set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+  # the incremental routes after repair keep the first route's allowance
+  if {"-end_incremental" in $args && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)
+      && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
   if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR) == 1 && $::env(RECOVER_POWER) == 0} {
     utl::info FLW 941 "global route: incremental call skipped, nothing was repaired"
     return

@@ -391,6 +391,16 @@ Flow runs
      -
      -
      - band and north edge clear; ch12's horizontal demand is what remains; not routed
+   * - top-cts-3
+     - ibar_icf
+     - clock tree experiments on the placement of top-route-7
+     - -179.7 (before repair)
+     -
+     - -157.4 (before repair)
+     -
+     -
+     - gated registers 626 to 779 ps (236 ps spread before)
+     - gate clusters of at most 2 in 60 um; -balance_levels is obsolete; port registers balanced by delay cells
 
 Function runs
 -------------

@@ -75,6 +75,7 @@ set pin_xs [dict create]
 # output pin runs within the 565 ps that the port budget leaves outside the
 # partition (Specification, Floorplan).
 set band_outputs {surv_valid* surv_ray* surv_instance*}
+set band_registers {}
 foreach index {0 1 2 3} {
   foreach iterm [[$block findInst u_partition$index] getITerms] {
     set pin_name [[$iterm getMTerm] getName]
@@ -85,6 +86,9 @@ foreach index {0 1 2 3} {
       }
     }
     if {$in_band} {
+      if {$index < 2 && [$iterm getNet] ne "NULL"} {
+        lappend band_registers {*}[icf_register_loads [$iterm getNet] 2]
+      }
       continue
     }
     set net [$iterm getNet]
@@ -239,6 +243,117 @@ proc icf_channel_fence {block name x0 y0 x1 y1 height members target_x} {
   utl::info FLW 940 [format "regions: %s holds %d registers and their inverters and buffers in %.2f x %.2f um" $name [llength $members] \
     [expr {($x1 - $x0) / double([$block getDbUnitsPerMicron])}] [expr {$height / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Each survivor return stands in the band by its batch group, as the region
+# budget has it (Specification, Regions). Global placement put those of groups 0
+# and 1 under the notch, pulled by the survivor pins of the upper partitions,
+# 150 to 250 um from their batch group, and the slot compare and the survivor
+# buffers' clock gate enables missed setup by about 200 ps (run top-route-8).
+# The cells of a survivor return that lie above the band are mapped, in the
+# same arrangement, into a box of the band centred on their batch group.
+set band_top [expr {[$core yMin] + round($::env(ICF_BAND) * $dbu)}]
+foreach group {0 1 2 3} {
+  set prefix "g_group\\\[$group\\\]."
+  set batch_xs {}
+  set above {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "${prefix}u_batch_group/" $name] == 0} {
+      lappend batch_xs [lindex [$inst getLocation] 0]
+    } elseif {[string first "${prefix}u_surv_return/" $name] == 0 && [lindex [$inst getLocation] 1] > $band_top} {
+      lappend above $inst
+    }
+  }
+  if {[llength $above] == 0 || [llength $batch_xs] == 0} {
+    continue
+  }
+  set centre [expr {[tcl::mathop::+ {*}$batch_xs] / double([llength $batch_xs])}]
+  set xs [lmap inst $above {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $above {lindex [$inst getLocation] 1}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_span [expr {max([tcl::mathfunc::max {*}$xs] - $x_min, 1)}]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_span [expr {max([tcl::mathfunc::max {*}$ys] - $y_min, 1)}]
+  set half [expr {round(30 * $dbu)}]
+  set box_x0 [expr {max(round($centre) - $half, [$core xMin])}]
+  set box_x1 [expr {min($box_x0 + 2 * $half, [$core xMax] - round(5 * $dbu))}]
+  set box_y0 [expr {[$core yMin] + round(3 * $dbu)}]
+  set box_y1 [expr {$band_top - round(3 * $dbu)}]
+  foreach inst $above {
+    lassign [$inst getLocation] x y
+    set new_x [expr {$box_x0 + round(double($x - $x_min) / $x_span * ($box_x1 - $box_x0))}]
+    set new_y [expr {$box_y0 + round(double($y - $y_min) / $y_span * ($box_y1 - $box_y0))}]
+    $inst setLocation $new_x $new_y
+  }
+  utl::info FLW 945 [format "regions: %d cells of survivor return %d moved into the band at x %.1f to %.1f um" \
+    [llength $above] $group [expr {$box_x0 / double($dbu)}] [expr {$box_x1 / double($dbu)}]]
+}
+
+# The survivor registers of u_partition0 and u_partition1 go to the middle of
+# what they drive, and their output inverters and buffers with them. Global
+# placement had left them in the east channel and under the notch, pulled there
+# by the chain order before the stitch, 100 to 250 um from their group.
+proc icf_load_centre {inst depth} {
+  set xs {}
+  set ys {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[[$cell getMaster] isBlock]} {
+        continue
+      }
+      if {$depth > 0 && [icf_pass_through $cell]} {
+        set centre [icf_load_centre $cell [expr {$depth - 1}]]
+        if {[llength $centre] == 2} {
+          lappend xs [lindex $centre 0]
+          lappend ys [lindex $centre 1]
+        }
+        continue
+      }
+      # scan inputs follow the chain, which is stitched later
+      if {[[$load getMTerm] getName] eq "SI"} {
+        continue
+      }
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set moved 0
+foreach inst [lsort -unique $band_registers] {
+  set centre [icf_load_centre $inst 2]
+  if {[llength $centre] != 2} {
+    continue
+  }
+  lassign $centre x y
+  $inst setLocation $x $y
+  incr moved
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && ![[$cell getMaster] isBlock] && [icf_pass_through $cell]} {
+        $cell setLocation $x $y
+      }
+    }
+  }
+}
+utl::info FLW 946 "regions: $moved survivor registers of u_partition0 and u_partition1 moved to the middle of their loads"
 
 # ch01 holds about 200 registers, ch12 about 650 (448 of them the broadcast copy)
 icf_channel_fence $block ch01 [$part_box(0) xMin] [$part_box(1) yMax] [$part_box(0) xMax] [$part_box(0) yMin] [expr {16 * $row}] $members(ch01) $target_x
