@@ -75,3 +75,17 @@ proc ::estimate_parasitics {args} {
     ::icf_estimate_parasitics -placement
   }
 }
+
+# The repair after global route has no bound on its setup passes in the flow's
+# script; at the top it spent over 25 minutes on the total negative slack after
+# the worst slack had stopped moving (run top-route-8). ICF_SETUP_ITERATIONS
+# bounds it as after the clock tree.
+if {[info exists ::env(ICF_SETUP_ITERATIONS)] && [info commands ::icf_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::icf_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    if {"-max_iterations" ni $args} {
+      lappend args -max_iterations $::env(ICF_SETUP_ITERATIONS)
+    }
+    ::icf_repair_timing_helper {*}$args
+  }
+}

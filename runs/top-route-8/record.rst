@@ -76,3 +76,13 @@ east channel (115 gcells of no horizontal capacity). There, nets take the
 shadow layer M8 across a partition. With more passes the overflow grew again.
 Global route therefore stops after ten passes at 0.05, and its overflow goes on
 to detailed route, against the rule that it end with none. That item stays open.
+
+Repair after global route
+-------------------------
+
+Global route ended after ten passes with 403 overflowing gcells (M5 205, M6 110,
+M2 49, M4 32). Repair then ran on its parasitics. Setup read -80.7 ps at its
+start, which is better than the tree's estimate. After 768 passes over 20 minutes
+it read -79.5 ps, with TNS -109.6 ns over 657 endpoints. The flow's script
+gives that repair no bound, so it was stopped. It is now bounded like the
+tree's repair (ICF_SETUP_ITERATIONS), and the stage was run again.
