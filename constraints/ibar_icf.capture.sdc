@@ -79,13 +79,13 @@ set_output_delay {*}$outside -min 0 [get_ports {l1_req_valid l1_req_line* l1_fil
 # scan ports
 # Scan data moves only in shift, where the tester drives scan_in and reads
 # scan_out with 1.6 ns of the 4 ns shift period (the shift mode's file). Here
-# nothing outside samples them, so they are timed within the core clock's period
-# with nothing outside the block. A partition's chain output crosses the top to
-# its port on the north edge, up to 440 um, which does not fit the 565 ps that
-# the candidate port's budget left (run top-route-7, -215 ps at SS).
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# they get 100 ps outside, for a register at the block's edge. A partition's
+# chain output crosses the top to its port on the north edge, up to 440 um,
+# which does not fit the 565 ps that the candidate port's budget left (run
+# top-route-7, -215 ps at SS).
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # apb port

@@ -252,9 +252,9 @@ period apart. The chains of ``u_partition<p>`` (``scan_in`` and ``scan_out`` bit
 8p to 8p+7) shift on phase p and the top's chains (bits 32 to 39) on phase 0,
 with 1.6 ns of the 4 ns period for the tester at each port. Only shift
 times the scan ports against the tester: in functional and capture mode nothing
-outside may sample ``scan_out``, which the block times only within the core
-clock's period, since a partition's chain output crosses the block to the north
-edge. Capture is launch-on-capture at ``clk``. SRAM outputs are bypassed in test, so no scan flop
+outside may sample ``scan_out`` later than 100 ps after the clock edge, the
+budget that the block gives the scan ports there, since a partition's chain
+output crosses the block to the north edge. Capture is launch-on-capture at ``clk``. SRAM outputs are bypassed in test, so no scan flop
 captures an unknown.
 
 BIST over APB
