@@ -140,6 +140,8 @@ export ICF_GRT_SHADOW_LAYER = M8
 # top-route-8), so M4 and M6 keep nearly all their tracks; they hold no cell pins.
 export ICF_GRT_LAYER_ADJUSTMENTS = M4 0.05 M6 0.05
 export POST_GLOBAL_ROUTE_TCL = $(ICF_ROOT)/flow/post_repair.tcl
+# guides left on the shadow layer move down to the top routing layer's direction
+export PRE_DETAIL_ROUTE_TCL = $(ICF_ROOT)/flow/pre_detail_route.tcl
 # Global route is to end with no overflow. It does not yet: after ten passes the
 # overflow rose again with each further pass (241, 551, 992, 1,534 gcells at 10,
 # 15, 20 and 25 passes, run top-route-8), so it stops after ten and lets the
