@@ -908,9 +908,15 @@ cells), and global route overflowed there (run top-route-7).
 The survivor registers (``surv_valid``, ``surv_ray``, ``surv_instance``) are the
 exception. They feed their group's slot compare and survivor buffer in the band,
 and from ch01 the wire down to the band and that logic took 877 ps of the 941 ps
-cycle (run top-route-7). So the survivor registers of every partition stand in
-the band by their group, and the wire from the partition's output pin runs within
-the 565 ps that the port budget leaves outside the partition. The rest of every channel, the east
+cycle (run top-route-7). So the survivor registers of ``u_partition0`` and
+``u_partition1`` are not fenced, and after global placement each goes to the
+middle of the cells that it drives, its group's survivor return and slot
+compare. The wire from the partition's output pin then runs within the 565 ps
+that the port budget leaves outside the partition. The global placer puts the
+survivor returns of groups 0 and 1 under the notch, away from their batch groups
+in the band, against the region budget below. Moved into the band after global
+placement, they made placement 280 ps worse (run top-route-8), so they stay
+where the placer puts them, and that placement is an open item. The rest of every channel, the east
 channel and the strip east of ``u_partition3`` are kept free of logic in global
 placement, so that only repeaters, clock buffers and hold buffers stand there.
 
@@ -1003,14 +1009,14 @@ at SS. The table gives each crossing's budget within the 941 ps cycle.
      - 130 um, M7 over ``u_partition2``
      - the band's halo
      - about 80 ps
-   * - survivor pins of ``u_partition0`` to their registers in the band
-     - 260 um, M7 over two partitions, and up to 120 um along the band
-     - ch12 and the band's halo
-     - about 250 ps, within the 565 ps outside the partition
-   * - survivor pins of ``u_partition1`` to their registers in the band
-     - 130 um, M7 over ``u_partition2``, and up to 120 um along the band
-     - the band's halo
-     - about 160 ps, within the 565 ps outside the partition
+   * - survivor pins of ``u_partition0`` to their registers by the survivor return
+     - about 250 um, down the east channel on M5 and M7
+     - every 60 um in the channel
+     - about 200 ps, within the 565 ps outside the partition
+   * - survivor pins of ``u_partition1`` to their registers by the survivor return
+     - about 150 um, along ch12 and the east channel
+     - every 60 um in the channels
+     - about 120 ps, within the 565 ps outside the partition
    * - miss and fill registers in ch01 and ch12 to the L1 unit
      - up to 120 um along the channel and 230 um down the east channel, M4 to M7
      - every 60 um in the channels

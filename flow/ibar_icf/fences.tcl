@@ -244,51 +244,6 @@ proc icf_channel_fence {block name x0 y0 x1 y1 height members target_x} {
     [expr {($x1 - $x0) / double([$block getDbUnitsPerMicron])}] [expr {$height / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Each survivor return stands in the band by its batch group, as the region
-# budget has it (Specification, Regions). Global placement put those of groups 0
-# and 1 under the notch, pulled by the survivor pins of the upper partitions,
-# 150 to 250 um from their batch group, and the slot compare and the survivor
-# buffers' clock gate enables missed setup by about 200 ps (run top-route-8).
-# The cells of a survivor return that lie above the band are mapped, in the
-# same arrangement, into a box of the band centred on their batch group.
-set band_top [expr {[$core yMin] + round($::env(ICF_BAND) * $dbu)}]
-foreach group {0 1 2 3} {
-  set prefix "g_group\\\[$group\\\]."
-  set batch_xs {}
-  set above {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first "${prefix}u_batch_group/" $name] == 0} {
-      lappend batch_xs [lindex [$inst getLocation] 0]
-    } elseif {[string first "${prefix}u_surv_return/" $name] == 0 && [lindex [$inst getLocation] 1] > $band_top} {
-      lappend above $inst
-    }
-  }
-  if {[llength $above] == 0 || [llength $batch_xs] == 0} {
-    continue
-  }
-  set centre [expr {[tcl::mathop::+ {*}$batch_xs] / double([llength $batch_xs])}]
-  set xs [lmap inst $above {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $above {lindex [$inst getLocation] 1}]
-  set x_min [tcl::mathfunc::min {*}$xs]
-  set x_span [expr {max([tcl::mathfunc::max {*}$xs] - $x_min, 1)}]
-  set y_min [tcl::mathfunc::min {*}$ys]
-  set y_span [expr {max([tcl::mathfunc::max {*}$ys] - $y_min, 1)}]
-  set half [expr {round(30 * $dbu)}]
-  set box_x0 [expr {max(round($centre) - $half, [$core xMin])}]
-  set box_x1 [expr {min($box_x0 + 2 * $half, [$core xMax] - round(5 * $dbu))}]
-  set box_y0 [expr {[$core yMin] + round(3 * $dbu)}]
-  set box_y1 [expr {$band_top - round(3 * $dbu)}]
-  foreach inst $above {
-    lassign [$inst getLocation] x y
-    set new_x [expr {$box_x0 + round(double($x - $x_min) / $x_span * ($box_x1 - $box_x0))}]
-    set new_y [expr {$box_y0 + round(double($y - $y_min) / $y_span * ($box_y1 - $box_y0))}]
-    $inst setLocation $new_x $new_y
-  }
-  utl::info FLW 945 [format "regions: %d cells of survivor return %d moved into the band at x %.1f to %.1f um" \
-    [llength $above] $group [expr {$box_x0 / double($dbu)}] [expr {$box_x1 / double($dbu)}]]
-}
-
 # The survivor registers of u_partition0 and u_partition1 go to the middle of
 # what they drive, and their output inverters and buffers with them. Global
 # placement had left them in the east channel and under the notch, pulled there

@@ -86,3 +86,78 @@ start, which is better than the tree's estimate. After 768 passes over 20 minute
 it read -79.5 ps, with TNS -109.6 ns over 657 endpoints. The flow's script
 gives that repair no bound, so it was stopped. It is now bounded like the
 tree's repair (ICF_SETUP_ITERATIONS), and the stage was run again.
+
+Detailed route
+--------------
+
+The bounded repair after global route ended at -118.1 ps setup, with TNS
+-109.6 ns over 518 endpoints, with global-route parasitics. Hold repair then
+added 296 buffers and stopped at -145.4 ps (RSZ-0064) on ``miss_line_q[0][19]``.
+That channel register in ch01 takes ``u_partition0``'s miss line. Its clock
+arrives at about 858 ps, and the partition's registers at about 800 ps, so a
+hold fix there would cost setup.
+
+Four scan output nets kept guides on the shadow layer M8, which detailed route
+refused (DRT-0155). Those guides now move to M6 before detailed route
+(pre_detail_route.tcl).
+
+The stock detailed route (14 threads) reported this after its first pass::
+
+  [INFO DRT-0199]   Number of violations = 57687.
+  [INFO DRT-0267] cpu time = 03:06:58, elapsed time = 00:17:02, memory = 20659.77 (MB), peak = 24748.96 (MB)
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0      0    858      0    673      0    157      0    197      0
+  EOL                  0      0   2487      0   1164      0    861      0    163      0     47      0     36
+  Metal Spacing      123      0   1281      0   3050      0   1217      0    229      0    129      0     74
+  Recheck             14      0   5048      0   3796      0   1198      0    414      0    116      0     18
+  Short                0      1   4968    288   2018     64   2304     68    677     23    804     35    221
+  eolKeepOut           0      0  13116      0   3699      0   4624      0    913      0    304      0    210
+
+At about 15 minutes a pass, this session could not run the stock passes to the
+end. They were stopped, and detailed route ran again with its passes bounded
+at 3 (``DETAILED_ROUTE_END_ITERATION=3`` on the make command line, not in the
+configuration). That is a measuring route, so that sign-off can read timing,
+clocks, IR and slew on extracted parasitics. It is not a closed route.
+
+Detailed route bounded at 3 (14 threads), then fill and the final database::
+
+  pass          0       1       2       3
+  violations  57,687  24,175  22,989  12,973
+
+The 12,973 left are by type Lef58EolKeepOut 5,514, Short 3,805, Metal Spacing
+1,326, Lef58SpacingEndOfLine 1,139, Lef58CutSpacingTable 882, Cut Short 217 and
+Recheck 90. By layer they are M4 3,420, M2 3,162, M3 2,821, M5 1,353 and M6
+962. By region (5_route_drc.rpt)::
+
+  band x < 86 um      10,777
+  band x 86-172 um     1,265
+  over u_partition2      254
+  band halo              178
+  east channel           153
+  ch12                    97
+  over u_partition1       90
+  over u_partition3       88
+  band x > 172 um         39
+  under the notch         29
+
+Violations by 10 um square of the band's west end (x across, y up)::
+
+  y \\ x   0     10    20
+   50    293     39     5
+   40  2,149  1,014     6
+   30  3,136  1,556     0
+   20  2,203    152     0
+   10    179      1     0
+
+Five sixths of them lie within 20 um of the west edge, between y = 10 and
+60 um. There the 459 ``cand_*``, ``clk`` and ``rst_n`` pins enter on M4 and M6
+at 0.146 um pitch, and the input stage's registers stand against the edge.
+Global route had only 22 overflowing gcells in the band, so this is a local
+pin-access and density problem that global route does not see. The next
+placement should spread the input stage away from the edge by a density cap
+there, and global route should keep more of M2 and M3 in that corner.
+
+The layout picture (layout.png) shows the outline with fill. The final
+database, 6_final.odb at 12,973 violations, went to sign-off without DRC and
+LVS (run top-signoff-3).

@@ -14,13 +14,14 @@ copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM mac
 The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3). The top `ibar_icf` has a new floorplan,
-with the channels closed to logic, the channel registers fenced at their
-partitions' pins and a second broadcast copy in ch12. On it the top is placed
-and its clock tree is built (runs top-place-8, top-cts-2), but it has not been
-routed again, so its last sign-off figures (run top-signoff-2) are from the
-earlier floorplan and RTL. The RTL was frozen at e9e85cb and has changed since
-for a failing goal, a timing miss and a bench test (specification, section RTL
-freeze). Every known miss is listed in `signoff/pending` and below.
+with the channels closed to logic and the channel registers fenced under their
+partitions' pins. On it the top is placed, its clock tree built with the port
+registers balanced, and it is globally and detailed routed for measurement
+(run top-route-8). Global route still ends with overflow, and detailed route
+was bounded at three passes and ends with router violations, so the top's
+routing, DRC and LVS are open. The RTL was frozen at e9e85cb and has changed
+since for a failing goal, a timing miss and a bench test (specification,
+section RTL freeze). Every known miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -38,20 +39,20 @@ flow's, so they are not sign-off figures.
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.35% (2.42 mV), 28.48 mW | part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | not run on the new floorplan; SIGNOFF FAIL on the earlier one (20 checks pass, 7 fail) | top-signoff-2, 60cdc5d |
-| top setup, SS / TT / FF | no negative slack | earlier floorplan: func -1,400 / -1,287 / -1,223 ps, shift -1,874 / -1,615 / -1,469 ps. New floorplan: -62 ps at placement with ideal clocks, -211 ps after the tree and its repair (flow's figures) | top-signoff-2; top-route-7 |
-| top hold, SS / TT / FF | no negative slack | earlier floorplan: func -130 / -129 / -134 ps, shift -458 / -359 / -300 ps | top-signoff-2 |
-| top routing | no overflow, no violation | earlier floorplan: overflow 5,595 and 2,525 router violations. New floorplan: global route ends with 465 overflow (from 1,480), at ch12's mouth to the east channel; not routed | top-route-4; top-route-7, 00ac3ac |
+| top sign-off, three modes | SIGNOFF PASS | not passed. New floorplan, sign-off without DRC and LVS on a measuring route (run top-signoff-3): slack, electrical and IR open; earlier floorplan SIGNOFF FAIL | top-signoff-3 at bbfe062; top-signoff-2 |
+| top setup, SS / TT / FF | no negative slack | func -357 / -61 ps / met, 1,486 endpoints at SS; shift -1,695 / -1,463 / -1,331 ps on the reset path into the partitions; capture -547 ps at SS (was func -1,400 ps on the earlier floorplan) | top-signoff-3 |
+| top hold, SS / TT / FF | no negative slack | func -91 / -138 / -167 ps, shift -313 / -226 / -214 ps, at partition outputs into their channel registers and on scan paths into APB registers | top-signoff-3 |
+| top routing | no overflow, no violation | global route: 403 overflowing gcells after ten passes, let through; detailed route bounded at three passes for measurement: 12,973 violations, five sixths at the west edge by the candidate pins | top-route-8 |
 | top clocks | as sign-off allows | earlier floorplan: skew 653 ps, port skew 188 ps against 47 ps. New tree: clk registers 706 to 842 ps, port registers 618 to 787 ps, apb_clk registers delayed to 768 ps (flow's figures) | top-signoff-2; top-route-7 |
-| top slew | 320 ps | earlier floorplan: 842 pins over at SS | top-signoff-2 |
+| top slew | 320 ps | 225 pins over at SS, worst 1.04 ns at the upper broadcast copy's inputs (842 on the earlier floorplan) | top-signoff-3 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
-| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) by construction; the routed top of the new floorplan is not measured | top-place-8 |
-| SLVT share | 32% of cells at most | partition 17.5% (part-eco-2's count); top 22.3% on the earlier floorplan | netsim-4 |
-| static IR drop, workload | 2.4% at the measured power, summed | partition 0.35%; top 8.91% on the earlier floorplan and grid, not measured on the new grid | part-eco-3, top-signoff-2 |
-| static IR drop, shift at 1.25 times | 3% summed | VDD 2.32%, VSS 1.76% on the earlier floorplan | netsim-4 |
-| scan shift, BIST and four-state simulations, final netlists | pass | pass on the earlier floorplan's netlists; not run on the new ones | netsim-4 |
-| flat timing, both levels | no negative slack | earlier floorplan: setup -2,273 ps slow, hold -130 ps (func) and -458 ps (shift) | netsim-4 |
+| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | netsim-5 |
+| SLVT share | 32% of cells at most | partition 17.4%, top 24.2% | netsim-5 |
+| static IR drop, workload | 2.4% at the measured power, summed | partition 0.35%; top VDD 7.16% (50.1 mV) and VSS 4.63% at the banks of the band's corners, against its 1.8% (8.91% on the earlier grid) | part-eco-3, top-signoff-3 |
+| static IR drop, shift at 1.25 times | 3% summed | VDD 1.62%, VSS 1.38% | netsim-5 |
+| scan shift, BIST and four-state simulations, final netlists | pass | pass on the final netlists of top-route-8 (BIST on seeds 1, 2 and 3) | netsim-5 |
+| flat timing, both levels | no negative slack | slow: setup func -372 ps, shift -1,727 ps, hold -138 ps (func), -252 ps (shift); fast: setup func +97 ps, hold -181 ps | netsim-5 |
 | scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,511 or 1,512 (0.07%) | part-eco-3, top-cts-2 |
 | sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 on each of seeds 1 to 160 | workload-sweep-1, 5cbe94d |
 | hit latency, port to bank write | 13 cycles at most | 10 | bench at c1597af |
@@ -105,31 +106,36 @@ stage when its inputs change.
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
-- Top route on the new floorplan. Global route has not yet ended without
-  overflow. With the channel registers' inverters fenced with them, 673 nets
-  cross u_partition2 instead of 1,580 (run top-route-5); with the channels closed
-  whole to global placement and the APB, scan and test pins over the east
-  channel only, the overflow fell from 1,480 to 465 (runs top-route-6,
-  top-route-7). What remains is horizontal demand at ch12's mouth to the east
-  channel, where the L1 link wires of both upper partitions meet the channel
-  registers of u_partition1. The top is not routed, and no sign-off figure of the
-  new floorplan exists.
-- Top timing and clocks on the new floorplan are the flow's only: -62 ps at
-  placement with ideal clocks and -211 ps after the tree and its repair, with
-  the worst endpoints at the partitions' chain outputs, which cross the block to
-  the north edge and get the candidate port's budget in func. The port
-  registers of clk spread by 169 ps after the tree, against 47 ps around their
-  mean allowed at sign-off. The flow's clock tree used to start from the
-  placement before its repair, which is now fixed.
-- The scan stitch after the tree rewired two APB read gates when a repair
-  buffer on a chain's end also drove logic (run top-cts-2). It is fixed, and
-  `make check-drivers` now compares every logic cell's drivers from global
-  placement to the final database.
-- Top IR drop on the new grid (second M8 and M9 straps of each net, VDD along
-  the south edge) is not yet measured. On the earlier grid it was 8.91%
-  against 1.8%.
-- The top's hand-off files wait for its routed database; `make handoff` builds
-  the partition's and its manifest passes.
+- Top routing. With the channel registers under their pins, ch12's mouth is
+  clear, but global route still ends with 403 overflowing gcells after ten
+  passes. More passes made it worse, so it now stops there and lets them
+  through, against the closure rule. Detailed route ran only three passes in
+  this session, as a measuring route, and left 12,973 violations. Five sixths
+  of them lie within 20 um of the west edge, where the 459 candidate pins enter
+  and the input stage stands against the edge (run top-route-8). The next
+  placement should cap the density there. Four guides left on the shadow layer
+  M8 now move down before detailed route.
+- Top timing on that measuring route (run top-signoff-3, without DRC and LVS):
+  func setup -357 ps at SS, 1,486 endpoints. The worst are at the candidate
+  inputs and at the survivor returns of groups 0 and 1, which the global placer
+  puts under the notch. Moved into the band after global placement, they made
+  placement 280 ps worse (run top-route-8, run b). Shift setup is -1,695 ps on
+  the reset path into the partitions. Hold is -91 to -167 ps in func, at
+  ``u_partition0``'s outputs into its ch01 registers, whose branch of the tree
+  is about 60 ps late, and -313 ps in shift on scan paths into the APB status
+  synchronizers.
+- Top clocks: the port registers of clk are brought within 46 ps by delay cells
+  after the tree (port_clock_balance.tcl). Five chain ends in ch01 stay up to
+  115 ps late, since the balance can only add delay. Gated registers spread by
+  153 ps after the gate clusters were tightened (run top-cts-3).
+- Top slew: 225 pins over at SS, at the upper broadcast copy's inputs 130 um
+  from the input stage.
+- Top IR: VDD 7.16% and VSS 4.63% against 1.8%, at the banks in the band's
+  corners, with the second M8 and M9 straps (run top-signoff-3).
+- Flat timing, the workload IR sum, DRC, LVS, the top's hand-off files and the
+  release wait for a closed route. Scan shift, BIST on three seeds, the
+  four-state simulation, the shift IR sum (1.62%) and the targets pass on the
+  measuring route's netlists (run netsim-5).
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
