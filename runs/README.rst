@@ -401,6 +401,36 @@ Flow runs
      -
      - gated registers 626 to 779 ps (236 ps spread before)
      - gate clusters of at most 2 in 60 um; -balance_levels is obsolete; port registers balanced by delay cells
+   * - top-route-8
+     - ibar_icf
+     - placed, tree, global route (10 passes, overflow let through), detailed route bounded at 3 passes, fill
+     - -248.4 after the tree, -118.1 after repair at global route (flow)
+     - -109,633 (flow)
+     - -145.4 (flow, RSZ-0064)
+     - 403 (M5 205, M6 110); ch12's mouth clear
+     - 12,973 router violations, 10,777 at the band's west end
+     - port registers 738.6 to 784.2 ps (flow)
+     - a measuring route only; the west edge's pin access and the survivor returns' placement are next
+   * - netsim-5
+     - ibar_icf
+     - own scripts on top-route-8's final netlists
+     - -371.6 (flat, func slow)
+     -
+     - -181.3 (flat, func fast)
+     -
+     -
+     -
+     - scan, BIST on three seeds, four-state, shift IR (1.62%) and targets pass; flat timing fails
+   * - top-signoff-3
+     - ibar_icf
+     - sign-off without DRC, LVS and the function checks, on top-route-8
+     - func -357 SS, -61 TT; shift -1,695 SS
+     - func -81.2 ns SS
+     - func -91 SS, -167 FF; shift -313 SS
+     -
+     - not run
+     - slew 225 pins over; IR VDD 7.16%, VSS 4.63%
+     - against top-signoff-2: setup -1,400 to -357 ps, slew 842 to 225 pins, IR 8.91% to 7.16%
 
 Function runs
 -------------
