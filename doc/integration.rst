@@ -164,8 +164,9 @@ Outline and pins
 
 The die is 258.12 x 444.96 um, with the notch at x > 129.06 um and y > 222.48 um,
 an area of 86,140 um2 (three quarters of the rectangle, 114,853 um2). The band
-along the south edge is 67.23 um high. These are the floorplan's figures; the top
-is not yet routed on it.
+along the south edge is 67.23 um high. These are the floorplan's figures. The top
+is routed on it only for measurement, with router violations left (run
+top-route-8), so it is not released.
 The block routes M1 to M7 for signals and uses M8 and M9 for power only, so chip
 signals cannot be routed over it.
 

@@ -1071,6 +1071,16 @@ split applies in shift with activity from the scan shift simulation. The SRAMs
 draw 6.4 mW in each partition and 8.0 mW in the top at full rate, 33.6 mW in all,
 and 1.2 mW in shift.
 
+The top's grid has two M8 and two M9 straps of each net in every 50 um (the
+second offset by 1 um for VDD and 26 um for VSS), so that no row is far from a
+strap of either net. On the measuring route of run top-route-8 the sign-off IR
+check reads 7.16% (50.1 mV) on VDD and 4.63% on VSS (run top-signoff-3), against
+the top's 1.8%. The worst points are at the banks in the band's south-west and
+south-east corners, as on the earlier grid (8.91%). The drop is set in the band
+and not by the bumps' pitch, so the band's M5 to M7 straps are what is to be
+widened next. In shift the summed drop is 1.62% on VDD against 3% (run
+netsim-5).
+
 Cell budget
 -----------
 
