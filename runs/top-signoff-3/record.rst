@@ -64,3 +64,11 @@ Diagnosis, class by class:
 - IR. The worst points are at the banks in the band's south-west and south-east
   corners, as before. The second M8 and M9 straps lowered VDD's drop by
   12 mV only.
+
+The checks clocks, sdc, constrained and exceptions had not reported when this
+record was written. Sign-off's path audit in each mode at SS was still running
+(timing/MODE/SS/audit.tsv, 35 minutes in), so their verdicts and the report
+(report.json) are not part of this record. The workload IR script, which reads
+that report, was not run. The timing reports that were written
+(timing/MODE/CORNER/setup.rpt, hold.rpt) are in the sign-off's folder under
+build/, which is not committed.

@@ -43,7 +43,7 @@ flow's, so they are not sign-off figures.
 | top setup, SS / TT / FF | no negative slack | func -357 / -61 ps / met, 1,486 endpoints at SS; shift -1,695 / -1,463 / -1,331 ps on the reset path into the partitions; capture -547 ps at SS (was func -1,400 ps on the earlier floorplan) | top-signoff-3 |
 | top hold, SS / TT / FF | no negative slack | func -91 / -138 / -167 ps, shift -313 / -226 / -214 ps, at partition outputs into their channel registers and on scan paths into APB registers | top-signoff-3 |
 | top routing | no overflow, no violation | global route: 403 overflowing gcells after ten passes, let through; detailed route bounded at three passes for measurement: 12,973 violations, five sixths at the west edge by the candidate pins | top-route-8 |
-| top clocks | as sign-off allows | earlier floorplan: skew 653 ps, port skew 188 ps against 47 ps. New tree: clk registers 706 to 842 ps, port registers 618 to 787 ps, apb_clk registers delayed to 768 ps (flow's figures) | top-signoff-2; top-route-7 |
+| top clocks | as sign-off allows | flow's figures on the new tree: port registers of clk 738.6 to 784.2 ps around 752.6 ps after the balance, five chain ends in ch01 up to 115 ps late; gated registers 625 to 778 ps; apb_clk registers delayed to 767 ps. Earlier floorplan's sign-off: skew 653 ps, port skew 188 ps against 47 ps | top-route-8; top-signoff-2 |
 | top slew | 320 ps | 225 pins over at SS, worst 1.04 ns at the upper broadcast copy's inputs (842 on the earlier floorplan) | top-signoff-3 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
