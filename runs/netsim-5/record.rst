@@ -27,8 +27,12 @@ clean.
    * - static IR, shift at 1.25 times
      - PASS, VDD 1.62% (top 10.20 mV, partition 1.14 mV) and VSS 1.38%
        against 3%
-   * - static IR, workload, and targets
-     - see the end of this record
+   * - static IR, workload
+     - FAIL, 7.50% summed (partition 0.35%, top 7.16% from top-signoff-3)
+       against 2.4%
+   * - targets
+     - PASS, partition utilization 54.07%, SLVT 17.4% and 24.2%, channels
+       11.88 and 11.81 um, 8 chains a level within 0.13%
 
 Flat timing, out of the partitions, reads the worst hold (-138.3 ps slow, -181.3
 ps fast). Those are the paths from a partition's output pins to its channel

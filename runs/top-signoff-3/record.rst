@@ -65,10 +65,25 @@ Diagnosis, class by class:
   corners, as before. The second M8 and M9 straps lowered VDD's drop by
   12 mV only.
 
-The checks clocks, sdc, constrained and exceptions had not reported when this
-record was written. Sign-off's path audit in each mode at SS was still running
-(timing/MODE/SS/audit.tsv, 35 minutes in), so their verdicts and the report
-(report.json) are not part of this record. The workload IR script, which reads
-that report, was not run. The timing reports that were written
-(timing/MODE/CORNER/setup.rpt, hold.rpt) are in the sign-off's folder under
-build/, which is not committed.
+The path audit took 56 minutes. Then came the last checks::
+
+  PASS  exceptions   3 of 3 items passed, 3389 s
+  PASS  constrained  26 of 26 items passed, 3390 s
+  OPEN  clocks       9 of 21 items passed, 3390 s
+        fail port_skew/func/SS/clk: 0.27843 ns (at most 0.047059), miss_line_q[0][17]$_DFF_P_/CLK at 1.049, mean 0.7705; 161 of 882 port registers over
+        fail slew/func/TT: 302.99 ps (at most 60), g_group[0].u_surv_return/g_bank[1].g_entry[0].entry_q[34]$_DFF_P_/CLK; 596 of 12124 pins over
+        fail port_skew/shift/SS/shift_clk0: 0.27857 ns (at most 0.2), surv_credit_q[0][1]$_SDFF_PN0_/CLK at 1.4, mean 1.121; 5 of 2849 port registers over
+        fail port_skew/capture/SS/clk: 0.2796 ns (at most 0.047059), surv_credit_q[0][1]$_SDFF_PN0_/CLK at 1.05, mean 0.7705; 263 of 2799 port registers over
+  PASS  sdc          31 of 31 items passed, 3391 s
+  figures: synth_cells=68617 die_area_um2=1.1485e+05 core_area_um2=1.1409e+05 cell_area_um2=11393 wire_length_um=1.1389e+06 power_mw=215.62 period_ns=0.94118 setup_slack_ns=-1.695 hold_slack_ns=-0.3129 timed_endpoints=83898 exceptions=16 excepted_endpoints=236 max_delays_ns=0.94118
+  SIGNOFF PARTIAL ibar_icf (not signed off): 12 passed; open: routing, ir, slack, clocks, electrical; not run: design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, frozen, antenna, drc, lvs, rebuilt, levels, goals, faults, record
+
+Sign-off counts 882 port registers of clk in func. That is about what the
+flow's balance found (870), but it includes the channel registers at the
+partitions' pins in ch01 and ch12. Their branch of the tree arrives up to 280 ps
+after the mean on the routed layout, against about 100 ps in the flow's
+estimate with placement parasitics, and delay cells on the early registers
+cannot bring it in. Clock slew over 60 ps at TT on 596 pins points at leaf
+nets that the router stretched: the worst are at the survivor returns under
+the notch. The workload IR sum from this report is 7.50% (partition 0.35%, top
+7.16%) against 2.4% (scripts/ir_func.py, run netsim-5).

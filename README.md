@@ -39,17 +39,17 @@ flow's, so they are not sign-off figures.
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.35% (2.42 mV), 28.48 mW | part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | not passed. New floorplan, sign-off without DRC and LVS on a measuring route (run top-signoff-3): slack, electrical and IR open; earlier floorplan SIGNOFF FAIL | top-signoff-3 at bbfe062; top-signoff-2 |
+| top sign-off, three modes | SIGNOFF PASS | not passed. New floorplan, sign-off without DRC, LVS and the function checks on a measuring route: SIGNOFF PARTIAL, 12 checks pass, routing, IR, slack, clocks and electrical open; earlier floorplan SIGNOFF FAIL | top-signoff-3 at bbfe062; top-signoff-2 |
 | top setup, SS / TT / FF | no negative slack | func -357 / -61 ps / met, 1,486 endpoints at SS; shift -1,695 / -1,463 / -1,331 ps on the reset path into the partitions; capture -547 ps at SS (was func -1,400 ps on the earlier floorplan) | top-signoff-3 |
 | top hold, SS / TT / FF | no negative slack | func -91 / -138 / -167 ps, shift -313 / -226 / -214 ps, at partition outputs into their channel registers and on scan paths into APB registers | top-signoff-3 |
 | top routing | no overflow, no violation | global route: 403 overflowing gcells after ten passes, let through; detailed route bounded at three passes for measurement: 12,973 violations, five sixths at the west edge by the candidate pins | top-route-8 |
-| top clocks | as sign-off allows | flow's figures on the new tree: port registers of clk 738.6 to 784.2 ps around 752.6 ps after the balance, five chain ends in ch01 up to 115 ps late; gated registers 625 to 778 ps; apb_clk registers delayed to 767 ps. Earlier floorplan's sign-off: skew 653 ps, port skew 188 ps against 47 ps | top-route-8; top-signoff-2 |
+| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew 278 ps at SS, 161 of 882 port registers over, the latest in ch01 (1,049 ps against a mean of 771 ps); clock slew 303 ps on 596 pins; the flow read 46 ps after its balance with placement parasitics | top-signoff-3; top-route-8 |
 | top slew | 320 ps | 225 pins over at SS, worst 1.04 ns at the upper broadcast copy's inputs (842 on the earlier floorplan) | top-signoff-3 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
 | top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | netsim-5 |
 | SLVT share | 32% of cells at most | partition 17.4%, top 24.2% | netsim-5 |
-| static IR drop, workload | 2.4% at the measured power, summed | partition 0.35%; top VDD 7.16% (50.1 mV) and VSS 4.63% at the banks of the band's corners, against its 1.8% (8.91% on the earlier grid) | part-eco-3, top-signoff-3 |
+| static IR drop, workload | 2.4% at the measured power, summed | 7.50% (partition 0.35%, top VDD 7.16%, 50.1 mV at the banks of the band's corners; 8.91% on the earlier grid) | netsim-5, top-signoff-3 |
 | static IR drop, shift at 1.25 times | 3% summed | VDD 1.62%, VSS 1.38% | netsim-5 |
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the final netlists of top-route-8 (BIST on seeds 1, 2 and 3) | netsim-5 |
 | flat timing, both levels | no negative slack | slow: setup func -372 ps, shift -1,727 ps, hold -138 ps (func), -252 ps (shift); fast: setup func +97 ps, hold -181 ps | netsim-5 |
@@ -124,16 +124,21 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   ``u_partition0``'s outputs into its ch01 registers, whose branch of the tree
   is about 60 ps late, and -313 ps in shift on scan paths into the APB status
   synchronizers.
-- Top clocks: the port registers of clk are brought within 46 ps by delay cells
-  after the tree (port_clock_balance.tcl). Five chain ends in ch01 stay up to
-  115 ps late, since the balance can only add delay. Gated registers spread by
-  153 ps after the gate clusters were tightened (run top-cts-3).
+- Top clocks: after the tree, a new step adds delay cells to the early port
+  registers of clk (port_clock_balance.tcl), and with placement parasitics the
+  flow read them within 46 ps. Sign-off on the routed layout reads 278 ps,
+  with 161 of 882 port registers over 47 ps. The latest are the channel
+  registers in ch01 (1,049 ps against a mean of 771 ps), whose branch of the
+  tree is late, and the balance can only add delay. Clock slew reaches 303 ps
+  against 60 ps on 596 clock pins, at the survivor returns under the notch
+  (run top-signoff-3). Gated registers spread by 153 ps after the gate clusters
+  were tightened (run top-cts-3).
 - Top slew: 225 pins over at SS, at the upper broadcast copy's inputs 130 um
   from the input stage.
 - Top IR: VDD 7.16% and VSS 4.63% against 1.8%, at the banks in the band's
   corners, with the second M8 and M9 straps (run top-signoff-3).
-- Flat timing, the workload IR sum, DRC, LVS, the top's hand-off files and the
-  release wait for a closed route. Scan shift, BIST on three seeds, the
+- Flat timing and the workload IR sum (7.50% against 2.4%) fail. DRC, LVS,
+  the top's hand-off files and the release wait for a closed route. Scan shift, BIST on three seeds, the
   four-state simulation, the shift IR sum (1.62%) and the targets pass on the
   measuring route's netlists (run netsim-5).
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
