@@ -1,19 +1,19 @@
 name,figure,value
 ibar_icf,bench_candidates_per_kcycle,7996
 ibar_icf,bench_hit_latency_cycles,10
-ibar_icf,cell_area_um2,10352.7
-ibar_icf,core_area_um2,114178
-ibar_icf,die_area_um2,114933
-ibar_icf,excepted_endpoints,220
+ibar_icf,cell_area_um2,11393.01612
+ibar_icf,core_area_um2,114094.9152
+ibar_icf,die_area_um2,114853.0752
+ibar_icf,excepted_endpoints,236
 ibar_icf,exceptions,16
-ibar_icf,hold_slack_ns,-0.45753
+ibar_icf,hold_slack_ns,-0.312897
 ibar_icf,max_delays_ns,0.94118
 ibar_icf,period_ns,0.94118
-ibar_icf,power_mw,210.04
-ibar_icf,setup_slack_ns,-1.87367
-ibar_icf,synth_cells,67074
-ibar_icf,timed_endpoints,79431
-ibar_icf,wire_length_um,972299
+ibar_icf,power_mw,215.62033411123082
+ibar_icf,setup_slack_ns,-1.695027
+ibar_icf,synth_cells,68617
+ibar_icf,timed_endpoints,83898
+ibar_icf,wire_length_um,1138869.251
 icf_partition,bench_candidates_per_kcycle,8000
 icf_partition,bench_hit_latency_cycles,10
 icf_partition,cell_area_um2,5039.04
