@@ -2,8 +2,9 @@
 # the slow and fast corners. Only Vt swaps are made: LVT, RVT and SLVT cells share
 # their footprints and pins, so the placement and routing stand as they are. The
 # drivers of nets over the slew limit and the cells of paths that miss setup move
-# to SLVT; flops keep their Vt. Writes 6_1_fill.odb and .sdc, from which the
-# flow's final report and GDS follow.
+# to SLVT; flops keep their Vt. A level may add steps that place and route
+# (ICF_ECO_ROUTE_TCL). Writes 6_1_fill.odb and .sdc, from which the flow's final
+# report and GDS follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -96,6 +97,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 report_tns
+
+# a level's own ECO steps that change placement and routing (the top's hold cells)
+if {[info exists ::env(ICF_ECO_ROUTE_TCL)] && $::env(ICF_ECO_ROUTE_TCL) ne ""} {
+  source $::env(ICF_ECO_ROUTE_TCL)
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

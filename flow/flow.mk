@@ -101,6 +101,24 @@ part-eco: part-final
 	  { tail -30 $(PART_WORK)/logs/asap7/icf_partition/eco/6_0_eco.log; exit 1; }
 	$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
 
+# ECO on the routed top, as the flow variant eco: the Vt swaps of flow/eco.tcl, then
+# hold delay cells placed among the locked cells and routed incrementally
+# (flow/ibar_icf/eco_hold.tcl)
+TOP_ECO := $(TOP_WORK)/results/asap7/ibar_icf/eco
+TOP_ECO_VARS := $(TOP_WORK)/objects/asap7/ibar_icf/eco/vars.sh
+
+.PHONY: top-eco
+top-eco: top-final
+	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/asap7/ibar_icf/eco $(TOP_WORK)/reports/asap7/ibar_icf/eco
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/
+	$(ORFS_TOP) FLOW_VARIANT=eco vars
+	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_ECO_VARS) && \
+	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \
+	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log 2>&1 || \
+	  { tail -30 $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log; exit 1; }
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
+
 # Timing views and abstracts, one corner a session, so that the fast view keeps
 # fast delays. The early views, from the partition's clock tree, let the top be
 # synthesized and placed while the partition is routed; the top's clock tree and

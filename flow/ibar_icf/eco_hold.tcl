@@ -1,0 +1,92 @@
+# Hold ECO on the routed top, sourced by flow/eco.tcl after its Vt swaps
+# (ICF_ECO_ROUTE_TCL).
+#
+# After global route the flow's hold repair stopped at -88.6 ps on the channel
+# registers of ch01 (miss_line_q[0][*], RSZ-0064), whose paths keep about 680 ps
+# of setup slack (run top-route-9): it could use only BUFx2 there. Here hold is
+# repaired again on the routed parasitics with the HB delay cells freed, as after
+# the tree. Every cell that stands is locked, so only the new delay cells are
+# legalised, and only the nets that they cut are routed again: incremental global
+# route, then a detailed route bounded at ICF_ECO_DRT_ITERATIONS passes.
+#
+# Environment: ICF_HOLD_DELAY_CELLS, ICF_ECO_HOLD_MARGIN (ps, default 8),
+# ICF_ECO_DRT_ITERATIONS (default 10), ICF_ECO_MAX_BUFFER_PERCENT (default 5).
+
+set block [ord::get_db_block]
+set hold_margin [expr {[info exists ::env(ICF_ECO_HOLD_MARGIN)] ? $::env(ICF_ECO_HOLD_MARGIN) : 8}]
+set drt_passes [expr {[info exists ::env(ICF_ECO_DRT_ITERATIONS)] ? $::env(ICF_ECO_DRT_ITERATIONS) : 10}]
+set buffer_percent [expr {[info exists ::env(ICF_ECO_MAX_BUFFER_PERCENT)] ? $::env(ICF_ECO_MAX_BUFFER_PERCENT) : 5}]
+
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+# the instances and nets that stand before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+remove_fillers
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+if {[info exists ::env(ICF_HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(ICF_HOLD_DELAY_CELLS)]
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent -verbose
+if {[info exists ::env(ICF_HOLD_DELAY_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(ICF_HOLD_DELAY_CELLS)]
+}
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# the nets of every new cell lose their wires and are routed again
+set added 0
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 940 "eco: $added hold cells added, [dict size $touched] nets routed again"
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set drt_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $drt_passes -verbose 1]
+foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                    REPAIR_PDN_VIA_LAYER -repair_pdn_vias OR_SEED -or_seed} {
+  if {[info exists ::env($var)] && $::env($var) ne ""} {
+    lappend drt_args $flag $::env($var)
+  }
+}
+detailed_route {*}$drt_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
