@@ -204,12 +204,19 @@ CHECK_ODB=$(1)/$(IMAGE_STAGE).odb BOXES_OUT=$(1)/$(IMAGE_STAGE).boxes openroad -
 $(PYTHON_EXE) $(ICF_ROOT)/flow/layout_picture.py $(1)/$(IMAGE_STAGE).boxes $(1)/$(IMAGE_STAGE).png
 endef
 
-.PHONY: part-image top-image
+.PHONY: part-image top-image top-congestion-image
 part-image:
 	$(call layout_image,$(PART_RESULTS))
 
 top-image:
 	$(call layout_image,$(TOP_RESULTS))
+
+# the top after global route with its overflowing gcells in red
+# (scripts/congestion_boxes.py reads the router's congestion report)
+top-congestion-image:
+	CHECK_ODB=$(TOP_RESULTS)/5_1_grt.odb BOXES_OUT=$(TOP_RESULTS)/5_1_grt.boxes openroad -exit -no_splash $(ICF_ROOT)/flow/dump_boxes.tcl
+	python3 $(ICF_ROOT)/scripts/congestion_boxes.py $(TOP_WORK)/reports/asap7/ibar_icf/base/congestion.rpt >> $(TOP_RESULTS)/5_1_grt.boxes
+	$(PYTHON_EXE) $(ICF_ROOT)/flow/layout_picture.py $(TOP_RESULTS)/5_1_grt.boxes $(TOP_RESULTS)/5_1_grt_congestion.png
 
 # Netlist integrity of the top: every logic cell keeps its drivers from global
 # placement to DRIVER_STAGE, up to pin swaps and clones (scripts/compare_drivers.py)

@@ -18,6 +18,7 @@ styles = {
     "memory": (3, 0xb05000, 0xf0a040, 0),
     "blockage": (4, 0xa0a0a0, 0xa0a0a0, 5),
     "die": (5, 0x000000, 0xffffff, 0),
+    "overflow": (6, 0xd02020, 0xd02020, 0),
 }
 layers = {kind: layout.layer(style[0], 0) for kind, style in styles.items()}
 
@@ -36,8 +37,9 @@ view.set_config("text-visible", "false")
 index = view.show_layout(layout, True)
 view.active_cellview().cell = top
 
-# draw order: the outline at the bottom, then cells, then the blocks over them
-for kind in ["die", "cell", "blockage", "memory", "partition"]:
+# draw order: the outline at the bottom, then cells, then the blocks over them,
+# then global route's overflowing gcells where the boxes list them
+for kind in ["die", "cell", "blockage", "memory", "partition", "overflow"]:
     number, frame, fill, dither = styles[kind]
     properties = lay.LayerProperties()
     properties.source = f"{number}/0@{index + 1}"

@@ -431,6 +431,26 @@ Flow runs
      - 401 router violations, none at the band's west end
      - 2,589 hold buffers (HB4xp67), 1,103 in the west strip
      - HB delay cells for hold and pins above the banks cleared the west end; no sign-off yet
+   * - top-route-10
+     - ibar_icf
+     - rebuilt: placed, tree (early partition views), global route (10 passes); no detailed route
+     - -46.6 after placement repair, -103.3 after the tree (flow)
+     - -5,769 (flow, after the tree)
+     - +6.0 (flow, after the tree)
+     - 16,158 gcells, 11,553 over u_partition2
+     - not routed
+     - 2,179 hold buffers
+     - the upper broadcast copy's output inverters stayed in the band behind placement buffers; the fence now takes them along
+   * - top-place-9
+     - ibar_icf
+     - placement trial: group 0's survivor buffer moved under the notch
+     - -345.6 after 1,300 repair passes (stopped), against -46.6
+     -
+     -
+     -
+     -
+     - 2,231 cells moved
+     - left out: the long wire moves to the buffer's credit side
    * - netsim-5
      - ibar_icf
      - own scripts on top-route-8's final netlists

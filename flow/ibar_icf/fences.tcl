@@ -130,8 +130,14 @@ dict for {name indices} $touched {
 # alone goes along, and on the output side only one that drives partition pins
 # alone, since the band logic after a register pulled its wires into ch12 (run
 # top-route-5).
-# an output inverter or buffer goes along only when it drives partition pins alone
-proc icf_feeds_partition {cell} {
+# An output inverter or buffer goes along only when it drives partition pins
+# alone, directly or through buffers that do. Timing-driven global placement
+# keeps the buffers that it inserts, and one such buffer behind each output
+# inverter of the upper broadcast copy left 432 of its 448 inverters in the band
+# at the last one's place: each candidate bit to u_partition0 and u_partition1
+# then crossed u_partition2 twice, and global route ended with 16,158
+# overflowing gcells, 11,553 of them over u_partition2 (run top-route-10).
+proc icf_feeds_partition {cell {depth 2}} {
   foreach output [$cell getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
       continue
@@ -141,14 +147,39 @@ proc icf_feeds_partition {cell} {
       if {![$load isInputSignal]} {
         continue
       }
-      if {![[[$load getInst] getMaster] isBlock]} {
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        incr loads
+      } elseif {$depth > 0 && [string match BUF* [[$inst getMaster] getName]]
+                && [icf_feeds_partition $inst [expr {$depth - 1}]]} {
+        incr loads
+      } else {
         return 0
       }
-      incr loads
     }
     return [expr {$loads > 0}]
   }
   return 0
+}
+
+# the buffers between such a cell and the partition pins, which go along too
+proc icf_partition_buffers {cell {depth 2}} {
+  set found {}
+  if {$depth == 0} {
+    return $found
+  }
+  foreach output [$cell getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && ![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend found [$inst getName] {*}[icf_partition_buffers $inst [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
 }
 
 proc icf_neighbours {inst depth} {
@@ -176,7 +207,7 @@ proc icf_neighbours {inst depth} {
         set cell [$other getInst]
         if {[$other isInputSignal] && ![[$cell getMaster] isBlock] && [icf_pass_through $cell]
             && [icf_feeds_partition $cell]} {
-          lappend found [$cell getName]
+          lappend found [$cell getName] {*}[icf_partition_buffers $cell]
         }
       }
     }
