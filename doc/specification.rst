@@ -905,8 +905,14 @@ copy are in the band under their pins. Those of ``u_partition1`` and the upper
 broadcast copy are fenced in the middle 20 rows of ch12, and those of
 ``u_partition0`` in the middle 16 rows of ch01. They are found by query, as the
 registers at the pins of each partition, and each starts under the mean x of
-the pins that it serves, with its inverters and buffers beside it. Placed from
-where the global placer had left them, the channel registers of
+the pins that it serves, with its inverters and buffers beside it. An output
+inverter goes along when it drives partition pins alone, directly or through
+the buffers that timing-driven global placement keeps, and those buffers go
+with it. Without the buffers in that rule, 432 of the upper copy's 448 output
+inverters stayed in the band, each candidate bit of ``u_partition0`` and
+``u_partition1`` crossed ``u_partition2`` twice, and global route overflowed in
+16,158 gcells; with them, in 292 (runs top-route-10 and top-route-11). Placed
+from where the global placer had left them, the channel registers of
 ``u_partition1`` crowded the 17 um of ch12 next to the east channel (about 330
 cells), and global route overflowed there (run top-route-7).
 
@@ -919,9 +925,13 @@ middle of the cells that it drives, its group's survivor return and slot
 compare. The wire from the partition's output pin then runs within the 565 ps
 that the port budget leaves outside the partition. The global placer puts the
 survivor returns of groups 0 and 1 under the notch, away from their batch groups
-in the band, against the region budget below. Moved into the band after global
-placement, they made placement 280 ps worse (run top-route-8), so they stay
-where the placer puts them, and that placement is an open item. The rest of every channel, the east
+in the band, against the region budget below, and it splits group 0's between
+the band and the region under the notch. Moved into the band after global
+placement, they made placement 280 ps worse (run top-route-8), and group 0's
+moved whole under the notch made it 300 ps worse (run top-place-9), since
+either move only shifts the long wire to the buffer's other side. They stay
+where the placer puts them, and that placement is an open item: a buffer whose
+two sides stand 200 um apart needs a register stage on one of them. The rest of every channel, the east
 channel and the strip east of ``u_partition3`` are kept free of logic in global
 placement, so that only repeaters, clock buffers and hold buffers stand there.
 

@@ -13,15 +13,17 @@ copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM mac
 
 The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
-gives SIGNOFF PASS (run part-eco-3). The top `ibar_icf` has a new floorplan,
+gives SIGNOFF PASS (run part-eco-3; rebuilt from an empty build folder with the
+same result, run part-rebuild-1). The top `ibar_icf` has a new floorplan,
 with the channels closed to logic and the channel registers fenced under their
 partitions' pins. On it the top is placed, its clock tree built with the port
-registers balanced, and it is globally and detailed routed for measurement
-(run top-route-9). Global route still ends with overflow, and detailed route
-was bounded at ten passes and ends with 401 router violations (12,973 on
-run top-route-8), so the top's routing, DRC and LVS are open. The layout of
-top-route-9 has not been through sign-off; the top's sign-off figures below
-are from top-signoff-3 on the layout of top-route-8. The RTL was frozen at e9e85cb and has changed
+registers balanced, and it is globally routed (run top-route-11). Global route
+still ends with 292 overflowing gcells, and setup misses by 176 ps after the
+repair on global-route parasitics, so the top was not detailed routed again.
+The last detailed route, bounded at ten passes for measurement, ended with 401
+router violations (run top-route-9), so the top's routing, DRC and LVS are
+open. The top's sign-off figures below are from top-signoff-3 on the layout of
+top-route-8; no later top layout has been through sign-off. The RTL was frozen at e9e85cb and has changed
 since for a failing goal, a timing miss and a bench test (specification,
 section RTL freeze). Every known miss is listed in `signoff/pending` and below.
 
@@ -44,7 +46,7 @@ flow's, so they are not sign-off figures.
 | top sign-off, three modes | SIGNOFF PASS | not passed. New floorplan, sign-off without DRC, LVS and the function checks on a measuring route: SIGNOFF PARTIAL, 12 checks pass, routing, IR, slack, clocks and electrical open; earlier floorplan SIGNOFF FAIL | top-signoff-3 at bbfe062; top-signoff-2 |
 | top setup, SS / TT / FF | no negative slack | func -357 / -61 ps / met, 1,486 endpoints at SS; shift -1,695 / -1,463 / -1,331 ps on the reset path into the partitions; capture -547 ps at SS (was func -1,400 ps on the earlier floorplan) | top-signoff-3 |
 | top hold, SS / TT / FF | no negative slack | func -91 / -138 / -167 ps, shift -313 / -226 / -214 ps, at partition outputs into their channel registers and on scan paths into APB registers | top-signoff-3 |
-| top routing | no overflow, no violation | global route: 384 overflowing gcells after ten passes, let through; detailed route bounded at ten passes for measurement: 401 violations, none at the band's west end (12,973 on top-route-8) | top-route-9 |
+| top routing | no overflow, no violation | global route: 292 overflowing gcells after ten passes, let through (16,158 on top-route-10, before the broadcast inverters were fenced); not detailed routed. Last detailed route, bounded at ten passes for measurement: 401 violations | top-route-11, top-route-10; top-route-9 |
 | top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew 278 ps at SS, 161 of 882 port registers over, the latest in ch01 (1,049 ps against a mean of 771 ps); clock slew 303 ps on 596 pins; the flow read 46 ps after its balance with placement parasitics | top-signoff-3; top-route-8 |
 | top slew | 320 ps | 225 pins over at SS, worst 1.04 ns at the upper broadcast copy's inputs (842 on the earlier floorplan) | top-signoff-3 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
@@ -79,6 +81,8 @@ flow's, so they are not sign-off figures.
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
 | `make handoff` | the hand-off files of both levels under build/handoff (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, scan chain order, timing reports) and their manifest, which fails on a missing or empty file |
 | `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
+| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the same Vt swaps, then HB hold cells placed among locked cells and routed incrementally (`flow/ibar_icf/eco_hold.tcl`); written, not yet run |
+| `make top-congestion-image` | the top after global route, with the router's overflowing gcells in red |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on both levels and the project's own scripts (`scripts/signoff.sh`) |
 | `make scan-shift-sim`, `make bist-netlist-sim`, `make four-state-netlist`, `make flat-timing`, `make ir-shift`, `make ir-func`, `make targets` | the project's own scripts on the final netlists and layouts, one at a time |
 
@@ -108,16 +112,27 @@ stage when its inputs change.
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
-- Top routing, run top-route-9. The candidate inputs' hold repair now uses the
-  HB delay cells (1,103 cells at the band's west end against 3,110 BUFx2), and
-  the candidate pins stand above the banks. Detailed route, bounded at ten
-  passes for time, ends with 401 violations, none at the west end, most of them
-  M6 shorts over u_partition1 and u_partition2 and in the east channel. Global
-  route still lets 384 overflowing gcells through. No sign-off has run on this
-  layout yet. The paragraphs below describe top-route-8.
+- Top routing, run top-route-11. The upper broadcast copy's output inverters
+  stayed in the band behind the buffers that timing-driven placement keeps, so
+  each candidate bit of u_partition0 and u_partition1 crossed u_partition2
+  twice and global route overflowed in 16,158 gcells (run top-route-10). The
+  ch12 fence now takes those inverters and buffers along, and global route
+  ends with 292 overflowing gcells, most on the east edges of u_partition1 and
+  u_partition2 and in ch12 where the upper copy's inputs arrive. After repair
+  on global-route parasitics, setup reads -176.0 ps at the clock-gate enables
+  of group 0's survivor buffer, which the global placer splits between the band
+  and the region under the notch; moving it whole under the notch made the
+  placement 300 ps worse (run top-place-9), so it needs a register stage on one
+  side. Hold reads -71.9 ps at the upper copy's data inputs. Detailed route was
+  not started on that layout. On the previous one (run top-route-9), bounded at
+  ten passes, it left 401 violations. The paragraphs below describe top-route-8.
+- `make top-eco`, the top's routed ECO for the ch01 hold misses, is written but
+  has not run, since no routed top exists in this session.
 - Sign-off's IR check counts each bank at 6.85 mW, its Liberty power plus the
   specified 1.0 mW, which is listed as a tool item; `scripts/ir_func.py`
-  solves the top with 1.0 mW a bank and stands in. The resets are held by case
+  solves the top with 1.0 mW a bank and stands in. Tried again with signoff
+  1.6d: the partition's IR input still adds the listed SRAM power to the
+  Liberty power (4.99 mW for each data SRAM, run part-rebuild-1). The resets are held by case
   analysis in shift (specification, Test).
 - Top routing. With the channel registers under their pins, ch12's mouth is
   clear, but global route still ends with 403 overflowing gcells after ten
