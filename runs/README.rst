@@ -431,6 +431,26 @@ Flow runs
      - 401 router violations, none at the band's west end
      - 2,589 hold buffers (HB4xp67), 1,103 in the west strip
      - HB delay cells for hold and pins above the banks cleared the west end; no sign-off yet
+   * - top-route-11
+     - ibar_icf
+     - placed, tree (early partition views), global route (10 passes); no detailed route
+     - -40.7 after placement repair, -228.1 after the tree, -176.0 after repair at global route (flow)
+     - -110,083 (flow, after repair at global route)
+     - -71.9 at global route before its hold repair (flow)
+     - 292 gcells (M6 182, M4 109, M2 69 tracks)
+     - not routed
+     - 2,165 hold buffers after the tree
+     - the fence rule for the broadcast inverters took overflow from 16,158 to 292 gcells; group 0's split survivor buffer sets setup
+   * - part-rebuild-1
+     - icf_partition
+     - rebuilt from synthesis to ECO and views, whole sign-off
+     - +10.4 (sign-off, SS)
+     -
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - as part-eco-3
+     - SIGNOFF PASS, 28 checks; route repeats part-route-5 pass for pass
    * - top-route-10
      - ibar_icf
      - rebuilt: placed, tree (early partition views), global route (10 passes); no detailed route

@@ -56,8 +56,14 @@ Repair after global route, on its parasitics::
 
   setup   -224.2 ps at its start, -176.0 ps after 20 bounded passes (TNS -110 ns,
           610 endpoints), at the clock-gate enables of group 0's survivor buffer
-  hold    811 endpoints, -71.9 ps at u_broadcast_upper/q[334]/D, the upper copy's
-          data inputs from the input stage
+  hold    811 endpoints; 690 BUFx2 in 41 minutes left -71.9 ps (TNS -2.13 ns,
+          RSZ-0064) at u_broadcast_upper/q[334]/D, the upper copy's data inputs
+          from the input stage
+
+The upper copy's registers in ch12 clock late against the input stage's port
+registers, which the port balance holds at about 703 ps (the ungated registers
+reach 828 ps), and the data wire between them is short in delay, so the repair
+at global route, with BUFx2 only, could not close it.
 
 Group 0's survivor buffer is still split between the band and the region under
 the notch (run top-place-9), and that is now the worst setup path.
