@@ -431,6 +431,16 @@ Flow runs
      - 401 router violations, none at the band's west end
      - 2,589 hold buffers (HB4xp67), 1,103 in the west strip
      - HB delay cells for hold and pins above the banks cleared the west end; no sign-off yet
+   * - eco-test-1
+     - icf_partition
+     - test of the top's hold ECO stage on the routed partition (variant ecotest)
+     - +10.36 after the Vt swaps
+     -
+     - 85 HB cells for 87 endpoints under 10 ps
+     -
+     - detailed route stopped, DRT-1231
+     -
+     - the stage does not yet work; the top's hold misses stay open
    * - top-route-11
      - ibar_icf
      - placed, tree (early partition views), global route (10 passes); no detailed route

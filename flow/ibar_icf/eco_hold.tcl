@@ -65,12 +65,51 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A new cell can crowd the pins of the cells beside it: detailed route then
+# stopped on an untouched net's pin without an access point (DRT-1231, the scan
+# enable of a register beside a new cell, in a test on the routed partition).
+# The signal nets of every cell within a row and 1 um of a new cell are routed
+# again as well; clock nets keep their wires.
+set dbu [$block getDbUnitsPerMicron]
+set reach $dbu
+set rows {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours 0
+foreach cell $new_cells {
+  set box [$cell getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x0 x1 inst
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || $inst eq $cell} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 940 "eco: $added hold cells added, [dict size $touched] nets routed again"
+utl::info FLW 940 "eco: $added hold cells added, [dict size $touched] nets routed again ($neighbours of them beside the new cells)"
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

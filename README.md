@@ -81,7 +81,7 @@ flow's, so they are not sign-off figures.
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
 | `make handoff` | the hand-off files of both levels under build/handoff (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, scan chain order, timing reports) and their manifest, which fails on a missing or empty file |
 | `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
-| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the same Vt swaps, then HB hold cells placed among locked cells and routed incrementally (`flow/ibar_icf/eco_hold.tcl`); written, not yet run |
+| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the same Vt swaps, then HB hold cells placed among locked cells and routed incrementally (`flow/ibar_icf/eco_hold.tcl`); does not yet work: tested on the routed partition, its detailed route stops with DRT-1231 (run eco-test-1) |
 | `make top-congestion-image` | the top after global route, with the router's overflowing gcells in red |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on both levels and the project's own scripts (`scripts/signoff.sh`) |
 | `make scan-shift-sim`, `make bist-netlist-sim`, `make four-state-netlist`, `make flat-timing`, `make ir-shift`, `make ir-func`, `make targets` | the project's own scripts on the final netlists and layouts, one at a time |
@@ -126,8 +126,11 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   side. Hold reads -71.9 ps at the upper copy's data inputs. Detailed route was
   not started on that layout. On the previous one (run top-route-9), bounded at
   ten passes, it left 401 violations. The paragraphs below describe top-route-8.
-- `make top-eco`, the top's routed ECO for the ch01 hold misses, is written but
-  has not run, since no routed top exists in this session.
+- `make top-eco`, the top's routed ECO for the hold misses, does not yet work.
+  Tested on the routed partition, it swaps Vt, adds 85 HB cells and routes
+  their nets globally, but detailed route stops in its first pass on a pin
+  without an access point (DRT-1231) on a net that it did not touch, also when
+  the nets beside the new cells are routed again (run eco-test-1).
 - Sign-off's IR check counts each bank at 6.85 mW, its Liberty power plus the
   specified 1.0 mW, which is listed as a tool item; `scripts/ir_func.py`
   solves the top with 1.0 mW a bank and stands in. Tried again with signoff
