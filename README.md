@@ -36,7 +36,7 @@ flow's, so they are not sign-off figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| partition sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks | part-eco-3, 3069959 |
+| partition sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks; rebuilt from an empty build folder, SIGNOFF PASS, 28 checks (signoff 1.6d) | part-eco-3, 3069959; part-rebuild-1, 15c185b |
 | partition setup, SS / TT / FF | no negative slack | func +10.4 / +180.9 / +229.5 ps, shift +1,320 / +1,405 / +1,452 ps | part-eco-3 |
 | partition hold, SS / TT / FF | no negative slack | func +21.5 / +11.6 / +4.9 ps, capture and shift +21.5 / +11.6 / +3.2 ps | part-eco-3 |
 | partition routing | no violation | 0 router violations, DRC 0 beyond the stock markers, LVS clean | part-eco-3 |
