@@ -482,3 +482,117 @@ run for these findings.
      - top global route with the power grid in place: M7 use and overflow within
        the bounds of ``u_partition2``
      - open, not yet run
+
+Review of the survivor return register
+--------------------------------------
+
+The survivor return register adds a stage between each partition's survivor
+channel register and its group's survivor buffer (specification, Latency and
+Floorplan). It was reviewed from the requirements and the changed sections of
+the specification only. The text under review gave the credit loop as eight
+cycles and 16 credits in flight, one edge more than the RTL has. E1 and E3 were
+found on that text, and the loop is now given edge by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 29 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - With 16 credits in flight against a 16-entry buffer, a cycle in which a
+       group takes fewer than two survivors delays a credit, and at full
+       survival the lost output is never made up.
+     - fault
+     - Count the loop from the RTL. A credit is out for seven edges (survivor
+       output register at edge 6, usable again at edge 13), so 14 are in flight
+       at two a cycle and two entries are spare. The earlier text's 14 for
+       the loop without this stage counted one edge too many.
+     - bench run workload over seeds 1 to 100 (run workload-sweep-2)
+     - holds. Every seed reads 8,000 candidates per 1,000 cycles with
+       ``cand_ready`` never low in the window
+   * - E2
+     - A parked survivor that kept its credit would leave the partition 15
+       credits for the loop.
+     - risk
+     - The credit returns when the survivor leaves the buffer, for the park
+       register too. The credit loop table says so.
+     - bench run workload (parks occur in it)
+     - holds, by the RTL's credit rule (one credit for each survivor taken)
+   * - E3
+     - The round trip was not broken down, and the credit wires back to ch01
+       and ch12 had no crossing budget.
+     - risk
+     - Survivor credit loop table, and the crossing rows now include the
+       credit registers.
+     - top flow run: slack of the credit paths from the survivor returns to
+       the channel registers
+     - open, not yet run
+   * - E4
+     - A survivor in the channel register while the buffer and return register
+       are empty could let the BIST sequencer see the top idle.
+     - risk
+     - The top's idle includes the channel register's valid, and the return
+       register's valid is the survivor buffer's input, which its own idle
+       counts.
+     - bench test at BIST and flush requests made at each offset after a
+       surviving candidate's transfer
+     - open
+   * - E5
+     - An unreset valid in the new stage would return a credit that the
+       partition never spent.
+     - risk
+     - The return register's valid is reset with the core reset, and its data
+       is not.
+     - four-state simulation, bench reset tests
+     - open, not yet run
+   * - E6
+     - Mapping a survivor buffer onto its batch group's box could overfill the
+       box and leave behind the buffers on its nets.
+     - risk
+     - Placement with and without the mapping, compared at placement.
+     - top flow run at placement: density, displacement and slack of both
+     - open, not yet run
+   * - E7
+     - The survivor wires of ``u_partition0`` and ``u_partition1`` may crowd M7
+       over the east 20 um of ``u_partition2`` and the east end of ch12.
+     - risk
+     - Read the overflow there at global route before anything else.
+     - top global route: overflow over the east edges of the partitions
+     - open, not yet run
+   * - E8
+     - The region budget's band row predates the change.
+     - note
+     - Restate it from a synthesis with the change.
+     - top synthesis
+     - open
+   * - E9
+     - The latency and workload figures were not measured on the change.
+     - note
+     - Bench run latency and workload on the change.
+     - bench runs latency and workload
+     - open
+   * - E10
+     - The latency section still said that a channel stage may be added in ch12
+       for the broadcast, which the upper broadcast copy already is.
+     - note
+     - Corrected in the specification.
+     - none needed
+     - fixed
+   * - E11
+     - The survivor crossings stopped at the band's edge.
+     - note
+     - The rows include the run along the band.
+     - routed slack of the survivor channel registers to the return registers
+     - open, not yet run
+   * - E12
+     - About 330 new flops join the top's chains.
+     - note
+     - The flow stitches the chains by placement, and the targets report holds
+       them within 2%.
+     - targets report and scan shift simulation on the new layout
+     - open, not yet run

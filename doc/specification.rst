@@ -463,10 +463,12 @@ other control output.
 Latency
 -------
 
-A hit without contention is written to its bank ten edges after the candidate's
-port transfer (edge 0), against the limit of 13 cycles, and bench run latency
-measures 10. The three spare cycles are kept for register stages that placement
-may show are needed. Such a stage is added to every partition's paths alike.
+A hit without contention is written to its bank eleven edges after the
+candidate's port transfer (edge 0), against the limit of 13 cycles. Of the three
+spare cycles that the first plan left, one holds the survivor return register
+(edge 8), which placement showed is needed (Floorplan, Regions); the other two
+are kept for register stages that placement may still show are needed. Such a
+stage is added to every partition's paths alike.
 
 .. list-table:: Hit latency
    :header-rows: 1
@@ -489,20 +491,50 @@ may show are needed. Such a stage is added to every partition's paths alike.
    * - 6
      - partition output register
    * - 7
-     - top survivor register (channel)
+     - top survivor register (channel, at the partition's pins)
    * - 8
-     - group input register (survivor buffer or its bypass), slot compare ahead
+     - survivor return register, beside the group
    * - 9
-     - batch table update, bank write request
+     - group input register (survivor buffer or its bypass), slot compare ahead
    * - 10
+     - batch table update, bank write request
+   * - 11
      - bank write
 
 Three paths set the cycle. The tag read to the data SRAM address holds the SRAM's
 output delay (240 ps with its 10% derate), the compare and way select, the
 wrapper multiplexer and 55 ps of setup. The batch table's one-cycle loop holds
 the count update, the allocation and the choice between two banks. The broadcast
-to ``u_partition0`` runs about 300 um on M7, which is why a channel stage may be
-added in ch12.
+to ``u_partition0`` runs about 260 um on M7, and the upper broadcast copy in ch12
+(edge 1) splits it into two runs of about 130 um.
+
+A survivor credit leaves the partition's counter at the edge that registers the
+survivor at its output and serves the partition's output again seven edges later.
+
+.. list-table:: Survivor credit loop
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 6
+     - partition output register, credit counter down
+   * - 7
+     - top survivor register (channel)
+   * - 8
+     - survivor return register
+   * - 9
+     - group input register or its bypass, and the survivor return's credit
+       register (a survivor moved to the park register has left the buffer, so
+       its credit returns too)
+   * - 10
+     - top survivor credit register (channel)
+   * - 11
+     - partition's credit input register
+   * - 12
+     - credit counter up
+   * - 13
+     - partition output register, on the returned credit
 
 Throughput and buffer sizes
 ---------------------------
@@ -524,8 +556,8 @@ credit loop covers is sized for its round trip at full rate.
      - 8 out plus the 16 that ``cand_ready`` holds back while high (8 for a
        transfer not yet counted and 8 for the next) is 24, against 32
    * - survivor buffer
-     - 7 cycles from a survivor leaving the partition to the reuse of its
-       credit, at two a cycle, so 14 credits in flight
+     - a credit is out for seven edges (Survivor credit loop), so at two
+       survivors a cycle 14 credits are in flight
      - 16
    * - miss buffer, fill buffer, L1 link
      - misses are rare at full rate
@@ -916,22 +948,22 @@ from where the global placer had left them, the channel registers of
 ``u_partition1`` crowded the 17 um of ch12 next to the east channel (about 330
 cells), and global route overflowed there (run top-route-7).
 
-The survivor registers (``surv_valid``, ``surv_ray``, ``surv_instance``) are the
-exception. They feed their group's slot compare and survivor buffer in the band,
-and from ch01 the wire down to the band and that logic took 877 ps of the 941 ps
-cycle (run top-route-7). So the survivor registers of ``u_partition0`` and
-``u_partition1`` are not fenced, and after global placement each goes to the
-middle of the cells that it drives, its group's survivor return and slot
-compare. The wire from the partition's output pin then runs within the 565 ps
-that the port budget leaves outside the partition. The global placer puts the
-survivor returns of groups 0 and 1 under the notch, away from their batch groups
-in the band, against the region budget below, and it splits group 0's between
-the band and the region under the notch. Moved into the band after global
-placement, they made placement 280 ps worse (run top-route-8), and group 0's
-moved whole under the notch made it 300 ps worse (run top-place-9), since
-either move only shifts the long wire to the buffer's other side. They stay
-where the placer puts them, and that placement is an open item: a buffer whose
-two sides stand 200 um apart needs a register stage on one of them. The rest of every channel, the east
+The survivor outputs (``surv_valid``, ``surv_ray``, ``surv_instance``) pass two
+register stages. Their channel registers stand at the partition's pins like the
+others, and the survivor return registers stand beside the group's survivor
+buffer. With one stage, that buffer stood 200 um from one of its sides: fed
+straight from registers in ch01, the wire down to the band and the group's logic
+took 877 ps of the 941 ps cycle (run top-route-7); with those registers placed
+at their loads, the global placer put the survivor buffers of groups 0 and 1
+under the notch and split group 0's between the band and the region under the
+notch, and the path from its read index through its read multiplexer to the slot
+compare missed setup by 176 ps after repair at global route (run top-route-11).
+Moving the buffer whole in either direction only shifted the long wire to its
+other side (runs top-route-8 and top-place-9). With the return stage, the long
+wire runs from register to register in a whole cycle, and after global placement
+the cells of the survivor buffers and return registers of groups 0 and 1 are
+mapped onto the box of their batch group's cells, which detailed placement then
+spreads. The rest of every channel, the east
 channel and the strip east of ``u_partition3`` are kept free of logic in global
 placement, so that only repeaters, clock buffers and hold buffers stand there.
 
@@ -965,13 +997,15 @@ near 55% to end below 70%.
      - about 732
      - 17%
    * - ch12 fence, 630 um2
-     - upper broadcast copy 163, channel registers of ``u_partition1`` about 60
-     - about 224
-     - 36%
+     - upper broadcast copy 163, channel registers of ``u_partition1`` about 60,
+       its survivor channel registers about 25
+     - about 250
+     - 40%
    * - ch01 fence, 504 um2
-     - channel registers of ``u_partition0``
-     - about 60
-     - 12%
+     - channel registers of ``u_partition0``, with its survivor channel
+       registers
+     - about 85
+     - 17%
 
 The band's 55% sets its height. A lower band would put its density above 60% at
 synthesis. The band's power density also sets the grid below.
@@ -1024,14 +1058,16 @@ at SS. The table gives each crossing's budget within the 941 ps cycle.
      - 130 um, M7 over ``u_partition2``
      - the band's halo
      - about 80 ps
-   * - survivor pins of ``u_partition0`` to their registers by the survivor return
-     - about 250 um, down the east channel on M5 and M7
-     - every 60 um in the channel
-     - about 200 ps, within the 565 ps outside the partition
-   * - survivor pins of ``u_partition1`` to their registers by the survivor return
-     - about 150 um, along ch12 and the east channel
-     - every 60 um in the channels
-     - about 120 ps, within the 565 ps outside the partition
+   * - survivor channel registers in ch01 to their return registers by group 0,
+       and its credit registers back
+     - about 260 um, M7 over two partitions, and up to 60 um along the band
+     - ch12 and the band's halo
+     - about 190 ps, register to register in a whole cycle
+   * - survivor channel registers in ch12 to their return registers by group 1,
+       and its credit registers back
+     - about 130 um, M7 over ``u_partition2``, and up to 60 um along the band
+     - the band's halo
+     - about 120 ps, register to register in a whole cycle
    * - miss and fill registers in ch01 and ch12 to the L1 unit
      - up to 120 um along the channel and 230 um down the east channel, M4 to M7
      - every 60 um in the channels

@@ -80,12 +80,26 @@ proc ::estimate_parasitics {args} {
 # script; at the top it spent over 25 minutes on the total negative slack after
 # the worst slack had stopped moving (run top-route-8). ICF_SETUP_ITERATIONS
 # bounds it as after the clock tree.
+# Hold is repaired apart, with the kit's delay cells freed as after the tree:
+# with BUFx2 alone, 690 buffers in 41 minutes left -71.9 ps at the upper
+# broadcast copy's inputs (RSZ-0064, run top-route-11).
 if {[info exists ::env(ICF_SETUP_ITERATIONS)] && [info commands ::icf_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::icf_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    if {"-max_iterations" ni $args} {
-      lappend args -max_iterations $::env(ICF_SETUP_ITERATIONS)
+    if {"-setup" in $args || "-hold" in $args} {
+      if {"-setup" in $args && "-max_iterations" ni $args} {
+        lappend args -max_iterations $::env(ICF_SETUP_ITERATIONS)
+      }
+      ::icf_repair_timing_helper {*}$args
+      return
     }
-    ::icf_repair_timing_helper {*}$args
+    ::icf_repair_timing_helper -setup -max_iterations $::env(ICF_SETUP_ITERATIONS) {*}$args
+    if {[info exists ::env(ICF_HOLD_DELAY_CELLS)]} {
+      unset_dont_use [get_lib_cells $::env(ICF_HOLD_DELAY_CELLS)]
+    }
+    ::icf_repair_timing_helper -hold {*}$args
+    if {[info exists ::env(ICF_HOLD_DELAY_CELLS)]} {
+      set_dont_use [get_lib_cells $::env(ICF_HOLD_DELAY_CELLS)]
+    }
   }
 }

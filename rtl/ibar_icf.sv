@@ -139,6 +139,11 @@ module ibar_icf
   logic [LANES*RAY_BITS-1:0]        surv_ray_q [P];
   logic [LANES*INSTANCE_BITS-1:0]   surv_instance_q [P];
   logic [LANES-1:0]                 surv_credit_q [P];
+  // survivor return registers, a second stage beside each group (Specification, Hit latency)
+  logic [LANES-1:0]                 return_valid_q [P];
+  logic [LANES*RAY_BITS-1:0]        return_ray_q [P];
+  logic [LANES*INSTANCE_BITS-1:0]   return_instance_q [P];
+  logic [P-1:0]                     return_stage_idle;
   logic [P-1:0]                     miss_valid_q;
   logic [PART_LINE_BITS-1:0]        miss_line_q [P];
   logic [P-1:0]                     miss_credit_q;
@@ -415,13 +420,35 @@ module ibar_icf
 
   // survivor return and batch table, group g fed by partition g
   for (genvar g = 0; g < P; g++) begin : g_group
+    // The channel register stands at the partition's pins and this stage beside the group's
+    // survivor buffer, so that the buffer is placed whole next to its batch group: fed
+    // straight from the channel registers of u_partition0 and u_partition1, the buffer of
+    // group 0 stood split 200 um apart between the band and the region under the notch, and
+    // the path through it missed setup (Specification, Floorplan). It takes one of the hit
+    // latency's spare cycles and adds one cycle to the survivor credit loop.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        return_valid_q[g] <= '0;
+      end
+      else begin
+        return_valid_q[g] <= surv_valid_q[g];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      return_ray_q[g] <= surv_ray_q[g];
+      return_instance_q[g] <= surv_instance_q[g];
+    end
+
+    assign return_stage_idle[g] = !(|surv_valid_q[g]);
+
     icf_surv_return u_surv_return (
       .clk           (core_clk),
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),
-      .surv_valid    (surv_valid_q[g]),
-      .surv_ray      (surv_ray_q[g]),
-      .surv_instance (surv_instance_q[g]),
+      .surv_valid    (return_valid_q[g]),
+      .surv_ray      (return_ray_q[g]),
+      .surv_instance (return_instance_q[g]),
       .surv_credit   (part_surv_credit[g]),
       .head_valid    (head_valid[g]),
       .head_ray      (head_ray[g]),
@@ -502,7 +529,7 @@ module ibar_icf
     .idle           (readout_idle)
   );
 
-  assign top_idle = (&return_idle) & (&group_idle) & readout_idle;
+  assign top_idle = (&return_stage_idle) & (&return_idle) & (&group_idle) & readout_idle;
 
   // l1 link
   icf_l1_unit u_l1_unit (

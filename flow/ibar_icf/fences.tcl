@@ -67,30 +67,17 @@ proc icf_register_loads {net depth} {
 
 set touched [dict create]
 set pin_xs [dict create]
-# The survivor outputs are the exception. Their registers feed the batch group's
-# slot compare and survivor buffer in the band, and from ch01 the wire down to
-# the band and that logic took 877 ps of the 941 ps cycle, 225 ps short with the
-# tree's skew (run top-route-7). Those registers stay in the band where the
-# global placer puts them, by their group, and the wire from the partition's
-# output pin runs within the 565 ps that the port budget leaves outside the
-# partition (Specification, Floorplan).
-set band_outputs {surv_valid* surv_ray* surv_instance*}
-set band_registers {}
+# The survivor outputs of every partition pass two register stages: the
+# channel register at the pins, fenced here like the others, and the survivor
+# return register beside the group's survivor buffer (Specification, Hit
+# latency). Fed straight from a channel register, the buffer of group 0 stood
+# split between the band and the region under the notch, 200 um apart, and the
+# path through it missed setup (runs top-route-11 and top-place-9). With the
+# return stage each buffer is placed whole; mapped onto its batch group after
+# global placement as well, placement repair started 133 ps worse (run
+# top-place-10).
 foreach index {0 1 2 3} {
   foreach iterm [[$block findInst u_partition$index] getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    set in_band 0
-    foreach pattern $band_outputs {
-      if {[string match $pattern $pin_name]} {
-        set in_band 1
-      }
-    }
-    if {$in_band} {
-      if {$index < 2 && [$iterm getNet] ne "NULL"} {
-        lappend band_registers {*}[icf_register_loads [$iterm getNet] 2]
-      }
-      continue
-    }
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
@@ -275,74 +262,7 @@ proc icf_channel_fence {block name x0 y0 x1 y1 height members target_x} {
     [expr {($x1 - $x0) / double([$block getDbUnitsPerMicron])}] [expr {$height / double([$block getDbUnitsPerMicron])}]]
 }
 
-# The survivor registers of u_partition0 and u_partition1 go to the middle of
-# what they drive, and their output inverters and buffers with them. Global
-# placement had left them in the east channel and under the notch, pulled there
-# by the chain order before the stitch, 100 to 250 um from their group.
-proc icf_load_centre {inst depth} {
-  set xs {}
-  set ys {}
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set cell [$load getInst]
-      if {[[$cell getMaster] isBlock]} {
-        continue
-      }
-      if {$depth > 0 && [icf_pass_through $cell]} {
-        set centre [icf_load_centre $cell [expr {$depth - 1}]]
-        if {[llength $centre] == 2} {
-          lappend xs [lindex $centre 0]
-          lappend ys [lindex $centre 1]
-        }
-        continue
-      }
-      # scan inputs follow the chain, which is stitched later
-      if {[[$load getMTerm] getName] eq "SI"} {
-        continue
-      }
-      lassign [$cell getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] == 0} {
-    return {}
-  }
-  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-}
-
-set moved 0
-foreach inst [lsort -unique $band_registers] {
-  set centre [icf_load_centre $inst 2]
-  if {[llength $centre] != 2} {
-    continue
-  }
-  lassign $centre x y
-  $inst setLocation $x $y
-  incr moved
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      set cell [$load getInst]
-      if {[$load isInputSignal] && ![[$cell getMaster] isBlock] && [icf_pass_through $cell]} {
-        $cell setLocation $x $y
-      }
-    }
-  }
-}
-utl::info FLW 946 "regions: $moved survivor registers of u_partition0 and u_partition1 moved to the middle of their loads"
-
 # ch01 holds about 200 registers, ch12 about 650 (448 of them the broadcast copy)
 icf_channel_fence $block ch01 [$part_box(0) xMin] [$part_box(1) yMax] [$part_box(0) xMax] [$part_box(0) yMin] [expr {16 * $row}] $members(ch01) $target_x
 icf_channel_fence $block ch12 [$part_box(1) xMin] [$part_box(2) yMax] [$part_box(1) xMax] [$part_box(1) yMin] [expr {20 * $row}] $members(ch12) $target_x
-
 
