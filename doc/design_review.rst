@@ -539,9 +539,14 @@ found on that text, and the loop is now given edge by edge.
      - The top's idle includes the channel register's valid, and the return
        register's valid is the survivor buffer's input, which its own idle
        counts.
-     - bench test at BIST and flush requests made at each offset after a
-       surviving candidate's transfer
-     - open
+     - bench tests survivor_flush (a flush at each of 24 offsets into the
+       tail of a stream, up to 18 survivors in flight) and survivor_bist (a
+       BIST requested on a stream of hits, and again after a 400-cycle stall of
+       the batch port)
+     - both pass. Removing either idle term also passes every bench run,
+       because a partition reports its BIST done about 2,700 cycles after its
+       last survivor leaves, so the two terms cannot be seen at the ports and a
+       mutant there would survive
    * - E5
      - An unreset valid in the new stage would return a credit that the
        partition never spent.
@@ -549,7 +554,8 @@ found on that text, and the loop is now given edge by edge.
      - The return register's valid is reset with the core reset, and its data
        is not.
      - four-state simulation, bench reset tests
-     - open, not yet run
+     - bench reset tests pass (a mutant inverting the stage's idle term was
+       caught by reset_apb); four-state simulation below
    * - E6
      - Mapping a survivor buffer onto its batch group's box could overfill the
        box and leave behind the buffers on its nets.
@@ -573,9 +579,13 @@ found on that text, and the loop is now given edge by edge.
    * - E9
      - The latency and workload figures were not measured on the change.
      - note
-     - Bench run latency and workload on the change.
-     - bench runs latency and workload
-     - open
+     - Bench run latency and workload on the change, and the bench test
+       survivor_rate (two surviving hits a partition every cycle for 2,000
+       cycles).
+     - bench runs latency and workload, test survivor_rate
+     - latency 11 cycles, 8,000 candidates per 1,000 cycles; survivor_rate
+       passes with ``cand_ready`` high throughout, and fails with 13 credits
+       or two more credit registers in a scratch copy of the RTL
    * - E10
      - The latency section still said that a channel stage may be added in ch12
        for the broadcast, which the upper broadcast copy already is.

@@ -239,13 +239,14 @@ core reset is the exception, since each partition registers it at its own port.
 Survivor return
 ~~~~~~~~~~~~~~~
 
-Survivors pass one channel register stage and enter a 16-entry buffer for their
+Survivors pass the channel register at the partition's pins and the survivor
+return register beside their group, and enter a 16-entry buffer for their
 partition (``SURV_BUF_DEPTH``). The buffer is built as banks that are written in
 arrival order, two banks of eight entries for ``LANES`` of 1 or 2 and four banks
 of four for ``LANES`` = 3, so each bank takes at most one write and gives at most
 one read a cycle. Every arrival is written, each entry through its own clock gate.
-The group takes the two oldest survivors, straight from the channel register while
-the buffer holds fewer than two, and the read side steps over the entries taken
+The group takes the two oldest survivors, straight from the survivor return
+register while the buffer holds fewer than two, and the read side steps over the entries taken
 that way. One ``surv_credit`` returns for each survivor that the group takes.
 While the group takes fewer survivors than arrive, the backlog reaches the
 partition through the credits and ``cand_ready`` through the queue credits.
@@ -1318,3 +1319,9 @@ Every RTL change after the freeze has a failing check or review as its reason.
      - Bench test readout_reuse, written for design review D1, saw an open batch
        of one entry close with no closing rule met, because the eviction read the
        park register of the edge before.
+   * - 45d28ee
+     - Each partition's survivor outputs pass a second register, the survivor
+       return register beside the group (hit latency 11).
+     - Setup missed by 176 ps after repair at global route in flow run
+       top-route-11, at group 0's survivor buffer, which the placer had split
+       200 um apart between the band and the region under the notch.

@@ -6,7 +6,7 @@ module ibar_icf_tb;
   localparam int INIT_CYCLES = 128;
   localparam int READY_AFTER_RESET = 150;
   localparam int R_OUT = 5;
-  localparam int HIT_WRITE_EDGES = 10;
+  localparam int HIT_WRITE_EDGES = 11;
   localparam int HIT_LATENCY_LIMIT = 13;
   localparam int REQ_CREDITS = 4;
   localparam int FILL_CREDITS = 4;
@@ -20,7 +20,8 @@ module ibar_icf_tb;
 
   // a BIST without traffic marches 256 partition rows, initializes 128 tag rows and then
   // marches 64 bank rows with two backgrounds, March C- taking ten cycles a row
-  localparam int BIST_MIN_CYCLES = 10 * 256 + 128 + 2 * 10 * 64;
+  localparam int BANK_MARCH_CYCLES = 2 * 10 * 64;
+  localparam int BIST_MIN_CYCLES = 10 * 256 + 128 + BANK_MARCH_CYCLES;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -218,6 +219,11 @@ module ibar_icf_tb;
   longint unsigned window_survivors = 0;
   longint unsigned window_batches = 0;
   longint unsigned window_entries = 0;
+
+  // ray order across the batches of each instance, for streams of hits
+  bit order_check = 1'b0;
+  logic [15:0] order_last[logic [23:0]];
+  int order_partial[logic [23:0]];
 
   // l1 model
   int block_credits = REQ_CREDITS;
@@ -689,11 +695,53 @@ module ibar_icf_tb;
     batch_first_edges.push_back(first_valid_edge);
     batch_instances.push_back(first_instance);
     batch_oldest_edges.push_back(batch_oldest);
+    if (order_check)
+      check_batch_order(first_instance, first_mask, first_data, s_batch_mask, s_batch_data);
     if (window_on) begin
       window_batches++;
       window_entries += first_count + count;
     end
   endtask
+
+  // hits of one instance keep their order from the port to the group, so each of its batches
+  // starts after the last ray of the batch before
+  function automatic void check_batch_order(logic [23:0] instance_id, logic [15:0] mask0, logic [255:0] data0,
+                                            logic [15:0] mask1, logic [255:0] data1);
+    logic [15:0] ray;
+    logic [15:0] lowest;
+    logic [15:0] highest;
+    int size;
+    lowest = '1;
+    highest = '0;
+    size = 0;
+    for (int entry = 0; entry < 32; entry++) begin
+      if (!(entry < 16 ? mask0[entry] : mask1[entry - 16]))
+        continue;
+      ray = entry < 16 ? data0[16 * entry +: 16] : data1[16 * (entry - 16) +: 16];
+      lowest = ray < lowest ? ray : lowest;
+      highest = ray > highest ? ray : highest;
+      size++;
+    end
+    if (order_last.exists(instance_id) && lowest <= order_last[instance_id])
+      fail($sformatf("batch of instance %06h holds rays %04h to %04h, but ray %04h of an earlier batch has already left",
+                     instance_id, lowest, highest, order_last[instance_id]));
+    order_last[instance_id] = highest;
+    if (size < 32)
+      order_partial[instance_id] = order_partial.exists(instance_id) ? order_partial[instance_id] + 1 : 1;
+  endfunction
+
+  // every survivor still in the block is younger than the rays of its instance that have left,
+  // and none was accepted at or before the given edge
+  function automatic void check_held(longint unsigned last_edge, string what);
+    foreach (expected[key]) begin
+      if (order_last.exists(key[39:16]) && key[15:0] <= order_last[key[39:16]])
+        fail($sformatf("%s: ray %04h of instance %06h is still in the block after its ray %04h has left", what,
+                       key[15:0], key[39:16], order_last[key[39:16]]));
+      if (accept_edges[key] <= last_edge)
+        fail($sformatf("%s: ray %04h of instance %06h, accepted at edge %0d, is still in the block", what,
+                       key[15:0], key[39:16], accept_edges[key]));
+    end
+  endfunction
 
   // in test mode every read of a bank returns the bank's last write data, so all four reads of a
   // bank agree and the lane of a column's last entry holds one of the batch's rays
@@ -1337,8 +1385,189 @@ module ibar_icf_tb;
       $display("FIGURE hit_latency_cycles %0d", latency);
       if (latency > HIT_LATENCY_LIMIT)
         fail($sformatf("hit latency %0d cycles is over the limit of %0d", latency, HIT_LATENCY_LIMIT));
+      if (latency != HIT_WRITE_EDGES)
+        fail($sformatf("a hit without contention is written %0d edges after its port transfer, expected %0d", latency,
+                       HIT_WRITE_EDGES));
     end
     drain(5000);
+    test_survivor_rate();
+    test_survivor_flush();
+  endtask
+
+  // survivor path between the partitions and their groups
+  function automatic void window_clear();
+    window_cycles = 0;
+    window_ready_low = 0;
+    window_accepted = 0;
+    window_survivors = 0;
+    window_batches = 0;
+    window_entries = 0;
+  endfunction
+
+  function automatic void order_start();
+    order_last.delete();
+    order_partial.delete();
+    order_check = 1'b1;
+  endfunction
+
+  // Both candidates of partition g in a word are of one instance, taken in turn from the first
+  // counts[g] records of line g. Every candidate then hits and survives, and both columns of a
+  // batch fill together, so no survivor waits for a bank.
+  task automatic start_pairs(int counts[4], int start_tag);
+    logic [21:0] lines[$];
+    for (int part = 0; part < 4; part++) begin
+      lines.push_back(find_line(part, 30 + 5 * part, 0, start_tag + 29 * part));
+      stream_instance[part].delete();
+      stream_cursor[part] = 0;
+      for (int index = 0; index < counts[part]; index++)
+        repeat (2)
+          stream_instance[part].push_back({lines[part], 2'(index)});
+    end
+    warm_lines(lines);
+    clear_batches();
+    next_ray = 16'h0;
+    order_start();
+    gen_mode = MODE_NEW_INSTANCE;
+  endtask
+
+  // two survivors a cycle from every partition, the survivor credit loop's full rate
+  task automatic test_survivor_rate();
+    int counts[4];
+    int partial;
+    start_core();
+    link_defaults();
+    ready_mode = READY_ALWAYS;
+    set_age_limit(0);
+    counts = '{1, 2, 3, 4};
+    start_pairs(counts, 4100);
+
+    gen_left = 2200;
+    cycles(100);
+    window_clear();
+    window_on = 1'b1;
+    cycles(2000);
+    window_on = 1'b0;
+    note($sformatf("survivor rate: %0d candidates and %0d survivors in %0d cycles, cand_ready low in %0d",
+                   window_accepted, window_survivors, window_cycles, window_ready_low));
+    if (window_ready_low != 0 || window_accepted != 8 * window_cycles)
+      fail($sformatf("survivor rate: %0d candidates in %0d cycles with cand_ready low in %0d, expected eight a cycle",
+                     window_accepted, window_cycles, window_ready_low));
+    if (window_survivors != window_accepted)
+      fail($sformatf("survivor rate: only %0d of %0d candidates survive", window_survivors, window_accepted));
+    wait_sent(1000);
+    wait_quiet(30, 2000);
+
+    // full batches only, until the flush
+    partial = 0;
+    foreach (batch_sizes[index])
+      if (batch_sizes[index] != 32)
+        partial++;
+    if (partial != 0 || batch_sizes.size() < 8 * 2000 / 32 - 8)
+      fail($sformatf("survivor rate: %0d batches leave, %0d of them below 32 entries, before the flush",
+                     batch_sizes.size(), partial));
+    drain(5000);
+    order_check = 1'b0;
+    set_age_limit(AGE_LIMIT_RESET);
+  endtask
+
+  // Each trial's stream is one word longer, so the flushes land across the tail of a stream
+  // and catch survivors in the channel and return registers.
+  task automatic test_survivor_flush();
+    int counts[4];
+    int partial;
+    longint unsigned flush_edge;
+    string what;
+    start_core();
+    link_defaults();
+    ready_mode = READY_ALWAYS;
+    set_age_limit(0);
+    counts = '{1, 1, 2, 3};
+    start_pairs(counts, 4300);
+
+    partial = 0;
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 24; trial++) begin
+      what = $sformatf("survivor flush, trial %0d", trial);
+      order_partial.delete();
+      gen_left = 24 + trial;
+      cycles(8);
+      flush_edge = cycle;
+      flush();
+      wait_sent(1000);
+      wait_quiet(30, 2000);
+      check_held(flush_edge - longint'(HIT_LATENCY_LIMIT), what);
+      foreach (order_partial[key]) begin
+        partial += order_partial[key];
+        if (order_partial[key] > 1)
+          fail($sformatf("%s: one flush closes %0d batches of instance %06h", what, order_partial[key], key));
+      end
+      note($sformatf("%s: %0d survivors open new batches after the flush", what, outstanding));
+    end
+    if (partial == 0)
+      fail("survivor flush: no flush closes a batch");
+
+    flush();
+    wait_empty(2000, "survivor flush, last flush");
+    order_check = 1'b0;
+    set_age_limit(AGE_LIMIT_RESET);
+  endtask
+
+  // BIST commands on a stream of hits, the second with the survivors backed up into the
+  // partitions by a stopped batch port
+  task automatic test_survivor_bist();
+    int counts[4];
+    logic [31:0] status;
+    longint unsigned command_cycle;
+    string what;
+    start_core();
+    link_defaults();
+    ready_mode = READY_ALWAYS;
+    set_age_limit(0);
+    counts = '{1, 2, 3, 4};
+    start_pairs(counts, 4500);
+
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 2; trial++) begin
+      what = trial == 0 ? "BIST on a stream of hits" : "BIST with the survivor path backed up";
+      gen_left = 100000;
+      cycles(150);
+      if (trial == 1) begin
+        stall_from = cycle + 1;
+        stall_length = 700;
+        ready_mode = READY_WINDOW;
+        cycles(400);
+        if (s_cand_ready)
+          fail($sformatf("%s: cand_ready is still high after batch_ready has been low for 400 cycles", what));
+      end
+      apb_write(ADDR_CTRL, 32'h2);
+      command_cycle = cycle;
+      watch_release();
+      fork
+        wait_bist(command_cycle, status);
+        begin
+          // withdraw what the hold stopped, so that every survivor counted was taken before the BIST
+          cycles(150);
+          gen_left = 0;
+          queue_valid.delete();
+          queue_data.delete();
+          queue_expire.delete();
+        end
+      join
+      ready_mode = READY_ALWAYS;
+      check_bist_length(command_cycle, what);
+      if (status[3])
+        fail($sformatf("%s: STATUS.BIST_FAIL is set", what));
+      if (outstanding != 0)
+        fail($sformatf("%s: %0d survivors are still in the block when BIST_DONE reads 1", what, outstanding));
+      if (release_edge != 0 && last_batch_valid_edge + longint'(BANK_MARCH_CYCLES) > release_edge)
+        fail($sformatf("%s: a beat leaves %0d cycles before cand_ready rises, within the banks' march", what,
+                       release_edge - last_batch_valid_edge));
+      note($sformatf("%s: the last beat leaves %0d cycles before cand_ready rises", what,
+                     release_edge - last_batch_valid_edge));
+      wait_ready(400);
+    end
+    order_check = 1'b0;
+    set_age_limit(AGE_LIMIT_RESET);
   endtask
 
   task automatic test_miss();
@@ -2688,6 +2917,7 @@ module ibar_icf_tb;
     wait_bist(command_cycle, status);
     check_bist_length(command_cycle, "third BIST");
     wait_ready(400);
+    test_survivor_bist();
   endtask
 
   // random traffic from a random start, with apb reads that must hold throughout
@@ -3340,7 +3570,7 @@ module ibar_icf_tb;
     foreach (names[index]) begin
       case (names[index])
         "workload": begin budget += 40000; watchdog_cycles = budget; test_workload(); end
-        "latency": begin budget += 20000; watchdog_cycles = budget; test_latency(); end
+        "latency": begin budget += 40000; watchdog_cycles = budget; test_latency(); end
         "miss": begin budget += 150000; watchdog_cycles = budget; test_miss(); end
         "fill_order": begin budget += 100000; watchdog_cycles = budget; test_fill_order(); end
         "batch_stall": begin budget += 150000; watchdog_cycles = budget; test_batch_stall(); end
@@ -3358,6 +3588,9 @@ module ibar_icf_tb;
         "readout_stall": begin budget += 20000; watchdog_cycles = budget; test_readout_stall(); end
         "rout": begin budget += 20000; watchdog_cycles = budget; test_rout(); end
         "readout_rank": begin budget += 20000; watchdog_cycles = budget; test_readout_rank(); end
+        "survivor_rate": begin budget += 20000; watchdog_cycles = budget; test_survivor_rate(); end
+        "survivor_flush": begin budget += 20000; watchdog_cycles = budget; test_survivor_flush(); end
+        "survivor_bist": begin budget += 40000; watchdog_cycles = budget; test_survivor_bist(); end
         default: fail($sformatf("unknown test %s", names[index]));
       endcase
     end

@@ -58,11 +58,11 @@ flow's, so they are not sign-off figures.
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the final netlists of top-route-8 (BIST on seeds 1, 2 and 3) | netsim-5 |
 | flat timing, both levels | no negative slack | slow: setup func -372 ps, shift -1,727 ps, hold -138 ps (func), -252 ps (shift); fast: setup func +97 ps, hold -181 ps | netsim-5 |
 | scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,511 or 1,512 (0.07%) | part-eco-3, top-cts-2 |
-| sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 on each of seeds 1 to 160 | workload-sweep-1, 5cbe94d |
-| hit latency, port to bank write | 13 cycles at most | 10 | bench at c1597af |
+| sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 on each of seeds 1 to 100 with the survivor return register (8,000 on seeds 1 to 160 before it) | workload-sweep-2, 45d28ee; workload-sweep-1, 5cbe94d |
+| hit latency, port to bank write | 13 cycles at most | 11 | bench at 45d28ee with its testbench update |
 | size | 60,000 planned cells at the top, at most 1.5 times | top 62,124 without buffers and ties; partition 32,668 | size check at abbe293, part-eco-3 |
-| mutants | 85% of 30, 70% of 20 control | top: 29 of 30 and 18 of 20 (survivors 12, 90 and 101, argued equivalent below); partition: 93.3% and 90% | bench helper run at 5cbe94d, part-eco-3 |
-| coverage | 90% of lines and branches | partition 99.3% and 98.7% at the last count; top counted in CI | CI, part-eco-3 |
+| mutants | 85% of 30, 70% of 20 control | top: 29 of 30 and 18 of 20 (survivors 11, 90 and 101, argued equivalent below); partition: 93.3% and 90% | mutant check at 45d28ee with its testbench update, part-eco-3 |
+| coverage | 90% of lines and branches | top 99.5% and 99.4%; partition 99.3% and 98.7% at the last count | coverage check at 45d28ee with its testbench update; part-eco-3 |
 | die outline | at most 114,933 um2 (bounding box) | 258.12 x 444.96 um = 114,853 um2, notch x > 129.06 um and y > 222.48 um | top-place-8 |
 
 ## Using the repository
@@ -176,7 +176,7 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
 - Mutants 12, 90 and 101 survive, and each changes logic only in a state that
-  the design does not reach. Mutant 12 drops the reset of a lane's replay flag,
+  the design does not reach. Mutant 11 drops the reset of a lane's replay flag,
   which is read only with its valid bit, and the valid bit keeps its reset.
   Mutant 90 lets a batch slot's age count in the cycle of its allocation, but a
   slot is allocated only from the two held free slots, which are never open.
