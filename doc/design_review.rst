@@ -555,7 +555,7 @@ found on that text, and the loop is now given edge by edge.
        is not.
      - four-state simulation, bench reset tests
      - bench reset tests pass (a mutant inverting the stage's idle term was
-       caught by reset_apb); four-state simulation below
+       caught by reset_apb), and the four-state simulation passes on 71d5768
    * - E6
      - Mapping a survivor buffer onto its batch group's box could overfill the
        box and leave behind the buffers on its nets.

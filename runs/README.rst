@@ -441,6 +441,26 @@ Flow runs
      - detailed route stopped, DRT-1231
      -
      - the stage does not yet work; the top's hold misses stay open
+   * - top-route-12
+     - ibar_icf
+     - survivor return register: placed, tree (final partition views), global route (10 passes), detailed route bounded at ten passes
+     - -0.5 after placement repair, -248.6 after the tree, -118.3 after repair at global route (flow, path-delay group)
+     - -6,188 (flow, after repair at global route)
+     - +8.0 after repair at global route (flow)
+     - 61 gcells (70 tracks: M6 38, M5 11, M4 10)
+     - 66 router violations after ten passes (top-route-9: 401)
+     - 2,459 hold buffers after the tree, 577 at global route
+     - the return stage keeps each survivor buffer whole; overflow left on u_partition1's east edge
+   * - top-place-10
+     - ibar_icf
+     - placement trial: survivor buffers of groups 0 and 1 mapped onto their batch groups
+     - -407.6 at the repair's start, against -274.7 unmapped (flow)
+     -
+     -
+     -
+     -
+     - 5,093 cells and 447 followers moved
+     - left out: the long wire moved into group 1's batch group
    * - top-route-11
      - ibar_icf
      - placed, tree (early partition views), global route (10 passes); no detailed route
@@ -568,3 +588,11 @@ Function runs
      - 60cdc5d
      - 24 of 24 gate-level tests pass; 7,996 candidates per 1,000 cycles at seed 1
      - the bench held rst_n for 8 cycles only, and with random initial states the core took an unknown APB command and ran a BIST
+   * - bench, coverage and mutants with the survivor return register
+     - 71d5768
+     - 17 of 17 items pass; hit latency 11; 8,000 candidates per 1,000 cycles; coverage 99.5% of lines, 99.4% of branches; mutants 29 of 30 and 18 of 20 (control)
+     - passes; new tests survivor_rate, survivor_flush and survivor_bist
+   * - workload-sweep-2
+     - 45d28ee
+     - 8,000 on each of seeds 1 to 100
+     - the survivor credit loop's two spare credits hold the rate

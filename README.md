@@ -14,17 +14,18 @@ copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM mac
 The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3; rebuilt from an empty build folder with the
-same result, run part-rebuild-1). The top `ibar_icf` has a new floorplan,
-with the channels closed to logic and the channel registers fenced under their
-partitions' pins. On it the top is placed, its clock tree built with the port
-registers balanced, and it is globally routed (run top-route-11). Global route
-still ends with 292 overflowing gcells, and setup misses by 176 ps after the
-repair on global-route parasitics, so the top was not detailed routed again.
-The last detailed route, bounded at ten passes for measurement, ended with 401
-router violations (run top-route-9), so the top's routing, DRC and LVS are
-open. The top's sign-off figures below are from top-signoff-3 on the layout of
-top-route-8; no later top layout has been through sign-off. The RTL was frozen at e9e85cb and has changed
-since for a failing goal, a timing miss and a bench test (specification,
+same result, run part-rebuild-1). The top `ibar_icf` now has a survivor return
+register after each survivor channel register, so that each group's survivor
+buffer is placed whole (specification, Latency). On it the top is placed (-0.5 ps
+after placement repair), its clock tree built with the final partition views,
+and it is globally routed with 61 overflowing gcells on the east edge of
+u_partition1, setup at -118.3 ps and hold at +8.0 ps after repair on
+global-route parasitics (run top-route-12; 292 gcells and -176.0 ps on
+top-route-11). A detailed route of that layout, bounded at ten passes for
+measurement, was started; the run's record gives how far it got. The top's
+routing, DRC and LVS are open, and its sign-off figures below are still from
+top-signoff-3 on the layout of top-route-8. The RTL was frozen at e9e85cb and has changed
+since for a failing goal, timing misses and a bench test (specification,
 section RTL freeze). Every known miss is listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -46,7 +47,7 @@ flow's, so they are not sign-off figures.
 | top sign-off, three modes | SIGNOFF PASS | not passed. New floorplan, sign-off without DRC, LVS and the function checks on a measuring route: SIGNOFF PARTIAL, 12 checks pass, routing, IR, slack, clocks and electrical open; earlier floorplan SIGNOFF FAIL | top-signoff-3 at bbfe062; top-signoff-2 |
 | top setup, SS / TT / FF | no negative slack | func -357 / -61 ps / met, 1,486 endpoints at SS; shift -1,695 / -1,463 / -1,331 ps on the reset path into the partitions; capture -547 ps at SS (was func -1,400 ps on the earlier floorplan) | top-signoff-3 |
 | top hold, SS / TT / FF | no negative slack | func -91 / -138 / -167 ps, shift -313 / -226 / -214 ps, at partition outputs into their channel registers and on scan paths into APB registers | top-signoff-3 |
-| top routing | no overflow, no violation | global route: 292 overflowing gcells after ten passes, let through (16,158 on top-route-10, before the broadcast inverters were fenced); not detailed routed. Last detailed route, bounded at ten passes for measurement: 401 violations | top-route-11, top-route-10; top-route-9 |
+| top routing | no overflow, no violation | global route: 61 overflowing gcells after ten passes, let through (292 on top-route-11, 16,158 on top-route-10); detailed route bounded at ten passes for measurement, see the run's record. Last completed detailed route, bounded at ten passes: 401 violations | top-route-12 at 45d28ee; top-route-9 |
 | top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew 278 ps at SS, 161 of 882 port registers over, the latest in ch01 (1,049 ps against a mean of 771 ps); clock slew 303 ps on 596 pins; the flow read 46 ps after its balance with placement parasitics | top-signoff-3; top-route-8 |
 | top slew | 320 ps | 225 pins over at SS, worst 1.04 ns at the upper broadcast copy's inputs (842 on the earlier floorplan) | top-signoff-3 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
@@ -112,20 +113,20 @@ stage when its inputs change.
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
-- Top routing, run top-route-11. The upper broadcast copy's output inverters
-  stayed in the band behind the buffers that timing-driven placement keeps, so
-  each candidate bit of u_partition0 and u_partition1 crossed u_partition2
-  twice and global route overflowed in 16,158 gcells (run top-route-10). The
-  ch12 fence now takes those inverters and buffers along, and global route
-  ends with 292 overflowing gcells, most on the east edges of u_partition1 and
-  u_partition2 and in ch12 where the upper copy's inputs arrive. After repair
-  on global-route parasitics, setup reads -176.0 ps at the clock-gate enables
-  of group 0's survivor buffer, which the global placer splits between the band
-  and the region under the notch; moving it whole under the notch made the
-  placement 300 ps worse (run top-place-9), so it needs a register stage on one
-  side. Hold reads -71.9 ps at the upper copy's data inputs. Detailed route was
-  not started on that layout. On the previous one (run top-route-9), bounded at
-  ten passes, it left 401 violations. The paragraphs below describe top-route-8.
+- Top routing and timing, run top-route-12. Group 0's survivor buffer, which
+  the global placer had split between the band and the region under the notch
+  (setup -176.0 ps on top-route-11), now stands whole in the band behind the
+  survivor return register. Global route ends with 61 overflowing gcells, all
+  but one on u_partition1's east edge, where the upper broadcast copy's outputs
+  climb on M7 to u_partition0's pins and the router jogs them on horizontal
+  layers that the partition blocks. With placement parasitics on that
+  database, the worst setup classes are the core reset into u_partition3's
+  rst_n (-164.5 ps), group 1's slot compare from its survivor buffer, which
+  stays under the notch since the band has no room for it (-124.5 ps, and
+  mapping it into the band made it -797.7 ps), group 3's open flags (-119.3 ps)
+  and `batch_ready` into the readout's clock gates (-84.7 ps). Hold repair at
+  global route may now use the HB delay cells and ends at +8.0 ps (-71.9 ps on
+  top-route-11). The paragraphs below describe top-route-8.
 - `make top-eco`, the top's routed ECO for the hold misses, does not yet work.
   Tested on the routed partition, it swaps Vt, adds 85 HB cells and routes
   their nets globally, but detailed route stops in its first pass on a pin
