@@ -22,7 +22,8 @@ and it is globally routed with 61 overflowing gcells on the east edge of
 u_partition1, setup at -118.3 ps and hold at +8.0 ps after repair on
 global-route parasitics (run top-route-12; 292 gcells and -176.0 ps on
 top-route-11). A detailed route of that layout, bounded at ten passes for
-measurement, was started; the run's record gives how far it got. The top's
+measurement, ends with 66 router violations (401 on top-route-9), 49 of them
+on the nets that overflow at global route. The top's
 routing, DRC and LVS are open, and its sign-off figures below are still from
 top-signoff-3 on the layout of top-route-8. The RTL was frozen at e9e85cb and has changed
 since for a failing goal, timing misses and a bench test (specification,
@@ -47,7 +48,7 @@ flow's, so they are not sign-off figures.
 | top sign-off, three modes | SIGNOFF PASS | not passed. New floorplan, sign-off without DRC, LVS and the function checks on a measuring route: SIGNOFF PARTIAL, 12 checks pass, routing, IR, slack, clocks and electrical open; earlier floorplan SIGNOFF FAIL | top-signoff-3 at bbfe062; top-signoff-2 |
 | top setup, SS / TT / FF | no negative slack | func -357 / -61 ps / met, 1,486 endpoints at SS; shift -1,695 / -1,463 / -1,331 ps on the reset path into the partitions; capture -547 ps at SS (was func -1,400 ps on the earlier floorplan) | top-signoff-3 |
 | top hold, SS / TT / FF | no negative slack | func -91 / -138 / -167 ps, shift -313 / -226 / -214 ps, at partition outputs into their channel registers and on scan paths into APB registers | top-signoff-3 |
-| top routing | no overflow, no violation | global route: 61 overflowing gcells after ten passes, let through (292 on top-route-11, 16,158 on top-route-10); detailed route bounded at ten passes for measurement, see the run's record. Last completed detailed route, bounded at ten passes: 401 violations | top-route-12 at 45d28ee; top-route-9 |
+| top routing | no overflow, no violation | global route: 61 overflowing gcells after ten passes, let through (292 on top-route-11, 16,158 on top-route-10); detailed route bounded at ten passes for measurement: 66 violations (401 on top-route-9) | top-route-12 at 45d28ee; top-route-9 |
 | top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew 278 ps at SS, 161 of 882 port registers over, the latest in ch01 (1,049 ps against a mean of 771 ps); clock slew 303 ps on 596 pins; the flow read 46 ps after its balance with placement parasitics | top-signoff-3; top-route-8 |
 | top slew | 320 ps | 225 pins over at SS, worst 1.04 ns at the upper broadcast copy's inputs (842 on the earlier floorplan) | top-signoff-3 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
