@@ -441,6 +441,16 @@ Flow runs
      - detailed route stopped, DRT-1231
      -
      - the stage does not yet work; the top's hold misses stay open
+   * - top-signoff-4
+     - ibar_icf
+     - sign-off without DRC, LVS and the function checks, on top-route-12 (clocks, sdc, constrained, exceptions stopped unfinished)
+     - func -184 SS; shift -70 SS; capture -458 SS
+     - func -18.6 ns SS
+     - func met SS, -15 TT, -45 FF; shift -247 SS
+     -
+     - 11 shorts in the routing check
+     - slew 540 pins over; IR VDD 2.41%, VSS 1.76%
+     - against top-signoff-3: setup -357 to -184 ps, shift setup -1,695 to -70 ps, IR 7.16% to 2.41%
    * - top-route-12
      - ibar_icf
      - survivor return register: placed, tree (final partition views), global route (10 passes), detailed route bounded at ten passes

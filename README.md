@@ -23,9 +23,11 @@ u_partition1, setup at -118.3 ps and hold at +8.0 ps after repair on
 global-route parasitics (run top-route-12; 292 gcells and -176.0 ps on
 top-route-11). A detailed route of that layout, bounded at ten passes for
 measurement, ends with 66 router violations (401 on top-route-9), 49 of them
-on the nets that overflow at global route. The top's
-routing, DRC and LVS are open, and its sign-off figures below are still from
-top-signoff-3 on the layout of top-route-8. The RTL was frozen at e9e85cb and has changed
+on the nets that overflow at global route. On that
+measuring route, sign-off without DRC, LVS and the function checks reads func
+setup -184 ps at SS (-357 ps before), VDD drop 2.41% and VSS 1.76% (7.16% and
+4.63% before), and 11 shorts, most on the nets that overflow (run top-signoff-4). The
+top's routing, DRC and LVS are open. The RTL was frozen at e9e85cb and has changed
 since for a failing goal, timing misses and a bench test (specification,
 section RTL freeze). Every known miss is listed in `signoff/pending` and below.
 
@@ -45,17 +47,17 @@ flow's, so they are not sign-off figures.
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.35% (2.42 mV), 28.48 mW | part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | not passed. New floorplan, sign-off without DRC, LVS and the function checks on a measuring route: SIGNOFF PARTIAL, 12 checks pass, routing, IR, slack, clocks and electrical open; earlier floorplan SIGNOFF FAIL | top-signoff-3 at bbfe062; top-signoff-2 |
-| top setup, SS / TT / FF | no negative slack | func -357 / -61 ps / met, 1,486 endpoints at SS; shift -1,695 / -1,463 / -1,331 ps on the reset path into the partitions; capture -547 ps at SS (was func -1,400 ps on the earlier floorplan) | top-signoff-3 |
-| top hold, SS / TT / FF | no negative slack | func -91 / -138 / -167 ps, shift -313 / -226 / -214 ps, at partition outputs into their channel registers and on scan paths into APB registers | top-signoff-3 |
+| top sign-off, three modes | SIGNOFF PASS | not passed. Measuring route of top-route-12, sign-off without DRC, LVS and the function checks (clocks, sdc, constrained and exceptions stopped unfinished): lock, placement, size, structure, grid, macros, power, parasitics and corners pass; electrical, slack, IR and routing open | top-signoff-4 at 797c668; top-signoff-3 |
+| top setup, SS / TT / FF | no negative slack | func -184 ps at SS, 541 endpoints, TNS -18.6 ns (worst a scan input into an APB synchronizer; the design's own worst classes in top-route-12's record); shift -70 ps at SS; capture -458 ps at SS on the reset path (func -357 ps on top-signoff-3) | top-signoff-4 |
+| top hold, SS / TT / FF | no negative slack | func met / -15 / -45 ps, at u_partition0's outputs into its ch01 registers; shift -247 / -165 / -129 ps on scan_in into u_partition2; capture -83 ps at SS on apb_rst_n | top-signoff-4 |
 | top routing | no overflow, no violation | global route: 61 overflowing gcells after ten passes, let through (292 on top-route-11, 16,158 on top-route-10); detailed route bounded at ten passes for measurement: 66 violations (401 on top-route-9) | top-route-12 at 45d28ee; top-route-9 |
 | top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew 278 ps at SS, 161 of 882 port registers over, the latest in ch01 (1,049 ps against a mean of 771 ps); clock slew 303 ps on 596 pins; the flow read 46 ps after its balance with placement parasitics | top-signoff-3; top-route-8 |
-| top slew | 320 ps | 225 pins over at SS, worst 1.04 ns at the upper broadcast copy's inputs (842 on the earlier floorplan) | top-signoff-3 |
+| top slew | 320 ps | 540 pins over at SS (232 at TT), worst 0.82 ns at the upper broadcast copy's inputs in ch12 | top-signoff-4 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
 | top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | netsim-5 |
 | SLVT share | 32% of cells at most | partition 17.4%, top 24.2% | netsim-5 |
-| static IR drop, workload | 2.4% at the measured power, summed | 7.50% on the earlier grid (partition 0.35%, top VDD 7.16%). The present grid, rebuilt on that layout, drops 2.41% with sign-off's bank power and 1.34% with the specified 1.0 mW a bank; sign-off counts each bank at 6.85 mW (tool item) | netsim-5, top-signoff-3, top-grid-trials |
+| static IR drop, workload | 2.4% at the measured power, summed | sign-off on the new grid: VDD 2.41%, VSS 1.76% for the top, with each bank counted at its Liberty power plus 1.0 mW (tool item); the summed figure of scripts/ir_func.py was not run on this layout (7.50% on the earlier grid, netsim-5) | top-signoff-4; netsim-5 |
 | static IR drop, shift at 1.25 times | 3% summed | VDD 1.62%, VSS 1.38% | netsim-5 |
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the final netlists of top-route-8 (BIST on seeds 1, 2 and 3) | netsim-5 |
 | flat timing, both levels | no negative slack | slow: setup func -372 ps, shift -1,727 ps, hold -138 ps (func), -252 ps (shift); fast: setup func +97 ps, hold -181 ps | netsim-5 |
