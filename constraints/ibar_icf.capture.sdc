@@ -48,14 +48,17 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # resets
 # In capture the test bypass takes both resets straight to the registers and to
-# apb_pready, so they are timed as inputs: rst_n with the candidate port's budget
-# beside it on the west edge, apb_rst_n with the apb port's.
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 376 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set outside [at_mean_arrival apb_clk]
-set_input_delay {*}$outside -max 4500 [get_ports apb_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports apb_rst_n]
+# cand_ready and apb_pready. The tester changes a reset only while the clocks are
+# stopped, at least two core periods before the next pulse and never between a
+# launch and its capture (Integration guide, Scan and test), so each reset is
+# bounded like an asynchronous input and has no hold check: rst_n to two core
+# periods, apb_rst_n to the APB period less the APB port's 4.5 ns outside, which
+# also leaves apb_pready its own 4.5 ns. Timed as an input with the candidate
+# port's budget, rst_n missed setup by 458 ps at SS across the top's reset tree
+# (run top-signoff-4).
+set_max_delay 1882.36 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5500 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # candidate port
 set outside [at_mean_arrival clk]
@@ -87,6 +90,16 @@ set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# With scan_en held at 0 in this mode, every scan flop and every partition's scan
+# input takes its functional data, so nothing that enters at scan_in is captured;
+# scripts/scan_enable_check.tcl proves on each level's final database that every
+# SE pin and partition scan_en pin follows scan_en through buffers and an even
+# number of inverters. The setup checks from scan_in are therefore false here,
+# and the hold checks stay. A top chain whose first flop is an APB register read
+# as a core-to-APB crossing with the port's delay counted from clk (-184 ps at SS,
+# run top-signoff-4).
+set_false_path -setup -from [get_ports scan_in*]
 
 # apb port
 set outside [at_mean_arrival apb_clk]

@@ -83,6 +83,16 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# With scan_en held at 0 in this mode, every scan flop and every partition's scan
+# input takes its functional data, so nothing that enters at scan_in is captured;
+# scripts/scan_enable_check.tcl proves on each level's final database that every
+# SE pin and partition scan_en pin follows scan_en through buffers and an even
+# number of inverters. The setup checks from scan_in are therefore false here,
+# and the hold checks stay. A top chain whose first flop is an APB register read
+# as a core-to-APB crossing with the port's delay counted from clk (-184 ps at SS,
+# run top-signoff-4).
+set_false_path -setup -from [get_ports scan_in*]
+
 # apb port
 set outside [at_mean_arrival apb_clk]
 set_input_delay {*}$outside -max 4500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

@@ -248,7 +248,10 @@ Scan and test
 The tester drives ``test_mode`` high in shift and capture and keeps it stable
 within a mode. It may change ``scan_en`` only while ``clk``, ``scan_clk`` and
 ``apb_clk`` are all low. In test mode both reset ports drive their domains
-directly. The block divides ``scan_clk`` into four 250 MHz phases, a quarter
+directly. In capture the tester changes ``rst_n`` or ``apb_rst_n`` only while
+``clk``, ``scan_clk`` and ``apb_clk`` are stopped, at least two ``clk`` periods
+(1.9 ns) before the next clock pulse, and never between a launch and its
+capture; the capture constraints time the resets so. The block divides ``scan_clk`` into four 250 MHz phases, a quarter
 period apart. The chains of ``u_partition<p>`` (``scan_in`` and ``scan_out`` bits
 8p to 8p+7) shift on phase p and the top's chains (bits 32 to 39) on phase 0,
 with 1.6 ns of the 4 ns period for the tester at each port. Only shift

@@ -731,7 +731,68 @@ any domain.
      - launch on capture at ``clk``
 
 The capture constraints are the functional ones with the test case analysis
-added.
+added, and with the resets bounded as the tester applies them (below).
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception of the top's constraints, with its reason. The partition's
+constraints have none besides case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay 941.18 -ignore_clock_latency`` and ``set_false_path
+       -hold`` between ``clk`` and ``apb_clk``, both ways
+     - func, capture
+     - Commands, ``AGE_LIMIT``, the acknowledge and the status bits cross
+       through two-flop synchronizers with a four-phase handshake or a toggle,
+       so each crossing is bounded to one core period and has no hold check.
+   * - ``set_max_delay 941.18 -ignore_clock_latency`` and ``set_false_path
+       -hold`` from ``rst_n`` and ``apb_rst_n``
+     - func
+     - Both resets are asynchronous at the port and pass two synchronizer
+       stages (Resets).
+   * - ``set_max_delay`` from ``rst_n`` (1,882.36 ps, two core periods) and
+       from ``apb_rst_n`` (5.5 ns), and ``set_false_path -hold`` from both
+     - capture
+     - The test bypass takes both resets straight to the registers, to
+       ``cand_ready`` and to ``apb_pready``. The tester changes a reset only
+       while the clocks are stopped, at least two core periods before the next
+       pulse and never between a launch and its capture (Integration guide,
+       Scan and test). ``apb_rst_n`` keeps the APB period less the APB port's
+       4.5 ns outside. Timed as an input with the candidate port's 376 ps,
+       ``rst_n`` missed setup by 458 ps at SS across the top's reset tree (run
+       top-signoff-4).
+   * - ``set_false_path -setup`` from ``scan_in*``
+     - func, capture
+     - ``scan_en`` is held at 0, so every scan flop takes its D input and
+       nothing that enters at ``scan_in`` is captured. ``scan_enable_check``
+       proves on each level's final database that every scan flop's ``SE`` and
+       every partition's ``scan_en`` pin follow ``scan_en`` through buffers and
+       an even number of inverters only. Hold from ``scan_in`` stays checked.
+       A top chain that starts at an APB register read as a core-to-APB
+       crossing with the port's delay counted from ``clk`` (-184 ps at SS, run
+       top-signoff-4).
+   * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and, in shift, both
+       resets
+     - every mode
+     - The modes themselves (table above); the tester holds the resets high
+       through shift.
+
+The flow's own constraint (``flow/ibar_icf/flow.sdc``) reads the functional one
+and leaves ``test_mode`` and ``scan_en`` free, holding the clock multiplexers on
+``clk`` and ``apb_clk`` at their select pins instead. It adds two exceptions that
+only the flow reads: no path from ``scan_en`` and ``test_mode``, which are static
+in every mode and are left to the electrical repair, and no path from the resets
+to the outputs, which exists only through the test bypass. Hold in shift is
+repaired in a session of its own with the shift mode's constraints
+(``flow/mode_hold.tcl``), since the flow's constraint times a scan hop between an
+APB and a core register as a crossing without a hold check.
 
 Resets
 ------
@@ -843,7 +904,9 @@ by case analysis in each mode's constraints, so they need no register for timing
 The tester holds both resets high through shift. With ``scan_en`` high every scan
 flop takes its scan input, so a reset changes no shifted bit, and the shift mode's
 constraints set both resets by case analysis. In capture the resets reach the
-registers through the test bypass and are timed as inputs.
+registers through the test bypass. The tester changes them only while the clocks
+are stopped, at least two core periods before the next pulse, and the capture
+constraints bound them so (Timing exceptions).
 
 Capture runs at speed, and the wrappers' test bypass keeps the SRAM outputs away
 from the scan flops. At-speed capture is needed for faults that only a two-pattern
