@@ -247,7 +247,15 @@ of four for ``LANES`` = 3, so each bank takes at most one write and gives at mos
 one read a cycle. Every arrival is written, each entry through its own clock gate.
 The group takes the two oldest survivors, straight from the survivor return
 register while the buffer holds fewer than two, and the read side steps over the entries taken
-that way. One ``surv_credit`` returns for each survivor that the group takes.
+that way. The two oldest stored survivors are held in a register of their own.
+Each cycle the buffer looks up the survivors at the four positions behind its
+head from its pointers alone, with a write of that cycle forwarded where it
+lands, and the group's take count (0, 1 or 2) picks two of them for the
+register. The batch table's lookup then starts from that register and not from
+the buffer's read multiplexers, which took 360 ps of the 941 ps cycle in group
+1's slot compare (run top-route-12); the take count, which settles late, drives
+only a three-way choice. Timing and behaviour at the ports are unchanged.
+One ``surv_credit`` returns for each survivor that the group takes.
 While the group takes fewer survivors than arrive, the backlog reaches the
 partition through the credits and ``cand_ready`` through the queue credits.
 
@@ -687,6 +695,34 @@ Each one more than 20 ps early gets a delay cell of its own on its clock pin,
 and each one more than 20 ps late moves one level up the tree. On the tree of
 run top-route-7 this took 318 registers from 553 to 698 ps to 677 to 698 ps
 with 22 delay cells (run top-cts-3).
+
+The tree builder makes one tree for the top's clock gates and banks and another
+for its ungated registers, each balanced on its own over the L-shaped outline,
+whose partitions take no buffer. On the routed top of run top-route-12 the
+registers of ``clk`` then arrived from 732 to 995 ps at SS, and 531 of the 540
+setup misses passed with the launch and capture registers at one arrival. After
+the tree, and ahead of the APB delay and the port register balance, every unit of
+the core tree is therefore brought up to a common target by delay cells on its
+clock input (``flow/ibar_icf/clock_balance.tcl``): each clock gate by the mean
+arrival of the registers under it, each leaf buffer of the ungated tree by its
+registers' mean, each bank's clock buffer by its pins, and each partition's clock
+pin by its arrival plus the partition's own insertion delay of 230 ps at SS (its
+sign-off reads 291 ps of clock latency, 58 ps of them in the port's driver), so
+that the partition's registers meet the top's. The target is the arrival that
+all but 5% of the registers reach. On the tree of run top-route-13 this took
+1,461 delay cells; the registers went from 654 to 865 ps to 744 to 865 ps, the
+port registers to 744 to 780 ps, and the units left later than the target are
+the upper broadcast copy's leaves in ch12 and the channel registers' leaves in
+ch01. What remains between two registers is the spread inside a unit (up to
+96 ps under a clock gate whose registers stand apart) and the 5% derates on the
+part of the tree that the two do not share.
+
+The APB tree is delayed at its multiplexer until its registers sit as far
+behind their multiplexer as the core registers sit behind theirs, since in
+shift both multiplexers pass the same phase. Aligned from the clock ports
+instead, the APB registers stood 233 ps behind the core registers in shift,
+because the ``clk`` port's own buffers ahead of its multiplexer are not on the
+shift path (run top-route-13).
 
 .. list-table::
    :header-rows: 1
@@ -1388,3 +1424,9 @@ Every RTL change after the freeze has a failing check or review as its reason.
      - Setup missed by 176 ps after repair at global route in flow run
        top-route-11, at group 0's survivor buffer, which the placer had split
        200 um apart between the band and the region under the notch.
+   * - this change
+     - The two stored survivor heads are registered, looked up from the
+       buffer's pointers and chosen by the take count (Survivor return).
+     - Setup missed by 53 ps after repair at global route in flow run
+       top-route-13, with the clock units balanced, at group 3's slot compare,
+       whose path began with 360 ps in the survivor buffer's read multiplexers.

@@ -31,6 +31,8 @@ module icf_surv_return #(
   localparam int BANK_DEPTH = DEPTH / BANKS;
   localparam int SELECT_BITS = $clog2(BANKS);
   localparam int INDEX_BITS = $clog2(BANK_DEPTH);
+  // entries a bank looks ahead of its read index for the four positions behind the head
+  localparam int AHEAD = (4 + BANKS - 1) / BANKS;
 
   logic [SELECT_BITS-1:0]  write_bank_q;
   logic [SELECT_BITS-1:0]  read_bank_q;
@@ -43,7 +45,9 @@ module icf_surv_return #(
   logic [1:0]              lane_rank [LANES];
   logic [COUNT_BITS-1:0]   arrivals;
   logic [ENTRY_BITS-1:0]   arrival [2];
-  logic [ENTRY_BITS-1:0]   bank_head [BANKS];
+  logic [ENTRY_BITS-1:0]   bank_ahead [BANKS][AHEAD];
+  logic [ENTRY_BITS-1:0]   ahead [4];
+  logic [ENTRY_BITS-1:0]   stored_q [2];
   logic [ENTRY_BITS-1:0]   stored [2];
   logic [ENTRY_BITS-1:0]   head [2];
   logic [BANKS-1:0]        bank_write;
@@ -137,12 +141,34 @@ module icf_surv_return #(
       assign entry_word[e] = entry_q;
     end
 
-    assign bank_head[b] = entry_word[read_index_q];
+    // the entries at and behind the bank's read index, with this cycle's write
+    // forwarded when it lands there
+    for (genvar o = 0; o < AHEAD; o++) begin : g_ahead
+      logic [INDEX_BITS-1:0] ahead_index;
+
+      assign ahead_index = read_index_q + INDEX_BITS'(o);
+      assign bank_ahead[b][o] = (bank_write[b] & (write_index_q == ahead_index)) ? bank_word[b]
+                                                                                 : entry_word[ahead_index];
+    end
+  end
+
+  // The stored heads are registered so that the batch table's lookup starts from a flop.
+  // Positions 0 to 3 behind the head come from the pointers alone, and the late take count
+  // only picks two of them. A position that holds no survivor is never used.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      ahead[p] = bank_ahead[SELECT_BITS'(read_bank_q + SELECT_BITS'(p))][p / BANKS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_q[0] <= ahead[{1'b0, take_count}];
+    stored_q[1] <= ahead[{1'b0, take_count} + 3'd1];
   end
 
   // heads, bypassed from the channel register while the buffer holds fewer than two
-  assign stored[0] = bank_head[read_bank_q];
-  assign stored[1] = bank_head[SELECT_BITS'(read_bank_q + SELECT_BITS'(1))];
+  assign stored[0] = stored_q[0];
+  assign stored[1] = stored_q[1];
 
   always_comb begin
     head[0] = (count_q != '0) ? stored[0] : arrival[0];
