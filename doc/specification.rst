@@ -1424,7 +1424,7 @@ Every RTL change after the freeze has a failing check or review as its reason.
      - Setup missed by 176 ps after repair at global route in flow run
        top-route-11, at group 0's survivor buffer, which the placer had split
        200 um apart between the band and the region under the notch.
-   * - this change
+   * - ccaee06
      - The two stored survivor heads are registered, looked up from the
        buffer's pointers and chosen by the take count (Survivor return).
      - Setup missed by 53 ps after repair at global route in flow run

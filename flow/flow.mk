@@ -30,7 +30,8 @@ PART_FLOORPLAN_INPUTS = $(ICF_ROOT)/flow/icf_partition/config.mk $(ICF_ROOT)/flo
 PART_PLACE_INPUTS = $(ICF_ROOT)/flow/post_global_place.tcl $(ICF_ROOT)/flow/scan_stitch.tcl \
 	$(ICF_ROOT)/flow/connect_supplies.tcl $(ICF_ROOT)/flow/post_repair.tcl
 CTS_INPUTS = $(ICF_ROOT)/flow/pre_cts.tcl $(ICF_ROOT)/flow/post_cts.tcl $(ICF_ROOT)/flow/report_clock_groups.tcl \
-	$(ICF_ROOT)/flow/ibar_icf/apb_clock_delay.tcl $(ICF_ROOT)/flow/ibar_icf/port_clock_balance.tcl
+	$(ICF_ROOT)/flow/ibar_icf/apb_clock_delay.tcl $(ICF_ROOT)/flow/ibar_icf/port_clock_balance.tcl \
+	$(ICF_ROOT)/flow/ibar_icf/clock_balance.tcl $(ICF_ROOT)/flow/mode_hold.tcl $(ICF_ROOT)/constraints/ibar_icf.shift.sdc
 CTS_ON = 4_*.odb 4_*.sdc 5_*.odb 5_*.sdc 6_*
 TOP_FLOORPLAN_INPUTS = $(ICF_ROOT)/flow/ibar_icf/config.mk $(ICF_ROOT)/flow/ibar_icf/pdn.tcl $(PART_VIEWS)/icf_partition.lef \
 	$(ICF_ROOT)/flow/ibar_icf/macros.tcl $(ICF_ROOT)/flow/ibar_icf/channels.tcl $(ICF_ROOT)/flow/ibar_icf/outline.tcl $(ICF_ROOT)/flow/scan_replace.tcl
@@ -113,7 +114,7 @@ top-eco: top-final
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/
 	$(ORFS_TOP) FLOW_VARIANT=eco vars
 	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_ECO_VARS) && \
-	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl \
+	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl ICF_ECO_LOG=$(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \
 	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log 2>&1 || \
 	  { tail -30 $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log; exit 1; }
@@ -170,8 +171,19 @@ top-place: top-synth
 
 # The top's clock tree and routing are built against the partition's final
 # views, since the tree allows for the latency that they give.
+# After the tree, hold is repaired once more with the shift mode's constraints
+# in a session of its own (flow/mode_hold.tcl), before global route.
 top-final: top-place part-final-views
 	$(call restart,$(TOP_RESULTS),4_1_cts,$(CTS_INPUTS) $(ICF_ROOT)/flow/ibar_icf/flow.sdc $(PART_VIEWS)/icf_partition_slow.lib $(PART_VIEWS)/icf_partition_fast.lib,$(CTS_ON))
+	$(ORFS_TOP) cts
+	if [ ! -f $(TOP_RESULTS)/4_cts.shift_hold ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_RESULTS)/4_cts.shift_hold ]; then \
+	  $(ORFS_TOP) vars && \
+	  ICF_MODE_HOLD_ODB=$(TOP_RESULTS)/4_cts.odb ICF_MODE_HOLD_SDC=$(ICF_ROOT)/constraints/ibar_icf.shift.sdc \
+	  ICF_MODE_HOLD_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/base/vars.tcl \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/mode_hold.tcl \
+	    > $(TOP_WORK)/logs/asap7/ibar_icf/base/4_2_shift_hold.log 2>&1 && \
+	  touch $(TOP_RESULTS)/4_cts.shift_hold || { tail -20 $(TOP_WORK)/logs/asap7/ibar_icf/base/4_2_shift_hold.log; exit 1; }; \
+	fi
 	$(ORFS_TOP) finish
 
 # floorplan and scan targets on each placed level

@@ -121,6 +121,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# the core clock's gates, leaves, banks and partition clock pins brought to one
+# arrival (top)
+if {[info exists ::env(ICF_PARTITION_CLOCK_INSERTION)]} {
+  source $::env(ICF_ROOT)/flow/ibar_icf/clock_balance.tcl
+}
+
 # the apb_clk tree delayed to the clk tree's mean arrival (top)
 if {[info exists ::env(ICF_APB_CLOCK_ROOT)]} {
   source $::env(ICF_ROOT)/flow/ibar_icf/apb_clock_delay.tcl

@@ -33,6 +33,93 @@ proc ::global_route {args} {
   } else {
     ::icf_global_route {*}$args
   }
+  if {!$incremental} {
+    icf_reroute_overflow $args
+  }
+}
+
+# After its passes the router let 61 gcells of overflow through, all on upper
+# broadcast copy nets to u_partition0 that its rip-up and reroute had sent 50 um
+# east along u_partition1's edge and back, while the M7 tracks over the
+# partition above their pins stayed a fifth used (run top-route-12). Those nets
+# are routed again one round at a time, with every other net in place, as an
+# incremental route (ICF_GRT_REROUTE_ROUNDS, default 0 for none). A round that
+# fails leaves the routes as they were.
+proc icf_congestion_nets {report} {
+  set nets {}
+  set count 0
+  if {![file exists $report]} {
+    return [list -1 {}]
+  }
+  set input [open $report]
+  while {[gets $input line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $input
+  return [list $count [lsort -unique $nets]]
+}
+
+proc icf_reroute_overflow {arguments} {
+  set rounds [expr {[info exists ::env(ICF_GRT_REROUTE_ROUNDS)] ? $::env(ICF_GRT_REROUTE_ROUNDS) : 0}]
+  set index [lsearch $arguments -congestion_report_file]
+  if {$rounds == 0 || $index < 0} {
+    return
+  }
+  set report [lindex $arguments [expr {$index + 1}]]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [icf_congestion_nets $report] count names
+    if {$count < 0} {
+      # the incremental route writes no congestion report
+      utl::info FLW 945 "global route: no congestion report after reroute round [expr {$round - 1}]; its overflow is not counted"
+      return
+    }
+    utl::info FLW 945 "global route: $count overflowing gcells on [llength $names] nets before reroute round $round"
+    if {$count == 0 || [llength $names] == 0} {
+      return
+    }
+    set next [file rootname $report]_reroute$round.rpt
+    set failed [catch {
+      ::global_route -start_incremental
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          continue
+        }
+        # a pin taken off and put back marks the net for the incremental route
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+            break
+          }
+        }
+      }
+      ::global_route -end_incremental -allow_congestion -congestion_report_file $next
+    } message]
+    if {$failed} {
+      utl::warn FLW 946 "global route: reroute round $round failed: $message"
+      return
+    }
+    set report $next
+  }
+  lassign [icf_congestion_nets $report] count names
+  if {$count < 0} {
+    utl::info FLW 945 "global route: no congestion report after $rounds reroute rounds; their overflow is not counted"
+  } else {
+    utl::info FLW 945 "global route: $count overflowing gcells on [llength $names] nets after $rounds reroute rounds"
+  }
 }
 
 # Global route blocks the top routing layer over a block whose obstructions reach
@@ -54,12 +141,59 @@ proc icf_route_with_shadow_layer {arguments} {
       set_global_routing_layer_adjustment $layer $adjustment
     }
   }
+  icf_block_partition_edges
   utl::info FLW 943 "global route: $shadow opened with no capacity, so that $top stays free over the blocks"
   set failed [catch {::icf_global_route {*}$arguments} message options]
   set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
   if {$failed} {
     return -options $options $message
   }
+}
+
+# Global route counted tracks on M3 and M5 in the gcells that straddle a
+# partition's edge and its keep-out ring, where the layout has none: its guides
+# ran up to 13 nets a layer along u_partition1's east edge, and the jogs off
+# that column overflowed and left 49 of the detailed route's 66 violations there
+# (run top-route-12). ICF_GRT_EDGE_STRIP (um) takes every track of M2 to M6 away
+# in a strip of that width outside each partition's edge, ring included, and
+# inside it, so that the gcells on the edge keep none; the pin edge is left open.
+proc icf_block_partition_edges {} {
+  if {![info exists ::env(ICF_GRT_EDGE_STRIP)] || $::env(ICF_GRT_EDGE_STRIP) eq ""
+      || [info exists ::icf_edges_blocked]} {
+    return
+  }
+  set ::icf_edges_blocked 1
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip $::env(ICF_GRT_EDGE_STRIP)
+  set die [$block getDieArea]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "icf_partition"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    set dx0 [expr {[$die xMin] / double($dbu)}]
+    set dy0 [expr {[$die yMin] / double($dbu)}]
+    set dx1 [expr {[$die xMax] / double($dbu)}]
+    set dy1 [expr {[$die yMax] / double($dbu)}]
+    set regions [list \
+      [list [expr {max($dx0, $x0 - $strip)}] $y0 [expr {$x0 + $strip}] $y1] \
+      [list [expr {$x1 - $strip}] $y0 [expr {min($dx1, $x1 + $strip)}] $y1] \
+      [list $x0 [expr {$y1 - $strip}] $x1 [expr {min($dy1, $y1 + $strip)}]]]
+    foreach region $regions {
+      # the south edge, with the pins on M5, is left out
+      foreach layer {M2 M3 M4 M5 M6} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+      }
+      incr count
+    }
+  }
+  utl::info FLW 944 "global route: M2 to M6 closed in $count strips of $strip um along the blocks' edges"
 }
 
 # Over the overflow, the parasitics from global route were refused after the first

@@ -2,9 +2,12 @@
 # copy of each sequential library. OpenSTA takes the unconditional rising arc
 # for a default and drops it while ENA or SE is held at 1, which leaves every
 # register behind such a gate unclocked in shift mode.
-proc read_liberty_icg {folder} {
+proc read_liberty_icg {folder {lib_files ""} {corner ""}} {
   file mkdir $folder
-  foreach lib_file $::env(LIB_FILES) {
+  if {$lib_files eq ""} {
+    set lib_files $::env(LIB_FILES)
+  }
+  foreach lib_file $lib_files {
     if {[string match *_SEQ_* [file tail $lib_file]]} {
       set copy [file join $folder [file tail $lib_file]]
       set partial $copy.[pid]
@@ -25,6 +28,10 @@ proc read_liberty_icg {folder} {
       file rename -force $partial $copy
       set lib_file $copy
     }
-    read_liberty $lib_file
+    if {$corner ne ""} {
+      read_liberty -corner $corner $lib_file
+    } else {
+      read_liberty $lib_file
+    }
   }
 }

@@ -100,6 +100,12 @@ export ICF_FLOW_SDC = $(ICF_ROOT)/flow/ibar_icf/flow.sdc
 export ICF_CTS_MACRO_PINS = fakeregfile* {rclk wclk}
 export ICF_CTS_ROOT = u_clock_mux_core/u_mux
 export ICF_APB_CLOCK_ROOT = u_clock_mux_apb/u_mux
+# After the tree the core clock's units are brought to one arrival at SS
+# (clock_balance.tcl): 531 of the 540 setup misses of the routed top-route-12
+# passed with launch and capture at one arrival. A partition's registers come
+# 230 ps after its clock pin at SS: its sign-off reads a clock latency of 291 ps,
+# of which 58 ps is the port's driver (run part-rebuild-1).
+export ICF_PARTITION_CLOCK_INSERTION = 230
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree builder puts the 70 clock gates on a tree of their own as macro sinks,
 # by default in clusters of up to 4 gates and 233 um across, and the gated
@@ -147,6 +153,17 @@ export ICF_GRT_SHADOW_LAYER = M8
 # east edges (241 gcells after ten passes with 0.15, 142 with 0.05, run
 # top-route-8), so M4 and M6 keep nearly all their tracks; they hold no cell pins.
 export ICF_GRT_LAYER_ADJUSTMENTS = M4 0.05 M6 0.05
+# The gcells on the partitions' edges and keep-out rings keep no track of M2 to
+# M6 (pre_global_route.tcl): global route counted some there, where the
+# layout has none (run top-route-12). The overflow after ten passes stood the
+# same, 61 gcells, on the same nets (trial on top-route-12's tree, run
+# top-route-13).
+export ICF_GRT_EDGE_STRIP = 0.6
+# the nets on overflowing gcells after the router's passes are routed again,
+# once, with every other net in place (pre_global_route.tcl); the incremental
+# route writes no congestion report, so the detailed route judges it (run
+# top-route-13)
+export ICF_GRT_REROUTE_ROUNDS = 1
 export POST_GLOBAL_ROUTE_TCL = $(ICF_ROOT)/flow/post_repair.tcl
 # guides left on the shadow layer move down to the top routing layer's direction
 export PRE_DETAIL_ROUTE_TCL = $(ICF_ROOT)/flow/pre_detail_route.tcl

@@ -120,7 +120,56 @@ foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX
     lappend drt_args $flag $::env($var)
   }
 }
-detailed_route {*}$drt_args
+# Detailed route can still stop on a pin without an access point (DRT-1231) on
+# a net that the repair did not touch. The error carries only its number, so the
+# pins are read from the stage's log (ICF_ECO_LOG); their nets lose their wires
+# too, and the route starts again, at most ICF_ECO_DRT_RETRIES times (default 4).
+set retries [expr {[info exists ::env(ICF_ECO_DRT_RETRIES)] ? $::env(ICF_ECO_DRT_RETRIES) : 4}]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$drt_args} message]} {
+    break
+  }
+  if {$attempt >= $retries || ![string match *DRT-1231* $message] || ![info exists ::env(ICF_ECO_LOG)]} {
+    error $message
+  }
+  set log [open $::env(ICF_ECO_LOG)]
+  set pins {}
+  foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+    lappend pins $pin_name
+  }
+  set pins [lsort -unique $pins]
+  close $log
+  set nets {}
+  foreach pin_name $pins {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] [list [$iterm getNet] $iterm]
+    }
+  }
+  if {[dict size $nets] == 0} {
+    error $message
+  }
+  utl::warn FLW 941 "eco: detailed route stopped on pins without access ([llength $pins] in the log); [dict size $nets] nets lose their wires and the route starts again"
+  global_route -start_incremental
+  dict for {name entry} $nets {
+    lassign $entry net iterm
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$attempt.rpt
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
