@@ -75,3 +75,13 @@ set_input_delay {*}$outside -max 1600 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 1600 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
+
+# functional data into the partitions
+# With scan_en held at 1 every partition's input registers take their scan
+# inputs, so nothing that reaches their functional pins is captured in this
+# mode; scripts/scan_enable_check.tcl proves on each level's final database that
+# every SE pin follows scan_en. The setup checks into those pins are therefore
+# false here, and the hold checks stay. Timed from shift_clk0 to the partition's
+# phase a quarter period later, the upper broadcast copy's path into
+# u_partition1's cand_data missed setup by 70 ps at SS (run top-signoff-4).
+set_false_path -setup -to [get_pins {u_partition*/cand_valid* u_partition*/cand_data* u_partition*/surv_credit* u_partition*/miss_credit u_partition*/fill_valid u_partition*/fill_line* u_partition*/fill_data* u_partition*/bist_start}]

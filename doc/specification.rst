@@ -814,6 +814,14 @@ constraints have none besides case analysis.
        A top chain that starts at an APB register read as a core-to-APB
        crossing with the port's delay counted from ``clk`` (-184 ps at SS, run
        top-signoff-4).
+   * - ``set_false_path -setup`` to the partitions' functional input pins
+     - shift
+     - ``scan_en`` is held at 1, so every partition's input registers take their
+       scan inputs, and nothing that reaches the functional pins is captured.
+       The same check proves it on the partition's database. Hold stays
+       checked. Timed from ``shift_clk0`` to the partition's phase a quarter
+       period later, the upper broadcast copy's path into ``u_partition1``
+       missed setup by 70 ps at SS (run top-signoff-4).
    * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and, in shift, both
        resets
      - every mode
