@@ -606,3 +606,92 @@ found on that text, and the loop is now given edge by edge.
        them within 2%.
      - targets report and scan shift simulation on the new layout
      - open, not yet run
+
+Review of the registered survivor heads
+---------------------------------------
+
+The survivor buffer's two stored heads became a register chosen by the take
+count (commit ccaee06, specification, Survivor return). The change was reviewed
+from the requirements and the changed subsection only. The review ran the old
+and new module side by side in a four-state simulation for ``LANES`` of 1, 2
+and 3 (200,000 cycles on each of six seeds, resets in mid-traffic, every legal
+combination of count, arrivals and take count) with no mismatch, and a bounded
+formal comparison of reduced copies (no counterexample through 20 cycles for
+``LANES`` = 2 and 15 cycles for ``LANES`` = 3, the latter stopped at its time
+limit). Both fail within a few cycles when the forwarding is taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 29 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - A stored head used while it does not hold the survivor at its position.
+     - note
+     - None needed. The position chosen is at most 3 from the head, so it is a
+       stored entry or an arrival of the same cycle, whose write is forwarded
+       exactly when the bank's unread count equals the lookup offset.
+     - bench (fails 11 of 17 runs with the forwarding taken out, run
+       workload-sweep-3); the review's side-by-side simulation
+     - holds
+   * - H2
+     - The four-state simulation never lets a buffer hold a survivor, so it
+       never selects the new register.
+     - risk
+     - Traffic that builds a backlog of two or more in a group, with a check
+       that no control output is unknown while it drains.
+     - four-state simulation
+     - open, test being written
+   * - H3
+     - Each survivor buffer grows by about half (1,997 to 3,145 cells in a
+       generic synthesis of the module), in a band that is already full.
+     - risk
+     - Compare the unit's cells, the region's density, the overflow around
+       each buffer and the chain balance at the next top synthesis and
+       placement.
+     - top synthesis and placement
+     - open, not yet run
+   * - H4
+     - The late take count now also drives the selects of 76 register bits in
+       each group.
+     - risk
+     - Report the worst paths into ``stored_q``, ``count_q`` and
+       ``entry_match_q`` for every group at the next global route.
+     - top global route
+     - open, not yet run
+   * - H5
+     - Latency, throughput or credits changed.
+     - note
+     - None needed. Hit latency stays 11 edges, the credit loop seven edges
+       with 14 of 16 credits in flight.
+     - bench runs latency and workload; run workload-sweep-3 (50 seeds at
+       8,000)
+     - holds
+   * - H6
+     - The register has no reset.
+     - note
+     - None needed. It is written every cycle and selected only when the
+       count is above its index, which a known arrival must first make true.
+     - the review's simulation with resets in mid-traffic
+     - holds
+   * - H7
+     - A take count of 3 would index past the four positions, and two
+       simulators would disagree.
+     - note
+     - A bench check that no group takes more than its valid heads.
+     - bench
+     - open, check being written
+   * - H8
+     - The specification gave the 360 ps figure to a different group than the
+       freeze table, and called the take count's load a three-way choice
+       without saying into what.
+     - note
+     - Corrected in the specification; two older comments in the module now
+       name the survivor return register.
+     - none needed
+     - fixed

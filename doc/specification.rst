@@ -248,13 +248,14 @@ one read a cycle. Every arrival is written, each entry through its own clock gat
 The group takes the two oldest survivors, straight from the survivor return
 register while the buffer holds fewer than two, and the read side steps over the entries taken
 that way. The two oldest stored survivors are held in a register of their own.
-Each cycle the buffer looks up the survivors at the four positions behind its
-head from its pointers alone, with a write of that cycle forwarded where it
-lands, and the group's take count (0, 1 or 2) picks two of them for the
-register. The batch table's lookup then starts from that register and not from
-the buffer's read multiplexers, which took 360 ps of the 941 ps cycle in group
-1's slot compare (run top-route-12); the take count, which settles late, drives
-only a three-way choice. Timing and behaviour at the ports are unchanged.
+Each cycle the buffer looks up the survivors at positions 0 to 3 from its head
+with its pointers alone, with a write of that cycle forwarded where it lands,
+and the group's take count (0, 1 or 2) picks two of them for the register. The
+batch table's lookup then starts from that register through the bypass
+multiplexer, and not from the buffer's read multiplexers, which took 360 ps of
+the 941 ps cycle in group 1's slot compare on the routed layout of run
+top-route-12. Into the register the take count, which settles late, drives a
+three-way choice. Timing and behaviour at the ports are unchanged.
 One ``surv_credit`` returns for each survivor that the group takes.
 While the group takes fewer survivors than arrive, the backlog reaches the
 partition through the credits and ``cand_ready`` through the queue credits.
@@ -1436,5 +1437,6 @@ Every RTL change after the freeze has a failing check or review as its reason.
      - The two stored survivor heads are registered, looked up from the
        buffer's pointers and chosen by the take count (Survivor return).
      - Setup missed by 53 ps after repair at global route in flow run
-       top-route-13, with the clock units balanced, at group 3's slot compare,
-       whose path began with 360 ps in the survivor buffer's read multiplexers.
+       top-route-13, with the clock units balanced, at group 3's slot compare.
+       On the routed layout of top-route-12 the same path of group 1 spent
+       360 ps of the cycle in the survivor buffer's read multiplexers.

@@ -102,7 +102,7 @@ module icf_surv_return #(
   end
 
   // Every arrival is written, and the read side steps over arrivals taken straight from the
-  // channel register, so the write side never waits for the batch table's decision.
+  // survivor return register, so the write side never waits for the batch table's decision.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [INDEX_BITS-1:0] write_index_q;
     logic [INDEX_BITS-1:0] read_index_q;
@@ -166,7 +166,7 @@ module icf_surv_return #(
     stored_q[1] <= ahead[{1'b0, take_count} + 3'd1];
   end
 
-  // heads, bypassed from the channel register while the buffer holds fewer than two
+  // heads, bypassed from the survivor return register while the buffer holds fewer than two
   assign stored[0] = stored_q[0];
   assign stored[1] = stored_q[1];
 

@@ -90,7 +90,7 @@ Repair after global route, on its parasitics::
   hold   +7.3 ps
 
 The worst setup path left is group 3's slot compare, from its survivor buffer's
-entries through the read multiplexers (360 ps of the cycle in top-route-12's
-routed path) into the match register. That path is shortened in the RTL that
+entries through the read multiplexers into the match register (on the routed
+layout of top-route-12 the same path of group 1 spent 360 ps there). That path is shortened in the RTL that
 follows this run (the registered survivor heads of ccaee06), which this run does
 not contain.

@@ -85,10 +85,11 @@ flow's, so they are not sign-off figures.
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
 | `make handoff` | the hand-off files of both levels under build/handoff (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, scan chain order, timing reports) and their manifest, which fails on a missing or empty file |
 | `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
-| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the same Vt swaps, then HB hold cells placed among locked cells and routed incrementally (`flow/ibar_icf/eco_hold.tcl`); does not yet work: tested on the routed partition, its detailed route stops with DRT-1231 (run eco-test-1) |
+| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the same Vt swaps, then HB hold cells placed among locked cells and routed incrementally (`flow/ibar_icf/eco_hold.tcl`); when detailed route stops on a pin without an access point (DRT-1231, run eco-test-1), the pins are read from the stage's log, their nets lose their wires and the route starts again; see the open items for its test |
 | `make top-congestion-image` | the top after global route, with the router's overflowing gcells in red |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on both levels and the project's own scripts (`scripts/signoff.sh`) |
 | `make scan-shift-sim`, `make bist-netlist-sim`, `make four-state-netlist`, `make flat-timing`, `make ir-shift`, `make ir-func`, `make targets` | the project's own scripts on the final netlists and layouts, one at a time |
+| `CHECK_ODB=LEVEL.odb openroad -exit -no_splash scripts/scan_enable_check.tcl` | the proof behind the scan timing exceptions: every scan flop's SE and every partition's scan_en pin follows scan_en through buffers and an even number of inverters (run by `scripts/signoff.sh` on both final databases; `scripts/scan_enable_check_selftest.sh LEVEL.odb` shows it failing on a copy with one SE tied low) |
 
 Tools the project needs, all installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
