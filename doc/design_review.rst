@@ -646,7 +646,9 @@ limit). Both fail within a few cycles when the forwarding is taken out.
      - Traffic that builds a backlog of two or more in a group, with a check
        that no control output is unknown while it drains.
      - four-state simulation
-     - open, test being written
+     - holds. With ``batch_ready`` held low and 24 instances of group 0 sent,
+       group 0's buffer reaches 16 and drains with no control output unknown;
+       the test fails when it asks for 17
    * - H3
      - Each survivor buffer grows by about half (1,997 to 3,145 cells in a
        generic synthesis of the module), in a band that is already full.
@@ -683,9 +685,11 @@ limit). Both fail within a few cycles when the forwarding is taken out.
      - A take count of 3 would index past the four positions, and two
        simulators would disagree.
      - note
-     - A bench check that no group takes more than its valid heads.
-     - bench
-     - open, check being written
+     - A check that no group takes more than its valid heads.
+     - an assertion in the RTL or the four-state simulation
+     - open. Written into the bench, the check passed all 17 runs and failed
+       them with its comparison turned round, but the sign-off's design check
+       refuses a bench that reaches inside the design
    * - H8
      - The specification gave the 360 ps figure to a different group than the
        freeze table, and called the take count's load a three-way choice

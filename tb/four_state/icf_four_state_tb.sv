@@ -5,6 +5,9 @@ module icf_four_state_tb;
   localparam int RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 4;
   localparam int POWER_UP_APB_EDGES = 4;
+  localparam int BACKLOG_INSTANCES = 24;
+  localparam int BACKLOG_TRANSFERS = 6;
+  localparam int BUFFER_PEAK_MIN = 2;
 
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -185,6 +188,18 @@ module icf_four_state_tb;
     apb_pwdata = 'x;
   endtask
 
+  // one transfer, given up if cand_ready stays low
+  task automatic offer(input logic [7:0] valid, output bit taken);
+    cand_valid = valid;
+    taken = 1'b0;
+    for (int waits = 0; waits < 400 && !taken; waits++) begin
+      taken = cand_ready === 1'b1;
+      @(negedge clk);
+    end
+    cand_valid = 8'h00;
+    cand_data = 'x;
+  endtask
+
   task automatic read_known(input logic [11:0] address);
     logic [31:0] value;
     apb_read(address, value);
@@ -200,6 +215,8 @@ module icf_four_state_tb;
 
   initial begin
     logic [23:0] instance_id;
+    int index;
+    bit taken;
     skip_reset = $test$plusargs("no_reset");
 
     // both resets together at their minimum length, rst_n held until the
@@ -256,6 +273,27 @@ module icf_four_state_tb;
     repeat (200) @(negedge clk);
     apb_write(12'h004, 32'h1);
     repeat (200) @(negedge clk);
+
+    // More instances of group 0 than it has slots, with the batch port held, so that
+    // survivors wait in the group's buffer; then the port is released and a flush drains it.
+    batch_ready = 1'b0;
+    taken = 1'b1;
+    for (int transfer = 0; transfer < BACKLOG_TRANSFERS && taken; transfer++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        index = (transfer * 8 + slot) % BACKLOG_INSTANCES;
+        instance_id = {13'd100 + 13'(index / 4), 7'(index / 4 * 5 + 1), 2'd0, 2'(index % 4)};
+        cand_data[56 * slot +: 56] = {8'h00, 8'hFF, instance_id, 16'h0100 + 16'(transfer * 8 + slot)};
+      end
+      offer(8'hFF, taken);
+    end
+    repeat (300) @(negedge clk);
+    batch_ready = 1'b1;
+    repeat (200) @(negedge clk);
+    apb_write(12'h004, 32'h1);
+    repeat (200) @(negedge clk);
+`ifdef RTL_HIERARCHY
+    report_buffers();
+`endif
     read_known(12'h00C);
     read_known(12'h008);
 
@@ -265,6 +303,34 @@ module icf_four_state_tb;
       $display("FOUR-STATE FAIL: %0d errors", errors);
     $finish;
   end
+
+`ifdef RTL_HIERARCHY
+  // RTL_HIERARCHY is set by run.sh alone, since a netlist holds no count_q to reference.
+  int buffer_peak[4];
+  logic [4:0] buffer_count[4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_buffer
+    always @(negedge clk) begin
+      buffer_count[g] = dut.g_group[g].u_surv_return.count_q;
+      if (core_known && buffer_count[g] > buffer_peak[g])
+        buffer_peak[g] = buffer_count[g];
+    end
+  end
+
+  task automatic report_buffers();
+    int highest = 0;
+    $display("survivor buffer peak: group 0 %0d, group 1 %0d, group 2 %0d, group 3 %0d",
+             buffer_peak[0], buffer_peak[1], buffer_peak[2], buffer_peak[3]);
+    for (int g = 0; g < 4; g++) begin
+      if (buffer_peak[g] > highest)
+        highest = buffer_peak[g];
+      if (buffer_count[g] !== '0)
+        fail(10, $sformatf("survivor buffer of group %0d holds %0d after the drain", g, buffer_count[g]));
+    end
+    if (highest < BUFFER_PEAK_MIN)
+      fail(9, $sformatf("no survivor buffer holds %0d survivors, the highest count is %0d", BUFFER_PEAK_MIN, highest));
+  endtask
+`endif
 
   // a batch must come out of the flush
   always @(negedge clk)

@@ -12,7 +12,7 @@ cells=$(ls $stdcells/asap7sc7p5t_*_RVT_TT_*.v 2>/dev/null)
 [ -n "$cells" ] || { echo "ASAP7 cell models not found"; exit 2; }
 
 files="tb/four_state/icf_four_state_tb.sv rtl/icf_pkg.sv $(ls rtl/*.sv | grep -v icf_pkg.sv) $(ls macros/*.sv)"
-iverilog -g2012 -o "$out/sim.vvp" -s icf_four_state_tb $files $cells > "$out/compile.log" 2>&1 \
+iverilog -g2012 -DRTL_HIERARCHY -o "$out/sim.vvp" -s icf_four_state_tb $files $cells > "$out/compile.log" 2>&1 \
   || { grep -v "sorry: constant selects" "$out/compile.log" | head -20; echo "compile failed"; exit 1; }
 timeout 600 vvp -n "$out/sim.vvp" "$@" > "$out/sim.log" 2>&1
 status=$?
