@@ -451,6 +451,16 @@ Flow runs
      - 11 shorts in the routing check
      - slew 540 pins over; IR VDD 2.41%, VSS 1.76%
      - against top-signoff-3: setup -357 to -184 ps, shift setup -1,695 to -70 ps, IR 7.16% to 2.41%
+   * - top-route-13
+     - ibar_icf
+     - top-route-12's placement: tree with the core clock balanced (final partition views), global route (10 passes, one reroute round), detailed route with the stock passes
+     - -43.6 after the tree, -53.0 after repair at global route (flow, group 3's slot compare)
+     - -2,001 after the tree, -3,052 after repair at global route (flow)
+     - +3.5 after the tree, +7.3 after repair at global route (flow)
+     - 151 gcells (164 tracks: M7 81, M6 66, M4 12) on 26 nets
+     - detailed route: see the record
+     - 1,461 clock balance cells
+     - the clock balance takes the skew out of the setup misses; overflow stays on the upper broadcast copy's nets to u_partition0
    * - top-route-12
      - ibar_icf
      - survivor return register: placed, tree (final partition views), global route (10 passes), detailed route bounded at ten passes
@@ -606,3 +616,15 @@ Function runs
      - 45d28ee
      - 8,000 on each of seeds 1 to 100
      - the survivor credit loop's two spare credits hold the rate
+   * - bench, coverage and mutants with the registered survivor heads
+     - ccaee06
+     - 17 of 17 items pass; hit latency 11; 8,000 candidates per 1,000 cycles; coverage 99.5% of lines, 99.4% of branches; mutants 29 of 30 and 18 of 20 (control); lanes3 and four-state pass
+     - passes; with the same-cycle forwarding taken out the bench fails 11 of 17 runs
+   * - workload-sweep-3
+     - ccaee06
+     - 8,000 on each of seeds 1 to 50
+     - the registered heads keep the rate
+   * - four-state simulation with a full survivor buffer
+     - 373a458
+     - group 0's buffer fills to 16 and drains with no control output unknown; fails when asked for 17
+     - review item H2 holds

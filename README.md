@@ -14,22 +14,25 @@ copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM mac
 The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3; rebuilt from an empty build folder with the
-same result, run part-rebuild-1). The top `ibar_icf` now has a survivor return
-register after each survivor channel register, so that each group's survivor
-buffer is placed whole (specification, Latency). On it the top is placed (-0.5 ps
-after placement repair), its clock tree built with the final partition views,
-and it is globally routed with 61 overflowing gcells on the east edge of
-u_partition1, setup at -118.3 ps and hold at +8.0 ps after repair on
-global-route parasitics (run top-route-12; 292 gcells and -176.0 ps on
-top-route-11). A detailed route of that layout, bounded at ten passes for
-measurement, ends with 66 router violations (401 on top-route-9), 49 of them
-on the nets that overflow at global route. On that
-measuring route, sign-off without DRC, LVS and the function checks reads func
-setup -184 ps at SS (-357 ps before), VDD drop 2.41% and VSS 1.76% (7.16% and
-4.63% before), and 11 shorts, most on the nets that overflow (run top-signoff-4). The
-top's routing, DRC and LVS are open. The RTL was frozen at e9e85cb and has changed
-since for a failing goal, timing misses and a bench test (specification,
-section RTL freeze). Every known miss is listed in `signoff/pending` and below.
+same result, run part-rebuild-1). The top `ibar_icf` is placed, its clock tree
+built and balanced, and routed (run top-route-13, on top-route-12's placement).
+On top-route-12's routed layout, 531 of its 540 setup misses came from clock
+skew between the tree builder's trees, so every unit of the core clock is now
+brought to one target arrival after the tree. Setup is -43.6 ps after the tree
+and -53.0 ps after repair at global route, with the port registers within
+36.5 ps of one another. Top-route-12 read -248.6 and -118.3 ps there, led by a
+scan input path that the constraints now except, behind which its worst design
+paths stood at -164.5 and -124.5 ps. Global route still lets
+151 overflowing gcells through, all on the upper broadcast copy's nets to
+u_partition0. The scan and reset constraints of the test modes now follow how
+the tester applies them, each exception with its reason and proof
+(specification, Timing exceptions). The worst path left, the batch table's slot
+compare, is shortened in the RTL that followed the run (registered survivor
+heads, ccaee06), which the routed layout does not yet contain. The top's
+routing, DRC, LVS and timing are open. The RTL was frozen at e9e85cb and has
+changed since for a failing goal, timing misses and a bench test
+(specification, section RTL freeze). Every known miss is listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -50,8 +53,8 @@ flow's, so they are not sign-off figures.
 | top sign-off, three modes | SIGNOFF PASS | not passed. Measuring route of top-route-12, sign-off without DRC, LVS and the function checks (clocks, sdc, constrained and exceptions stopped unfinished): lock, placement, size, structure, grid, macros, power, parasitics and corners pass; electrical, slack, IR and routing open | top-signoff-4 at 797c668; top-signoff-3 |
 | top setup, SS / TT / FF | no negative slack | func -184 ps at SS, 541 endpoints, TNS -18.6 ns (worst a scan input into an APB synchronizer; the design's own worst classes in top-route-12's record); shift -70 ps at SS; capture -458 ps at SS on the reset path (func -357 ps on top-signoff-3) | top-signoff-4 |
 | top hold, SS / TT / FF | no negative slack | func met / -15 / -45 ps, at u_partition0's outputs into its ch01 registers; shift -247 / -165 / -129 ps on scan_in into u_partition2; capture -83 ps at SS on apb_rst_n | top-signoff-4 |
-| top routing | no overflow, no violation | global route: 61 overflowing gcells after ten passes, let through (292 on top-route-11, 16,158 on top-route-10); detailed route bounded at ten passes for measurement: 66 violations (401 on top-route-9) | top-route-12 at 45d28ee; top-route-9 |
-| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew 278 ps at SS, 161 of 882 port registers over, the latest in ch01 (1,049 ps against a mean of 771 ps); clock slew 303 ps on 596 pins; the flow read 46 ps after its balance with placement parasitics | top-signoff-3; top-route-8 |
+| top routing | no overflow, no violation | global route: 151 overflowing gcells after ten passes on 26 of the upper broadcast copy's nets, let through (61 on top-route-12, 292 on top-route-11); detailed route of top-route-12, bounded at ten passes for measurement: 66 violations | top-route-13 at cb55bfc; top-route-12 at 45d28ee |
+| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the clock balance, placement parasitics: port registers 743.8 to 780.3 ps (36.5 ps spread), ungated registers 103.4 ps, gated 96.2 ps; sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-13; top-signoff-3 |
 | top slew | 320 ps | 540 pins over at SS (232 at TT), worst 0.82 ns at the upper broadcast copy's inputs in ch12 | top-signoff-4 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
@@ -62,11 +65,11 @@ flow's, so they are not sign-off figures.
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the final netlists of top-route-8 (BIST on seeds 1, 2 and 3) | netsim-5 |
 | flat timing, both levels | no negative slack | slow: setup func -372 ps, shift -1,727 ps, hold -138 ps (func), -252 ps (shift); fast: setup func +97 ps, hold -181 ps | netsim-5 |
 | scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,511 or 1,512 (0.07%) | part-eco-3, top-cts-2 |
-| sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 on each of seeds 1 to 100 with the survivor return register (8,000 on seeds 1 to 160 before it) | workload-sweep-2, 45d28ee; workload-sweep-1, 5cbe94d |
-| hit latency, port to bank write | 13 cycles at most | 11 | bench at 45d28ee with its testbench update |
+| sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 on each of seeds 1 to 50 with the registered survivor heads (8,000 on seeds 1 to 100 with the survivor return register, 1 to 160 before it) | workload-sweep-3, ccaee06; workload-sweep-2, 45d28ee; workload-sweep-1, 5cbe94d |
+| hit latency, port to bank write | 13 cycles at most | 11 | bench at ccaee06 |
 | size | 60,000 planned cells at the top, at most 1.5 times | top 62,124 without buffers and ties; partition 32,668 | size check at abbe293, part-eco-3 |
-| mutants | 85% of 30, 70% of 20 control | top: 29 of 30 and 18 of 20 (survivors 11, 90 and 101, argued equivalent below); partition: 93.3% and 90% | mutant check at 45d28ee with its testbench update, part-eco-3 |
-| coverage | 90% of lines and branches | top 99.5% and 99.4%; partition 99.3% and 98.7% at the last count | coverage check at 45d28ee with its testbench update; part-eco-3 |
+| mutants | 85% of 30, 70% of 20 control | top: 29 of 30 and 18 of 20 (survivors 11, 90 and 101, argued equivalent below); partition: 93.3% and 90% | mutant check at ccaee06, part-eco-3 |
+| coverage | 90% of lines and branches | top 99.5% and 99.4%; partition 99.3% and 98.7% at the last count | coverage check at ccaee06; part-eco-3 |
 | die outline | at most 114,933 um2 (bounding box) | 258.12 x 444.96 um = 114,853 um2, notch x > 129.06 um and y > 222.48 um | top-place-8 |
 
 ## Using the repository
@@ -117,70 +120,48 @@ stage when its inputs change.
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
-- Top routing and timing, run top-route-12. Group 0's survivor buffer, which
-  the global placer had split between the band and the region under the notch
-  (setup -176.0 ps on top-route-11), now stands whole in the band behind the
-  survivor return register. Global route ends with 61 overflowing gcells, all
-  but one on u_partition1's east edge, where the upper broadcast copy's outputs
-  climb on M7 to u_partition0's pins and the router jogs them on horizontal
-  layers that the partition blocks. With placement parasitics on that
-  database, the worst setup classes are the core reset into u_partition3's
-  rst_n (-164.5 ps), group 1's slot compare from its survivor buffer, which
-  stays under the notch since the band has no room for it (-124.5 ps, and
-  mapping it into the band made it -797.7 ps), group 3's open flags (-119.3 ps)
-  and `batch_ready` into the readout's clock gates (-84.7 ps). Hold repair at
-  global route may now use the HB delay cells and ends at +8.0 ps (-71.9 ps on
-  top-route-11). The paragraphs below describe top-route-8.
-- `make top-eco`, the top's routed ECO for the hold misses, does not yet work.
-  Tested on the routed partition, it swaps Vt, adds 85 HB cells and routes
-  their nets globally, but detailed route stops in its first pass on a pin
-  without an access point (DRT-1231) on a net that it did not touch, also when
-  the nets beside the new cells are routed again (run eco-test-1).
+- Top routing, run top-route-13. Global route ends with 151 overflowing gcells
+  on 26 of the upper broadcast copy's nets to u_partition0 (61 on top-route-12).
+  Five of them share an M7 column over u_partition1 whose capacity beside a
+  power strap pair is 4, and the rest jog off u_partition1's east edge. The
+  partition's candidate pins stand at 0.096 um, closer than the M7 pitch allows
+  above them once the top's M7 strap pairs are counted, so the next fix is to
+  spread those pins in the partition (a partition rebuild) or to open the M7
+  straps above them. The gcells on the partitions' edges now keep no track of M2
+  to M6 in global route, which did not change the overflow (trial in
+  top-route-13's record), and the overflowing nets are routed again once after
+  the router's passes, whose effect the incremental route does not report.
+- Top timing. After the clock balance, global route's repair ends at -53.0 ps
+  (205 endpoints, TNS -3.1 ns) at group 3's slot compare (run top-route-13).
+  The registered survivor heads of ccaee06 take the buffer's read multiplexers
+  out of that path, but no layout has them yet; review items H3 (their size,
+  about half a buffer more) and H4 (the take count's load) are to be read on
+  the next placement.
+- Top hold in shift. A session of its own repairs hold with the shift
+  constraints after the tree (`flow/mode_hold.tcl`, in `make top-final`).
+  Tried on top-route-12's tree it found 2,160 misses and took their total from
+  -35.7 to -3.8 ns before it stood still on the APB read data outputs; it did
+  not run in top-route-13, and the make flow has not run it yet.
+- `make top-eco`. When detailed route stops on a pin without an access point
+  (DRT-1231), the stage now reads the pins from its log and routes their nets
+  again. On the routed partition (run eco-test-2) the second attempt got past
+  the pin that stopped run eco-test-1, and its route was still running when
+  this was written.
 - Sign-off's IR check counts each bank at 6.85 mW, its Liberty power plus the
   specified 1.0 mW, which is listed as a tool item; `scripts/ir_func.py`
   solves the top with 1.0 mW a bank and stands in. Tried again with signoff
   1.6d: the partition's IR input still adds the listed SRAM power to the
-  Liberty power (4.99 mW for each data SRAM, run part-rebuild-1). The resets are held by case
-  analysis in shift (specification, Test).
-- Top routing. With the channel registers under their pins, ch12's mouth is
-  clear, but global route still ends with 403 overflowing gcells after ten
-  passes. More passes made it worse, so it now stops there and lets them
-  through, against the closure rule. Detailed route ran only three passes in
-  this session, as a measuring route, and left 12,973 violations. Five sixths
-  of them lie within 20 um of the west edge, where the 459 candidate pins enter
-  and the input stage stands against the edge (run top-route-8). The next
-  placement should cap the density there. Four guides left on the shadow layer
-  M8 now move down before detailed route.
-- Top timing on that measuring route (run top-signoff-3, without DRC and LVS):
-  func setup -357 ps at SS, 1,486 endpoints. The worst are at the candidate
-  inputs and at the survivor returns of groups 0 and 1, which the global placer
-  puts under the notch. Moved into the band after global placement, they made
-  placement 280 ps worse (run top-route-8, run b). Shift setup is -1,695 ps on
-  the reset path into the partitions. Hold is -91 to -167 ps in func, at
-  ``u_partition0``'s outputs into its ch01 registers, whose branch of the tree
-  is about 60 ps late, and -313 ps in shift on scan paths into the APB status
-  synchronizers.
-- Top clocks: after the tree, a new step adds delay cells to the early port
-  registers of clk (port_clock_balance.tcl), and with placement parasitics the
-  flow read them within 46 ps. Sign-off on the routed layout reads 278 ps,
-  with 161 of 882 port registers over 47 ps. The latest are the channel
-  registers in ch01 (1,049 ps against a mean of 771 ps), whose branch of the
-  tree is late, and the balance can only add delay. Clock slew reaches 303 ps
-  against 60 ps on 596 clock pins, at the survivor returns under the notch
-  (run top-signoff-3). Gated registers spread by 153 ps after the gate clusters
-  were tightened (run top-cts-3).
-- Top slew: 225 pins over at SS, at the upper broadcast copy's inputs 130 um
-  from the input stage.
-- Top IR: VDD 7.16% and VSS 4.63% against 1.8%, at the banks in the band's
-  corners, with the second M8 and M9 straps (run top-signoff-3).
-- Flat timing and the workload IR sum (7.50% against 2.4%) fail. DRC, LVS,
-  the top's hand-off files and the release wait for a closed route. Scan shift, BIST on three seeds, the
-  four-state simulation, the shift IR sum (1.62%) and the targets pass on the
-  measuring route's netlists (run netsim-5).
+  Liberty power (4.99 mW for each data SRAM, run part-rebuild-1).
+- Not run on top-route-13's layout: flat timing, the workload IR sum, the scan
+  shift, BIST and four-state netlist simulations, the targets report, and the
+  hand-off files. The release waits for a closed route.
+- Review item H7, a check that no group takes more survivors than it has valid
+  heads, is open: the sign-off's design check refuses it in the bench, so it
+  belongs in the RTL or the four-state simulation.
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
-- Mutants 12, 90 and 101 survive, and each changes logic only in a state that
+- Mutants 11, 90 and 101 survive, and each changes logic only in a state that
   the design does not reach. Mutant 11 drops the reset of a lane's replay flag,
   which is read only with its valid bit, and the valid bit keeps its reset.
   Mutant 90 lets a batch slot's age count in the cycle of its allocation, but a
