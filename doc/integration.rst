@@ -204,6 +204,13 @@ only and is held low otherwise. The block's budgets assume 28 ps of setup and 8 
 of hold uncertainty at its clock pins. ``clk`` and ``apb_clk`` must run during
 their resets, because both resets are applied synchronously inside.
 
+The port budgets count from the mean clock arrival at the block's port
+registers, so the chip's clock tree must deliver ``clk`` to the block's pin
+early by that insertion delay. As an estimate from the flow with placement
+parasitics (run top-route-13, not a sign-off figure), the port registers of
+``clk`` sit 744 to 780 ps after the pin at SS, around a mean of 773 ps, and
+the partitions' registers meet them. The routed figure will replace it.
+
 Resets
 ------
 
