@@ -441,6 +441,16 @@ Flow runs
      - detailed route stopped, DRT-1231
      -
      - the stage does not yet work; the top's hold misses stay open
+   * - eco-test-2
+     - icf_partition
+     - the same test with the DRT-1231 retry (variant ecotest, own work folder)
+     - +10.36 after the Vt swaps
+     -
+     - 85 HB cells for 87 endpoints under 10 ps
+     -
+     - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
+     -
+     - the retry works; routing 1,697 neighbour nets again costs most of a full route
    * - top-signoff-4
      - ibar_icf
      - sign-off without DRC, LVS and the function checks, on top-route-12 (clocks, sdc, constrained, exceptions stopped unfinished)
