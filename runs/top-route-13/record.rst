@@ -103,14 +103,13 @@ against the closure rule, since the route's end is the open question of the
 top. Violations after each pass, against top-route-12's route of the same
 placement (bounded at ten passes)::
 
-  pass          0       1      2      3    4    5    6    7    8    9   10   11   12
-  top-route-13  42,835  10,360 8,926  1,040 613  397  349  345  343  333  174  113   82
+  pass          0       1      2      3    4    5    6    7    8    9   10   11   12   13   14   15   16
+  top-route-13  42,835  10,360 8,926  1,040 613  397  349  345  343  333  174  113   82   66   42   39   39
   top-route-12  42,859  10,204 8,648  1,043 431  240  187  157  119  116   66
 
 Pass 0 took 48 minutes, passes 1 and 2 about 40 and 25, and the later ones 2 to
 9 minutes each, with peak memory 26.5 GB. The route had not ended when the
-session's work was landed (see the table at the end for the last pass read),
-so no layout, GDS or sign-off of this route exists, and its violations are
+session's work was landed, 39 violations after passes 15 and 16, so no layout, GDS or sign-off of this route exists, and its violations are
 not yet sorted by place and net. With 151 overflowing gcells at global route
 against 61, the route stands higher after pass 4 than top-route-12's, and the
 schedule's change at pass 10 brings both down by half.

@@ -53,7 +53,7 @@ flow's, so they are not sign-off figures.
 | top sign-off, three modes | SIGNOFF PASS | not passed. Measuring route of top-route-12, sign-off without DRC, LVS and the function checks (clocks, sdc, constrained and exceptions stopped unfinished): lock, placement, size, structure, grid, macros, power, parasitics and corners pass; electrical, slack, IR and routing open | top-signoff-4 at 797c668; top-signoff-3 |
 | top setup, SS / TT / FF | no negative slack | func -184 ps at SS, 541 endpoints, TNS -18.6 ns (worst a scan input into an APB synchronizer; the design's own worst classes in top-route-12's record); shift -70 ps at SS; capture -458 ps at SS on the reset path (func -357 ps on top-signoff-3) | top-signoff-4 |
 | top hold, SS / TT / FF | no negative slack | func met / -15 / -45 ps, at u_partition0's outputs into its ch01 registers; shift -247 / -165 / -129 ps on scan_in into u_partition2; capture -83 ps at SS on apb_rst_n | top-signoff-4 |
-| top routing | no overflow, no violation | global route: 151 overflowing gcells after ten passes on 26 of the upper broadcast copy's nets, let through (61 on top-route-12, 292 on top-route-11); detailed route of top-route-12, bounded at ten passes for measurement: 66 violations | top-route-13 at cb55bfc; top-route-12 at 45d28ee |
+| top routing | no overflow, no violation | global route: 151 overflowing gcells after ten passes on 26 of the upper broadcast copy's nets, let through (61 on top-route-12, 292 on top-route-11); detailed route with the stock passes: 39 violations after passes 15 and 16, not finished when the work was landed (66 after ten bounded passes on top-route-12) | top-route-13 at cb55bfc; top-route-12 at 45d28ee |
 | top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the clock balance, placement parasitics: port registers 743.8 to 780.3 ps (36.5 ps spread), ungated registers 103.4 ps, gated 96.2 ps; sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-13; top-signoff-3 |
 | top slew | 320 ps | 540 pins over at SS (232 at TT), worst 0.82 ns at the upper broadcast copy's inputs in ch12 | top-signoff-4 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
@@ -131,6 +131,9 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   to M6 in global route, which did not change the overflow (trial in
   top-route-13's record), and the overflowing nets are routed again once after
   the router's passes, whose effect the incremental route does not report.
+  Detailed route with the stock passes stood at 39 violations after passes 15
+  and 16 and had not ended when the work was landed, so no routed layout of
+  this run exists.
 - Top timing. After the clock balance, global route's repair ends at -53.0 ps
   (205 endpoints, TNS -3.1 ns) at group 3's slot compare (run top-route-13).
   The registered survivor heads of ccaee06 take the buffer's read multiplexers
