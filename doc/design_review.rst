@@ -687,9 +687,13 @@ limit). Both fail within a few cycles when the forwarding is taken out.
      - note
      - A check that no group takes more than its valid heads.
      - an assertion in the RTL or the four-state simulation
-     - open. Written into the bench, the check passed all 17 runs and failed
-       them with its comparison turned round, but the sign-off's design check
-       refuses a bench that reaches inside the design
+     - closed in the four-state simulation (``make four-state``): every cycle
+       with the core out of reset it compares each group's take count with its
+       valid heads and fails on a count it cannot read. On its traffic the four
+       groups took one survivor in 34 cycles and two in 11, with no miss; with
+       ``+take_check_reversed`` (the comparison turned round) it fails. The
+       sign-off's design check refuses a bench that reaches inside the design,
+       so the check is not in the bench
    * - H8
      - The specification gave the 360 ps figure to a different group than the
        freeze table, and called the take count's load a three-way choice

@@ -317,8 +317,42 @@ module icf_four_state_tb;
     end
   end
 
+  // Review H7: a group never takes more survivors than its valid heads (a take
+  // count of 3, or 2 with one valid head, would index past the registered heads).
+  // +take_check_reversed turns the comparison round, so that the check is seen to
+  // fail on this traffic, where full buffers hold valid heads that are not taken.
+  int takes_seen[3];
+  bit take_check_reversed;
+  initial take_check_reversed = $test$plusargs("take_check_reversed");
+
+  for (genvar g = 0; g < 4; g++) begin : g_take
+    always @(negedge clk) begin
+      logic [1:0] take;
+      logic [1:0] valid;
+      int heads;
+      take = dut.take_count[g];
+      valid = dut.head_valid[g];
+      heads = int'(valid[0]) + int'(valid[1]);
+      if (core_known && ((^{take, valid}) !== 1'bx)) begin
+        if (take <= 2)
+          takes_seen[take]++;
+        if (!take_check_reversed && int'(take) > heads)
+          fail(11, $sformatf("group %0d takes %0d survivors with %0d valid heads", g, take, heads));
+        if (take_check_reversed && int'(take) < heads)
+          fail(11, $sformatf("group %0d takes %0d survivors with %0d valid heads (comparison turned round)",
+                             g, take, heads));
+      end else if (core_known) begin
+        fail(12, $sformatf("group %0d take count %b or head valid %b unknown", g, take, valid));
+      end
+    end
+  end
+
   task automatic report_buffers();
     int highest = 0;
+    $display("take counts seen over the four groups: 0 in %0d cycles, 1 in %0d, 2 in %0d",
+             takes_seen[0], takes_seen[1], takes_seen[2]);
+    if (takes_seen[1] == 0 || takes_seen[2] == 0)
+      fail(13, "the traffic took no single or no double survivor, so the take-count check saw too little");
     $display("survivor buffer peak: group 0 %0d, group 1 %0d, group 2 %0d, group 3 %0d",
              buffer_peak[0], buffer_peak[1], buffer_peak[2], buffer_peak[3]);
     for (int g = 0; g < 4; g++) begin
