@@ -28,14 +28,57 @@ proc ::global_route {args} {
     utl::info FLW 941 "global route: incremental call skipped, nothing was repaired"
     return
   }
-  if {[info exists ::env(ICF_GRT_SHADOW_LAYER)] && $::env(ICF_GRT_SHADOW_LAYER) ne ""} {
-    icf_route_with_shadow_layer $args
-  } else {
-    ::icf_global_route {*}$args
+  set masters [icf_blocks_as_core]
+  set failed [catch {
+    if {[info exists ::env(ICF_GRT_SHADOW_LAYER)] && $::env(ICF_GRT_SHADOW_LAYER) ne ""} {
+      icf_route_with_shadow_layer $args
+    } else {
+      ::icf_global_route {*}$args
+    }
+  } message options]
+  foreach master $masters {
+    $master setType BLOCK
+  }
+  if {$failed} {
+    return -options $options $message
   }
   if {!$incremental} {
     icf_reroute_overflow $args
   }
+}
+
+# The router halves the capacity of a layer whose via is wide for its pitch
+# over every gcell where a block's obstruction covers the layer below
+# (GlobalRouter::adjustTransitionLayers, "fat via" room). M7's is such a layer,
+# and the partitions obstruct all of M6, so M7 over them, the top's only layer
+# there and one with no via to M6 inside, kept half its tracks: with the
+# partitions on top-route-13's tree M7 had 1,329,492 track-gcells, and 2,093,088
+# with their master read as a core cell, M2 to M6 within 1% (run top-route-14).
+# Over u_partition1 that left about 4 tracks a gcell for the 448 candidate nets
+# of u_partition0, which the 72.7 um of its candidate pins cannot hold, and
+# their reroutes jogged over the partition where no horizontal layer is free
+# (151 overflowing gcells, run top-route-13). The masters named in
+# ICF_GRT_CORE_MASTERS are read as core cells during each global route call, so
+# that their obstructions still close M1 to M6 but M7 keeps its tracks, and are
+# blocks again after it.
+proc icf_blocks_as_core {} {
+  set masters {}
+  if {![info exists ::env(ICF_GRT_CORE_MASTERS)]} {
+    return $masters
+  }
+  foreach name $::env(ICF_GRT_CORE_MASTERS) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      utl::error FLW 947 "global route: master $name of ICF_GRT_CORE_MASTERS not found"
+    }
+    if {[$master getType] ne "BLOCK"} {
+      utl::error FLW 948 "global route: master $name is [$master getType], not a block"
+    }
+    $master setType CORE
+    lappend masters $master
+  }
+  utl::info FLW 949 "global route: [llength $masters] block masters read as core cells"
+  return $masters
 }
 
 # After its passes the router let 61 gcells of overflow through, all on upper

@@ -159,6 +159,9 @@ export ICF_GRT_LAYER_ADJUSTMENTS = M4 0.05 M6 0.05
 # same, 61 gcells, on the same nets (trial on top-route-12's tree, run
 # top-route-13).
 export ICF_GRT_EDGE_STRIP = 0.6
+# Global route reads the partitions as core cells, so that it does not halve M7
+# over their M6 obstructions (pre_global_route.tcl, run top-route-14).
+export ICF_GRT_CORE_MASTERS = icf_partition
 # the nets on overflowing gcells after the router's passes are routed again,
 # once, with every other net in place (pre_global_route.tcl); the incremental
 # route writes no congestion report, so the detailed route judges it (run
@@ -167,12 +170,13 @@ export ICF_GRT_REROUTE_ROUNDS = 1
 export POST_GLOBAL_ROUTE_TCL = $(ICF_ROOT)/flow/post_repair.tcl
 # guides left on the shadow layer move down to the top routing layer's direction
 export PRE_DETAIL_ROUTE_TCL = $(ICF_ROOT)/flow/pre_detail_route.tcl
-# Global route is to end with no overflow. It does not yet: after ten passes the
-# overflow rose again with each further pass (241, 551, 992, 1,534 gcells at 10,
-# 15, 20 and 25 passes, run top-route-8), so it stops after ten and lets the
-# overflow through to detailed route, which is an open item (signoff/pending).
-# Repair then runs on its parasitics.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -congestion_report_iter_step 5 -verbose
+# Global route ends with no overflow, or the stage fails. With M7 halved over the
+# partitions it did not: after ten passes the overflow rose again with each
+# further pass (241, 551, 992, 1,534 gcells at 10, 15, 20 and 25 passes, run
+# top-route-8). With the partitions read as core cells (ICF_GRT_CORE_MASTERS) it
+# ended at none after seven extra passes on top-route-13's tree (run
+# top-route-14). Repair then runs on its parasitics.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 # the kit has no antenna rules, and over the overflow the stage's antenna check
 # came before the refused parasitics (run top-route-2)
 export SKIP_ANTENNA_REPAIR = 1
