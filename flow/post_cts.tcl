@@ -12,6 +12,21 @@
 
 set block [ord::get_db_block]
 
+# the clock gates and multiplexers that pre_cts.tcl locked against cloning are
+# placed again, so that legalisation and repair may move them
+if {[info exists ::icf_locked_gaters] && [llength $::icf_locked_gaters] > 0} {
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {[string match clone_* [$inst getName]]} {
+      incr clones
+    }
+  }
+  foreach name $::icf_locked_gaters {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  utl::info FLW 917 "clock tree: [llength $::icf_locked_gaters] clock gates and multiplexers placed again; $clones clones made by the tree builder"
+}
+
 proc icf_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -41,3 +41,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+
+# The tree builder clones a clock gate or multiplexer whose loads lie in groups
+# far apart (TritonCTS::cloneClockGaters), unless the cell is fixed. At the top it
+# cloned the core clock multiplexer and five entry gates of a survivor buffer
+# (run top-route-14): the cloned multiplexer drove 2,800 registers on a second
+# root, which the clock balance does not reach, and setup read -937 ps after the
+# tree. Clock gates and the clock multiplexers are locked in place for the tree
+# and placed again after it (post_cts.tcl), so that each keeps all its loads,
+# where the level sets ICF_CTS_LOCK_GATERS (the top).
+set ::icf_locked_gaters {}
+set lock_gaters [expr {[info exists ::env(ICF_CTS_LOCK_GATERS)] && $::env(ICF_CTS_LOCK_GATERS)}]
+foreach inst [$block getInsts] {
+  if {!$lock_gaters} {
+    break
+  }
+  set name [$inst getName]
+  if {([string match ICG* [[$inst getMaster] getName]] || [string match *u_clock_mux_*/u_mux $name])
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend ::icf_locked_gaters $name
+  }
+}
+if {[llength $::icf_locked_gaters] > 0} {
+  utl::info FLW 916 "clock tree: [llength $::icf_locked_gaters] clock gates and multiplexers locked against cloning"
+}

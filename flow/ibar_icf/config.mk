@@ -125,6 +125,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # hold repair after the tree may use the kit's delay cells (post_cts.tcl)
 export ICF_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export PRE_CTS_TCL = $(ICF_ROOT)/flow/pre_cts.tcl
+# clock gates and multiplexers locked for the tree, so that it does not clone
+# them (pre_cts.tcl, run top-route-14)
+export ICF_CTS_LOCK_GATERS = 1
 export POST_CTS_TCL = $(ICF_ROOT)/flow/post_cts.tcl
 # port registers of clk within 20 ps of their mean arrival after the tree, by
 # delay cells on early ones and a level up the tree for late ones; the cells with
