@@ -155,6 +155,24 @@ proc icf_cb_units {root partition_insertion} {
   return $units
 }
 
+# true when a buffer's output also feeds clock buffers, clock gates or blocks
+proc icf_cb_drives_units {inst} {
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$out getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[icf_cb_is_buffer $load] || [icf_cb_is_gate $load] || [[$load getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc icf_cb_arrival {kind members offset} {
   set sum 0.0
   foreach member $members {
@@ -225,14 +243,27 @@ set balance_target [lindex $registers $index]
 utl::info FLW 973 [format "clock balance: %d registers from %.1f to %.1f ps, target %.1f ps" \
   [llength $registers] [lindex $registers 0] [lindex $registers end] $balance_target]
 
+# leaf buffers that also feed other buffers, gates or blocks, found before any
+# delay cell goes in (a delay cell in front of a child hides it)
+set balance_parents {}
+foreach unit $balance_units {
+  lassign $unit kind inst
+  if {$kind eq "leaf" && [icf_cb_drives_units $inst]} {
+    dict set balance_parents [$inst getName] 1
+  }
+}
+utl::info FLW 976 "clock balance: [dict size $balance_parents] leaf buffers also feed the tree below them"
+
 set balance_added 0
 if {![info exists ::env(ICF_CLOCK_BALANCE_MEASURE_ONLY)]} {
   for {set round 0} {$round < 3} {incr round} {
     set changed 0
+    set updated_units {}
     foreach unit $balance_units arrival $balance_arrivals {
       lassign $unit kind inst input members offset
       set missing [expr {$balance_target - $arrival}]
       if {$missing <= $balance_tolerance} {
+        lappend updated_units $unit
         continue
       }
       # a chain of delay cells, longest that fits first; a partition's clock pin
@@ -263,6 +294,41 @@ if {![info exists ::env(ICF_CLOCK_BALANCE_MEASURE_ONLY)]} {
         lassign [$input getAvgXY] ok x y
         set y [expr {$y - 4 * round(0.27 * [$block getDbUnitsPerMicron])}]
       }
+      if {$kind eq "leaf" && [dict exists $balance_parents [$inst getName]]} {
+        # A leaf buffer that also feeds other buffers of the tree takes the chain
+        # on its register side only: on its input the chain delayed the buffers
+        # below it too, which had their own chains, and registers under such a
+        # pair came 190 ps after the target (return_valid_q in ch01, first tree
+        # of run top-route-14).
+        set out_net [[$inst findITerm Y] getNet]
+        set first 1
+        foreach cell $chain {
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_balance_$balance_added]
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          set delay_net [odb::dbNet_create $block clock_balance_net_$balance_added]
+          $delay_net setSigType CLOCK
+          if {$first} {
+            [$buffer findITerm A] connect $out_net
+            set first 0
+          } else {
+            [$buffer findITerm A] connect $previous_net
+          }
+          [$buffer findITerm Y] connect $delay_net
+          set previous_net $delay_net
+          incr balance_added
+        }
+        foreach member $members {
+          set clock [$member findITerm CLK]
+          $clock disconnect
+          $clock connect $previous_net
+        }
+        # later rounds lengthen the chain at its last cell, which feeds only the
+        # registers
+        lappend updated_units [list leaf $buffer [$buffer findITerm A] $members $offset]
+        incr changed
+        continue
+      }
       foreach cell $chain {
         set net [$input getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_balance_$balance_added]
@@ -276,8 +342,10 @@ if {![info exists ::env(ICF_CLOCK_BALANCE_MEASURE_ONLY)]} {
         [$buffer findITerm Y] connect $delay_net
         incr balance_added
       }
+      lappend updated_units $unit
       incr changed
     }
+    set balance_units $updated_units
     if {$changed == 0} {
       break
     }
