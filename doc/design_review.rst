@@ -657,7 +657,14 @@ limit). Both fail within a few cycles when the forwarding is taken out.
        each buffer and the chain balance at the next top synthesis and
        placement.
      - top synthesis and placement
-     - open, not yet run
+     - measured on the legal placement of run top-route-14: each survivor
+       buffer has 3,958 to 4,235 cells (2,408 to 2,526 before, +62%) and 573
+       to 613 um2 (+47%); the top has 76,163 instances at its floorplan
+       (69,620 before). Global route ends with no overflow; of the gcells
+       that overflowed on the way, one of 1,023 at pass 5 lay in the band,
+       on the lower broadcast copy's nets, and none of 416 at pass 10. The 8
+       scan chains hold 1,588 or 1,589 flops each. The band's local density
+       was not measured
    * - H4
      - The late take count now also drives the selects of 76 register bits in
        each group.

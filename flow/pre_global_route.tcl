@@ -120,6 +120,11 @@ proc icf_reroute_overflow {arguments} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [icf_congestion_nets $report] count names
+    if {$count < 0 && $round == 1} {
+      # the router writes the report only where gcells overflow
+      utl::info FLW 945 "global route: no congestion report, the route ended with no overflow"
+      return
+    }
     if {$count < 0} {
       # the incremental route writes no congestion report
       utl::info FLW 945 "global route: no congestion report after reroute round [expr {$round - 1}]; its overflow is not counted"
