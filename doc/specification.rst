@@ -718,6 +718,20 @@ ch01. What remains between two registers is the spread inside a unit (up to
 96 ps under a clock gate whose registers stand apart) and the 5% derates on the
 part of the tree that the two do not share.
 
+Three rules of the balance come from run top-route-14. The tree builder clones a
+clock gate or multiplexer whose loads lie in groups far apart, and a clone of
+the core clock multiplexer took 2,800 registers onto a root that the balance
+does not follow, so the clock gates and multiplexers are locked while the tree
+is built. A leaf buffer that also feeds buffers below it takes its chain on its
+register side, since on its input the chain delayed the leaves below it a
+second time (190 ps late in ch01). A partition's chain goes on its clock
+multiplexer's input from the ``clk`` port, not on its clock pin, so that it
+delays the functional clock only: behind the multiplexer it delayed the shift
+clock as well, and the top's scan inputs into the partition then missed hold in
+shift by up to 280 ps. The register branch of the tree starts behind the tree
+builder's own delay buffers (270 ps on the tree of run top-route-15), which
+match it to the clock gates' branch and are shared by every register.
+
 The APB tree is delayed at its multiplexer until its registers sit as far
 behind their multiplexer as the core registers sit behind theirs, since in
 shift both multiplexers pass the same phase. Aligned from the clock ports

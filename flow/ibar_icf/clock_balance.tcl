@@ -148,11 +148,54 @@ proc icf_cb_units {root partition_insertion} {
     } elseif {[$master getName] eq "icf_partition"} {
       set clock [$inst findITerm clk]
       if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-        lappend units [list partition $inst $clock [list $clock] $partition_insertion]
+        lappend units [list partition $inst [icf_cb_partition_input $clock] [list $clock] $partition_insertion]
       }
     }
   }
   return $units
+}
+
+# A partition's delay goes on its clock multiplexer's input from the clk port,
+# so that it delays the partition's clock in the functional mode only. Behind
+# the multiplexer it delayed the shift clock too, and the partition's scan
+# inputs, fed from the top's scan ports, then missed hold in shift by up to
+# 280 ps (u_partition1, run top-route-14). Without such a multiplexer the
+# partition's clock pin takes the delay.
+proc icf_cb_from_clock_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![icf_cb_is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc icf_cb_partition_input {clock} {
+  # through the tree's buffers between the multiplexer and the pin
+  set driver [[$clock getNet] getFirstOutput]
+  for {set depth 0} {$depth < 40 && $driver ne "NULL" && [icf_cb_is_buffer [$driver getInst]]} {incr depth} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  }
+  if {$driver eq "NULL" || ![string match *u_clock_mux_part*/u_mux [[$driver getInst] getName]]} {
+    return $clock
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [icf_cb_from_clock_port [$iterm getNet]]} {
+      return $iterm
+    }
+  }
+  return $clock
 }
 
 # true when a buffer's output also feeds clock buffers, clock gates or blocks
@@ -253,6 +296,12 @@ foreach unit $balance_units {
   }
 }
 utl::info FLW 976 "clock balance: [dict size $balance_parents] leaf buffers also feed the tree below them"
+foreach unit $balance_units {
+  lassign $unit kind inst input
+  if {$kind eq "partition"} {
+    utl::info FLW 977 "clock balance: [$inst getName] delayed at [[$input getInst] getName]/[[$input getMTerm] getName]"
+  }
+}
 
 set balance_added 0
 if {![info exists ::env(ICF_CLOCK_BALANCE_MEASURE_ONLY)]} {
@@ -270,7 +319,8 @@ if {![info exists ::env(ICF_CLOCK_BALANCE_MEASURE_ONLY)]} {
       # is driven by a buffer at the chain's end, since a delay cell there gave
       # twice its listed delay into the pin
       set chain {}
-      if {$kind eq "partition"} {
+      set pin_driver [expr {$kind eq "partition" && [[$input getInst] getName] eq [$inst getName]}]
+      if {$pin_driver} {
         set missing [expr {$missing - $balance_pin_driver_delay}]
       }
       while {$missing > $balance_tolerance && [llength $chain] < 8} {
@@ -285,12 +335,15 @@ if {![info exists ::env(ICF_CLOCK_BALANCE_MEASURE_ONLY)]} {
         lappend chain $chosen
         set missing [expr {$missing - $chosen_delay}]
       }
-      if {$kind eq "partition"} {
+      if {$pin_driver} {
         lappend chain $balance_pin_driver
       }
-      # beside the unit; beside a partition's clock pin, just outside its edge
+      # beside the unit; beside a partition's clock multiplexer, or beside its
+      # clock pin just outside its edge
       lassign [$inst getLocation] x y
-      if {$kind eq "partition"} {
+      if {$kind eq "partition" && !$pin_driver} {
+        lassign [[$input getInst] getLocation] x y
+      } elseif {$pin_driver} {
         lassign [$input getAvgXY] ok x y
         set y [expr {$y - 4 * round(0.27 * [$block getDbUnitsPerMicron])}]
       }

@@ -118,3 +118,13 @@ at x 247 um, east of u_partition3, drives to ``fill_line_q[2]`` in the east
 channel and ``fill_line_q[3]`` beside it: 126 um across u_partition3, where no
 horizontal layer is free, until the router took them round it. Wire length
 1,263,365 um; use M2 41.0%, M3 50.6%, M4 30.7%, M5 29.9%, M6 27.3%, M7 16.7%.
+
+Repair after global route, on its parasitics (setup bounded at 20 passes)::
+
+  setup  -239.6 ps at its start, -127.4 ps after, 512 endpoints, TNS -17.3 ns
+         (worst group 1's slot compare, entry_match_q, behind the late leaves)
+  hold   +5.3 ps after 602 buffers
+
+The stage took 57 minutes at 10 threads. Detailed route then started on this
+database with the stock passes, as the routing measurement of the new global
+route; its timing is that of the faulty balance above.
