@@ -14,23 +14,20 @@ copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM mac
 The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3; rebuilt from an empty build folder with the
-same result, run part-rebuild-1). The top `ibar_icf` is placed, its clock tree
-built and balanced, and routed (run top-route-13, on top-route-12's placement).
-On top-route-12's routed layout, 531 of its 540 setup misses came from clock
-skew between the tree builder's trees, so every unit of the core clock is now
-brought to one target arrival after the tree. Setup is -43.6 ps after the tree
-and -53.0 ps after repair at global route, with the port registers within
-36.5 ps of one another. Top-route-12 read -248.6 and -118.3 ps there, led by a
-scan input path that the constraints now except, behind which its worst design
-paths stood at -164.5 and -124.5 ps. Global route still lets
-151 overflowing gcells through, all on the upper broadcast copy's nets to
-u_partition0. The scan and reset constraints of the test modes now follow how
-the tester applies them, each exception with its reason and proof
-(specification, Timing exceptions). The worst path left, the batch table's slot
-compare, is shortened in the RTL that followed the run (registered survivor
-heads, ccaee06), which the routed layout does not yet contain. The top's
-routing, DRC, LVS and timing are open. The RTL was frozen at e9e85cb and has
-changed since for a failing goal, timing misses and a bench test
+same result, run part-rebuild-1). The top `ibar_icf`, rebuilt from synthesis
+with the registered survivor heads of ccaee06, is placed, its tree built and
+balanced, and globally routed with no overflow (run top-route-14). Global route had let 151 to 292 overflowing gcells through on
+earlier runs because the router halves M7 over the partitions' M6
+obstructions; it now reads the partitions as core cells while it routes, which
+gives M7 its tracks back. With the clock balance corrected (the tree builder no
+longer clones the clock multiplexer, no leaf is delayed twice, and a
+partition's delay sits on its functional clock only), setup after the tree is
+-49.6 ps (TNS -2.2 ns) at the registered survivor heads, with the port
+registers within 18.3 ps of one another (run top-route-15). Detailed route of
+top-route-14's global route, whose tree still had the faulty balance, was
+running with the stock passes when the work was landed. The top's routing,
+DRC, LVS, hold in shift and timing are open. The RTL was frozen at e9e85cb and
+has changed since for a failing goal, timing misses and a bench test
 (specification, section RTL freeze). Every known miss is listed in
 `signoff/pending` and below.
 
@@ -53,8 +50,8 @@ flow's, so they are not sign-off figures.
 | top sign-off, three modes | SIGNOFF PASS | not passed. Measuring route of top-route-12, sign-off without DRC, LVS and the function checks (clocks, sdc, constrained and exceptions stopped unfinished): lock, placement, size, structure, grid, macros, power, parasitics and corners pass; electrical, slack, IR and routing open | top-signoff-4 at 797c668; top-signoff-3 |
 | top setup, SS / TT / FF | no negative slack | func -184 ps at SS, 541 endpoints, TNS -18.6 ns (worst a scan input into an APB synchronizer; the design's own worst classes in top-route-12's record); shift -70 ps at SS; capture -458 ps at SS on the reset path (func -357 ps on top-signoff-3) | top-signoff-4 |
 | top hold, SS / TT / FF | no negative slack | func met / -15 / -45 ps, at u_partition0's outputs into its ch01 registers; shift -247 / -165 / -129 ps on scan_in into u_partition2; capture -83 ps at SS on apb_rst_n | top-signoff-4 |
-| top routing | no overflow, no violation | global route: 151 overflowing gcells after ten passes on 26 of the upper broadcast copy's nets, let through (61 on top-route-12, 292 on top-route-11); detailed route with the stock passes: 39 violations after passes 15 and 16, not finished when the work was landed (66 after ten bounded passes on top-route-12) | top-route-13 at cb55bfc; top-route-12 at 45d28ee |
-| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the clock balance, placement parasitics: port registers 743.8 to 780.3 ps (36.5 ps spread), ungated registers 103.4 ps, gated 96.2 ps; sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-13; top-signoff-3 |
+| top routing | no overflow, no violation | global route: no overflow after 15 extra passes (was 151 overflowing gcells on top-route-13, 61 on top-route-12), with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: see top-route-14's record (not finished when the work was landed; 39 violations after 16 passes on top-route-13) | top-route-14 at 31f0019; top-route-13 at cb55bfc
+| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the corrected clock balance, placement parasitics: port registers 992.6 to 1,011.0 ps (18.3 ps spread), ungated registers 95.5 ps, gated 101.5 ps, banks 11.4 ps, partition clock pins 19.8 ps; 17 units later than the target (ch12 west and ch01 leaves, up to 80 ps); sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-15 at a9818c9; top-signoff-3 |
 | top slew | 320 ps | 540 pins over at SS (232 at TT), worst 0.82 ns at the upper broadcast copy's inputs in ch12 | top-signoff-4 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
@@ -120,31 +117,30 @@ stage when its inputs change.
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
-- Top routing, run top-route-13. Global route ends with 151 overflowing gcells
-  on 26 of the upper broadcast copy's nets to u_partition0 (61 on top-route-12).
-  Five of them share an M7 column over u_partition1 whose capacity beside a
-  power strap pair is 4, and the rest jog off u_partition1's east edge. The
-  partition's candidate pins stand at 0.096 um, closer than the M7 pitch allows
-  above them once the top's M7 strap pairs are counted, so the next fix is to
-  spread those pins in the partition (a partition rebuild) or to open the M7
-  straps above them. The gcells on the partitions' edges now keep no track of M2
-  to M6 in global route, which did not change the overflow (trial in
-  top-route-13's record), and the overflowing nets are routed again once after
-  the router's passes, whose effect the incremental route does not report.
-  Detailed route with the stock passes stood at 39 violations after passes 15
-  and 16 and had not ended when the work was landed, so no routed layout of
-  this run exists.
-- Top timing. After the clock balance, global route's repair ends at -53.0 ps
-  (205 endpoints, TNS -3.1 ns) at group 3's slot compare (run top-route-13).
-  The registered survivor heads of ccaee06 take the buffer's read multiplexers
-  out of that path, but no layout has them yet; review items H3 (their size,
-  about half a buffer more) and H4 (the take count's load) are to be read on
-  the next placement.
-- Top hold in shift. A session of its own repairs hold with the shift
-  constraints after the tree (`flow/mode_hold.tcl`, in `make top-final`).
-  Tried on top-route-12's tree it found 2,160 misses and took their total from
-  -35.7 to -3.8 ns before it stood still on the APB read data outputs; it did
-  not run in top-route-13, and the make flow has not run it yet.
+- Top routing. Global route now ends with no overflow (run top-route-14): the
+  router halves the capacity of M7 over every gcell where a block obstructs
+  M6 (GlobalRouter::adjustTransitionLayers), which left about 4 tracks a gcell
+  over u_partition1 for u_partition0's 448 candidate nets, and the flow now
+  reads the partitions as core cells while it routes. Detailed route of that
+  global route with the stock passes had not ended when the work was landed
+  (see top-route-14's record for its passes), so no routed layout of this RTL
+  exists, and DRC, LVS and the routed timing are open.
+- Top timing. After the corrected clock balance, setup after the tree is
+  -49.6 ps (253 endpoints, TNS -2.2 ns) at group 0's registered survivor head
+  (run top-route-15), from a return register in ch01 through 890 ps of data
+  path, 120 ps of it in the wire to the band (review H4). Top-route-14's global
+  route read -127.4 ps after repair on its faulty tree. Seventeen leaves stay
+  up to 80 ps later than the balance's target, at ch12's west end and in ch01,
+  at the end of the tree's longest runs.
+- Top hold in shift. The shift hold session (`flow/mode_hold.tcl`) ran in
+  top-route-14 and top-route-15. Into the partitions' scan inputs the hold
+  slack was -115 to -280 ps while each partition's functional delay also
+  delayed its shift clock; with that delay on the functional input of its
+  multiplexer it is -139 to +35 ps for three partitions (u_partition0's
+  multiplexer was found through the tree's buffers only after that run). The
+  worst left in the session are the channel registers' D pins from the
+  partitions' outputs (-270 ps) and the APB read data outputs (-179 ps), which
+  shift does not use: constraints for them are to be decided with their proof.
 - `make top-eco`. When detailed route stops on a pin without an access point
   (DRT-1231), the stage now reads the pins from its log and routes their nets
   again. On the routed partition (run eco-test-2) the second attempt got past
@@ -154,13 +150,12 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   specified 1.0 mW, which is listed as a tool item; `scripts/ir_func.py`
   solves the top with 1.0 mW a bank and stands in. Tried again with signoff
   1.6d: the partition's IR input still adds the listed SRAM power to the
-  Liberty power (4.99 mW for each data SRAM, run part-rebuild-1).
-- Not run on top-route-13's layout: flat timing, the workload IR sum, the scan
+  Liberty power (4.99 mW for each data SRAM, run part-rebuild-1), and again
+  on the partition's routed layout with `--only power,ir`, where its SRAMs
+  count 18.36 mW of its 28.48 mW (IR 0.35%, passing, run ir-retry-1).
+- Not run since top-route-8's routed layout: flat timing, the workload IR sum, the scan
   shift, BIST and four-state netlist simulations, the targets report, and the
   hand-off files. The release waits for a closed route.
-- Review item H7, a check that no group takes more survivors than it has valid
-  heads, is open: the sign-off's design check refuses it in the bench, so it
-  belongs in the RTL or the four-state simulation.
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
