@@ -451,6 +451,16 @@ Flow runs
      - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
      -
      - the retry works; routing 1,697 neighbour nets again costs most of a full route
+   * - ir-retry-1
+     - icf_partition
+     - sign-off power and IR only, on part-rebuild-1's routed partition, to try the IR tool item again
+     -
+     -
+     -
+     -
+     -
+     - 28.48 mW, 18.36 of it in the SRAMs
+     - sign-off still adds the listed SRAM power to Liberty's; the top's IR item stays a tool item
    * - top-signoff-4
      - ibar_icf
      - sign-off without DRC, LVS and the function checks, on top-route-12 (clocks, sdc, constrained, exceptions stopped unfinished)
@@ -461,6 +471,26 @@ Flow runs
      - 11 shorts in the routing check
      - slew 540 pins over; IR VDD 2.41%, VSS 1.76%
      - against top-signoff-3: setup -357 to -184 ps, shift setup -1,695 to -70 ps, IR 7.16% to 2.41%
+   * - top-route-15
+     - ibar_icf
+     - top-route-14's placement: tree with the corrected clock balance (gates locked, register-side chains, partition delay on the functional clock), shift hold session, global route
+     - -49.6 after the tree (flow, group 0's registered head)
+     - -2,212 after the tree (flow)
+     - +4.1 after the tree (flow)
+     - see the record
+     - not routed
+     - 1,725 clock balance cells
+     - the balance reaches every unit; port registers within 18.3 ps; partition scan inputs in shift 138 to 150 ps better
+   * - top-route-14
+     - ibar_icf
+     - rebuilt from synthesis (registered survivor heads): placed, tree, shift hold session, global route (20 passes, no overflow allowed), detailed route with the stock passes
+     - +0.018 after placement repair, -184.6 after the tree, -127.4 after repair at global route (flow)
+     - -17,308 (flow, after repair at global route)
+     - +5.3 after repair at global route (flow)
+     - none (1,023 gcells at pass 5, 416 at pass 10)
+     - detailed route: see the record
+     - 76,163 instances at the floorplan
+     - the router's halving of M7 over the partitions caused the overflow; the tree builder's clones and a double delay in the balance found
    * - top-route-13
      - ibar_icf
      - top-route-12's placement: tree with the core clock balanced (final partition views), global route (10 passes, one reroute round), detailed route with the stock passes
@@ -638,3 +668,8 @@ Function runs
      - 373a458
      - group 0's buffer fills to 16 and drains with no control output unknown; fails when asked for 17
      - review item H2 holds
+
+   * - four-state simulation with the take-count check (review H7)
+     - 777964e
+     - passes; the four groups took one survivor in 34 cycles and two in 11; fails with +take_check_reversed
+     - H7 closed in the four-state simulation
