@@ -668,7 +668,6 @@ Function runs
      - 373a458
      - group 0's buffer fills to 16 and drains with no control output unknown; fails when asked for 17
      - review item H2 holds
-
    * - four-state simulation with the take-count check (review H7)
      - 777964e
      - passes; the four groups took one survivor in 34 cycles and two in 11; fails with +take_check_reversed
