@@ -207,9 +207,13 @@ their resets, because both resets are applied synchronously inside.
 The port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock tree must deliver ``clk`` to the block's pin
 early by that insertion delay. As an estimate from the flow with placement
-parasitics (run top-route-13, not a sign-off figure), the port registers of
-``clk`` sit 744 to 780 ps after the pin at SS, around a mean of 773 ps, and
-the partitions' registers meet them. The routed figure will replace it.
+parasitics (run top-route-15, not a sign-off figure), the port registers of
+``clk`` sit 992.6 to 1,011.0 ps after the pin at SS, around a mean of
+1,002.3 ps, and the partitions' registers meet them. The tree's register
+branch starts behind about 270 ps of the tree builder's own delay buffers,
+which match it to the clock gates' branch, so this figure rose from the 773 ps
+of run top-route-13 with the clock gates locked in place. The routed figure
+will replace it.
 
 Resets
 ------
