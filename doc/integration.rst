@@ -211,9 +211,10 @@ parasitics (run top-route-15, not a sign-off figure), the port registers of
 ``clk`` sit 992.6 to 1,011.0 ps after the pin at SS, around a mean of
 1,002.3 ps, and the partitions' registers meet them. The tree's register
 branch starts behind about 270 ps of the tree builder's own delay buffers,
-which match it to the clock gates' branch, so this figure rose from the 773 ps
-of run top-route-13 with the clock gates locked in place. The routed figure
-will replace it.
+which match it to the clock gates' branch; on the placement of run
+top-route-13 the figure was 773 ps, and what of the rise comes from the new
+placement and what from the clock gates locked in place for the tree is not
+yet separated. The routed figure will replace it.
 
 Resets
 ------
