@@ -76,3 +76,15 @@ u_partition1's scan inputs after 1,513 cells. The clock multiplexer of
 u_partition0 stood behind a buffer of the tree, which the first version of the
 rule did not look through; it now does (checked on the placed database, where
 all four are found).
+
+Shift hold session (``flow/mode_hold.tcl``, shift constraints, SS and FF)::
+
+  before  hold -269.7 ps (channel registers' D pins from u_partition0, shift_clk0),
+          u_partition1's scan inputs -138.7 ps, u_partition2's -83.6 ps
+  after   1,466 cells; hold -178.4 ps at the APB read data outputs, u_partition1's
+          scan inputs -62.5 ps, u_partition2 met; shift setup +2.3 ps
+          (top-route-14's tree: -203.9 ps at u_partition1's scan inputs after 1,513 cells)
+
+The repair's table ran to 1,760 rows against ``-max_iterations 1600``, with
+the worst slack at -179.1 ps from row 950 on; the session took about 25
+minutes at 5 threads.
