@@ -81,7 +81,25 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 # inputs, so nothing that reaches their functional pins is captured in this
 # mode; scripts/scan_enable_check.tcl proves on each level's final database that
 # every SE pin follows scan_en. The setup checks into those pins are therefore
-# false here, and the hold checks stay. Timed from shift_clk0 to the partition's
-# phase a quarter period later, the upper broadcast copy's path into
+# false here, and so are the hold checks. Timed from shift_clk0 to the
+# partition's phase a quarter period later, the upper broadcast copy's path into
 # u_partition1's cand_data missed setup by 70 ps at SS (run top-signoff-4).
-set_false_path -setup -to [get_pins {u_partition*/cand_valid* u_partition*/cand_data* u_partition*/surv_credit* u_partition*/miss_credit u_partition*/fill_valid u_partition*/fill_line* u_partition*/fill_data* u_partition*/bist_start}]
+set partition_functional_inputs [get_pins {u_partition*/cand_valid* u_partition*/cand_data* u_partition*/surv_credit* u_partition*/miss_credit u_partition*/fill_valid u_partition*/fill_line* u_partition*/fill_data* u_partition*/bist_start}]
+set_false_path -setup -to $partition_functional_inputs
+set_false_path -hold -to $partition_functional_inputs
+
+# functional data into the top's scan flops
+# For the same reason every scan flop of the top takes SI, not D, in this mode.
+# The hold checks into the D pins of the scan flops are false here: the shift
+# hold session of run top-route-15, which repaired them, put 1,466 cells on
+# functional paths and took the functional setup of group 3's survivor heads
+# from -49.6 ps to -341.3 ps. Setup into those pins stays checked.
+# The synthesized netlist has no scan flop yet, so the exception applies from
+# scan insertion on.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
+# Paths from the ports keep their hold checks, as every port timed for setup
+# must (the sign-off's port rule); the exception covers the paths launched by
+# the top's registers and the partitions.
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -hold -from [concat [all_registers -clock_pins] [get_pins u_partition*/clk]] -to $scan_data_pins
+}

@@ -829,14 +829,27 @@ constraints have none besides case analysis.
        A top chain that starts at an APB register read as a core-to-APB
        crossing with the port's delay counted from ``clk`` (-184 ps at SS, run
        top-signoff-4).
-   * - ``set_false_path -setup`` to the partitions' functional input pins
+   * - ``set_false_path -setup`` and ``-hold`` to the partitions' functional
+       input pins
      - shift
      - ``scan_en`` is held at 1, so every partition's input registers take their
        scan inputs, and nothing that reaches the functional pins is captured.
-       The same check proves it on the partition's database. Hold stays
-       checked. Timed from ``shift_clk0`` to the partition's phase a quarter
-       period later, the upper broadcast copy's path into ``u_partition1``
-       missed setup by 70 ps at SS (run top-signoff-4).
+       The same check proves it on the partition's database. Timed from
+       ``shift_clk0`` to the partition's phase a quarter period later, the
+       upper broadcast copy's path into ``u_partition1`` missed setup by 70 ps
+       at SS (run top-signoff-4).
+   * - ``set_false_path -hold`` from the top's registers and the partitions'
+       clock pins to the ``D`` pins of the top's scan flops
+     - shift
+     - For the same reason every scan flop of the top takes ``SI``, not ``D``;
+       ``scan_enable_check`` proves that every ``SE`` follows ``scan_en``. Setup
+       into ``D`` stays checked. Repaired as real, these checks put 1,466 cells
+       on functional paths in the shift hold session and took the functional
+       setup of group 3's survivor heads from -49.6 to -341.3 ps (run
+       top-route-15). Paths from the ports keep their hold checks, as every
+       port timed for setup must. The synthesized netlist has no scan flop
+       yet, so the exception applies from scan insertion on.
+
    * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and, in shift, both
        resets
      - every mode
@@ -851,7 +864,9 @@ in every mode and are left to the electrical repair, and no path from the resets
 to the outputs, which exists only through the test bypass. Hold in shift is
 repaired in a session of its own with the shift mode's constraints
 (``flow/mode_hold.tcl``), since the flow's constraint times a scan hop between an
-APB and a core register as a crossing without a hold check.
+APB and a core register as a crossing without a hold check. That session sees
+only the shift mode, so a repair there must not touch a functional path: hence
+the shift mode's hold exceptions to the scan flops' ``D`` pins above.
 
 Resets
 ------

@@ -88,3 +88,34 @@ Shift hold session (``flow/mode_hold.tcl``, shift constraints, SS and FF)::
 The repair's table ran to 1,760 rows against ``-max_iterations 1600``, with
 the worst slack at -179.1 ps from row 950 on; the session took about 25
 minutes at 5 threads.
+
+Shift mode hold exceptions, checked by sign-off's early run
+------------------------------------------------------------
+
+The shift hold session sees only the shift mode, and the hold buffers it put on
+the scan flops' D pins from the partitions' outputs and the survivor paths
+landed on functional paths: on the database after the session, functional setup
+into ``stored_q`` read -341.3 ps for group 3 and -143.8 ps for group 2, against
+-16.3 and -41.9 ps on the tree before it. In shift every scan flop takes SI, so
+the shift constraints now cut hold from the registers and the partitions into
+the scan flops' D pins and into the partitions' functional inputs
+(``constraints/ibar_icf.shift.sdc``, specification, Timing exceptions).
+
+``signoff run --early`` on this run's tree database (4_1_cts.odb, scan flops
+stitched), -j 4, signoff 1.6d::
+
+  PASS  sdc          31 of 31
+  PASS  exceptions   3 of 3 (the D-pin exception needs the project's proof: scan_enable_check)
+  FAIL  constrained  24 of 26
+        crossings/func and crossings/capture: clk to apb_clk: no bound on the paths to
+        u_apb_regs/g_status[16].u_status_sync/q$_SDFF_PN0_/SI
+
+A first version that also cut hold to the functional outputs failed the
+port rule (every port timed for setup keeps its hold check) and was dropped;
+one that cut hold from the ports into the D pins failed it on 556 ports and now
+starts from the registers and the partitions' clock pins only. The crossing
+failure is in the functional and capture constraints, not the shift ones: a
+scan hop from a core register into an APB synchronizer's SI, which the early
+run on the synthesized netlist (no scan chains) cannot see; it is open. The
+same early run on top-route-14's synthesized netlist, as the CI runs it,
+passes sdc, exceptions and constrained.
