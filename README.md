@@ -138,9 +138,18 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   delayed its shift clock; with that delay on the functional input of its
   multiplexer it is -139 to +35 ps for three partitions (u_partition0's
   multiplexer was found through the tree's buffers only after that run). The
-  worst left in the session are the channel registers' D pins from the
-  partitions' outputs (-270 ps) and the APB read data outputs (-179 ps), which
-  shift does not use: constraints for them are to be decided with their proof.
+  worst left in the session were the APB read data outputs (-178 ps) and
+  u_partition1's scan inputs (-62.5 ps). The session sees only the shift
+  mode, and its buffers on the scan flops' D pins took group 3's survivor
+  heads to -341.3 ps of functional setup, so the shift constraints now cut
+  hold into those D pins from the registers and the partitions, where every
+  scan flop takes SI (specification, Timing exceptions); the session has not
+  run with them yet.
+- Constraints on a stitched database. Sign-off's early run on top-route-15's
+  tree passes sdc and exceptions, but constrained finds a scan hop from a core
+  register into an APB synchronizer's SI that is an unbounded clk to apb_clk
+  crossing in func and capture. The CI's early run, on the synthesized netlist
+  without chains, cannot see it.
 - `make top-eco`. When detailed route stops on a pin without an access point
   (DRT-1231), the stage now reads the pins from its log and routes their nets
   again. On the routed partition (run eco-test-2) the second attempt got past
