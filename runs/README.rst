@@ -473,11 +473,11 @@ Flow runs
      - against top-signoff-3: setup -357 to -184 ps, shift setup -1,695 to -70 ps, IR 7.16% to 2.41%
    * - top-route-15
      - ibar_icf
-     - top-route-14's placement: tree with the corrected clock balance (gates locked, register-side chains, partition delay on the functional clock), shift hold session, global route
-     - -49.6 after the tree (flow, group 0's registered head)
-     - -2,212 after the tree (flow)
+     - top-route-14's placement: tree with the corrected clock balance (gates locked, register-side chains, partition delay on the functional clock), shift hold session (set aside), global route with repair
+     - -49.6 after the tree, -39.0 after repair at global route (flow, registered survivor heads)
+     - -2,212 after the tree, -1,213 at global route (flow)
      - +4.1 after the tree (flow)
-     - see the record
+     - none (14 of 20 extra passes)
      - not routed
      - 1,725 clock balance cells
      - the balance reaches every unit; port registers within 18.3 ps; partition scan inputs in shift 138 to 150 ps better

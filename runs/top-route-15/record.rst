@@ -119,3 +119,20 @@ scan hop from a core register into an APB synchronizer's SI, which the early
 run on the synthesized netlist (no scan chains) cannot see; it is open. The
 same early run on top-route-14's synthesized netlist, as the CI runs it,
 passes sdc, exceptions and constrained.
+
+Global route
+------------
+
+On the tree database before the shift hold session (the session's result was
+set aside, see above), at 5 threads::
+
+  overflow     none after 14 of 20 extra passes
+  wire length  1,252,359 um; M7 16.6% used
+  repair       setup -73.9 ps at its start, -39.0 ps after 20 bounded passes,
+               178 endpoints, TNS -1.2 ns (group 1's registered head, stored_q[0][8])
+               (top-route-14: -239.6 and -127.4 ps, 512 endpoints)
+
+Setup at global route is within 5% of the period (47 ps) with no overflow, the
+condition for detailed route. Hold repair at global route had not ended when
+the work was landed, and no detailed route of this tree was started, since
+top-route-14's route held the machine's memory.

@@ -23,7 +23,8 @@ gives M7 its tracks back. With the clock balance corrected (the tree builder no
 longer clones the clock multiplexer, no leaf is delayed twice, and a
 partition's delay sits on its functional clock only), setup after the tree is
 -49.6 ps (TNS -2.2 ns) at the registered survivor heads, with the port
-registers within 18.3 ps of one another (run top-route-15). Detailed route of
+registers within 18.3 ps of one another, and -39.0 ps (TNS -1.2 ns) after
+repair at global route, again with no overflow (run top-route-15). Detailed route of
 top-route-14's global route, whose tree still had the faulty balance, was
 running with the stock passes when the work was landed. The top's routing,
 DRC, LVS, hold in shift and timing are open. The RTL was frozen at e9e85cb and
