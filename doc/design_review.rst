@@ -672,15 +672,15 @@ limit). Both fail within a few cycles when the forwarding is taken out.
      - Report the worst paths into ``stored_q``, ``count_q`` and
        ``entry_match_q`` for every group at the next global route.
      - top global route
-     - measured after the tree of run top-route-15, placement parasitics, SS
-       (its global route's repair was not finished when this was written):
+     - measured after the tree of run top-route-15, placement parasitics, SS:
        worst setup into ``stored_q`` -54.5, -38.3, -41.9 and -16.3 ps for
        groups 0 to 3, into ``entry_match_q`` -3.0, -40.3, -29.4 and -5.6 ps,
        into ``count_q`` +325 to +526 ps. Group 0's worst runs from its return
        register in ch01 through 890 ps of data path, 120 ps of it in the wire
        to the band. The shift hold session then made ``stored_q`` of group 3
-       -341.3 ps, which the shift mode's hold exceptions now prevent. Open: the
-       route's figures
+       -341.3 ps, which the shift mode's hold exceptions now prevent. At
+       global route the repair left -39.0 ps at group 1's ``stored_q``
+       (178 endpoints, TNS -1.2 ns). Open: the routed figures
    * - H5
      - Latency, throughput or credits changed.
      - note

@@ -128,8 +128,10 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   exists, and DRC, LVS and the routed timing are open.
 - Top timing. After the corrected clock balance, setup after the tree is
   -49.6 ps (253 endpoints, TNS -2.2 ns) at group 0's registered survivor head
-  (run top-route-15), from a return register in ch01 through 890 ps of data
-  path, 120 ps of it in the wire to the band (review H4). Top-route-14's global
+  and -39.0 ps (178 endpoints, TNS -1.2 ns) after repair at global route
+  (run top-route-15). The tree's worst path runs from a return register in
+  ch01 through 890 ps of data path, 120 ps of it in the wire to the band
+  (review H4). Top-route-14's global
   route read -127.4 ps after repair on its faulty tree. Seventeen leaves stay
   up to 80 ps later than the balance's target, at ch12's west end and in ch01,
   at the end of the tree's longest runs.
