@@ -488,7 +488,7 @@ Flow runs
      - -17,308 (flow, after repair at global route)
      - +5.3 after repair at global route (flow)
      - none (1,023 gcells at pass 5, 416 at pass 10)
-     - detailed route: see the record
+     - 507 router violations after pass 6, not finished
      - 76,163 instances at the floorplan
      - the router's halving of M7 over the partitions caused the overflow; the tree builder's clones and a double delay in the balance found
    * - top-route-13

@@ -128,3 +128,20 @@ Repair after global route, on its parasitics (setup bounded at 20 passes)::
 The stage took 57 minutes at 10 threads. Detailed route then started on this
 database with the stock passes, as the routing measurement of the new global
 route; its timing is that of the faulty balance above.
+
+Detailed route
+--------------
+
+Stock passes at 10 threads on the global route above (no overflow), started
+at 12:27; peak memory about 25 GB. Violations after each pass, against
+top-route-13's route, whose global route let 151 overflowing gcells through::
+
+  pass          0       1       2       3      4    5    6
+  top-route-14  49,367  14,012  12,712  2,234  914  665  507
+  top-route-13  42,835  10,360   8,926  1,040  613  397  349
+
+Passes 0 to 3 took about 39, 42, 31 and 17 minutes, the later ones about 4.
+The route stands higher than top-route-13's at each pass, on a design with
+6,500 more cells and 1,263,365 um of global wire against 1,167,685 um; where its
+violations lie was not read. It had not ended when the work was landed, so no
+layout, GDS or sign-off of this run exists.

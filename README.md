@@ -51,7 +51,7 @@ flow's, so they are not sign-off figures.
 | top sign-off, three modes | SIGNOFF PASS | not passed. Measuring route of top-route-12, sign-off without DRC, LVS and the function checks (clocks, sdc, constrained and exceptions stopped unfinished): lock, placement, size, structure, grid, macros, power, parasitics and corners pass; electrical, slack, IR and routing open | top-signoff-4 at 797c668; top-signoff-3 |
 | top setup, SS / TT / FF | no negative slack | func -184 ps at SS, 541 endpoints, TNS -18.6 ns (worst a scan input into an APB synchronizer; the design's own worst classes in top-route-12's record); shift -70 ps at SS; capture -458 ps at SS on the reset path (func -357 ps on top-signoff-3) | top-signoff-4 |
 | top hold, SS / TT / FF | no negative slack | func met / -15 / -45 ps, at u_partition0's outputs into its ch01 registers; shift -247 / -165 / -129 ps on scan_in into u_partition2; capture -83 ps at SS on apb_rst_n | top-signoff-4 |
-| top routing | no overflow, no violation | global route: no overflow after 15 extra passes (was 151 overflowing gcells on top-route-13, 61 on top-route-12), with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: see top-route-14's record (not finished when the work was landed; 39 violations after 16 passes on top-route-13) | top-route-14 at 31f0019; top-route-13 at cb55bfc
+| top routing | no overflow, no violation | global route: no overflow after 15 extra passes (was 151 overflowing gcells on top-route-13, 61 on top-route-12), with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 507 violations after pass 6, not finished when the work was landed (top-route-13: 349 after pass 6, 39 after pass 16) | top-route-14 at 31f0019; top-route-13 at cb55bfc
 | top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the corrected clock balance, placement parasitics: port registers 992.6 to 1,011.0 ps (18.3 ps spread), ungated registers 95.5 ps, gated 101.5 ps, banks 11.4 ps, partition clock pins 19.8 ps; 17 units later than the target (ch12 west and ch01 leaves, up to 80 ps); sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-15 at a9818c9; top-signoff-3 |
 | top slew | 320 ps | 540 pins over at SS (232 at TT), worst 0.82 ns at the upper broadcast copy's inputs in ch12 | top-signoff-4 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
@@ -123,9 +123,10 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   M6 (GlobalRouter::adjustTransitionLayers), which left about 4 tracks a gcell
   over u_partition1 for u_partition0's 448 candidate nets, and the flow now
   reads the partitions as core cells while it routes. Detailed route of that
-  global route with the stock passes had not ended when the work was landed
-  (see top-route-14's record for its passes), so no routed layout of this RTL
-  exists, and DRC, LVS and the routed timing are open.
+  global route with the stock passes stood at 507 violations after pass 6
+  (49,367, 14,012, 12,712, 2,234, 914, 665 before; top-route-13's stood at 349
+  there) and had not ended when the work was landed, so no routed layout of
+  this RTL exists, and DRC, LVS and the routed timing are open.
 - Top timing. After the corrected clock balance, setup after the tree is
   -49.6 ps (253 endpoints, TNS -2.2 ns) at group 0's registered survivor head
   and -39.0 ps (178 endpoints, TNS -1.2 ns) after repair at global route
