@@ -145,3 +145,7 @@ The route stands higher than top-route-13's at each pass, on a design with
 6,500 more cells and 1,263,365 um of global wire against 1,167,685 um; where its
 violations lie was not read. It had not ended when the work was landed, so no
 layout, GDS or sign-off of this run exists.
+
+``placement.png``: the legal placement after its repair (partitions grey, banks
+orange, cells blue, hatched the notch and the channels' blockages), drawn by
+``make top-image`` from 3_6_place_repair_timing.odb.
