@@ -28,6 +28,11 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(ICF_MODE_HOLD_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# clock wires on M5, as the tree was built and balanced (pre_cts.tcl); with the
+# platform's default clock wire the tree's long runs read up to 150 ps later at
+# FF and the top's partition inputs missed hold by 157 ps that the tree's own
+# estimate does not see (top-route-15's tree)
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(ICF_MODE_HOLD_SDC)
 set_propagated_clock [all_clocks]

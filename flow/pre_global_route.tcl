@@ -264,7 +264,11 @@ proc ::estimate_parasitics {args} {
 # bounds it as after the clock tree.
 # Hold is repaired apart, with the kit's delay cells freed as after the tree:
 # with BUFx2 alone, 690 buffers in 41 minutes left -71.9 ps at the upper
-# broadcast copy's inputs (RSZ-0064, run top-route-11).
+# broadcast copy's inputs (RSZ-0064, run top-route-11). ICF_HOLD_ITERATIONS
+# bounds the hold passes: on top-route-15's tree the worst hold slack stood at
+# -26.0 ps on one input of the upper broadcast copy from pass 140 to past pass
+# 1,500 while the total fell from -7.5 ns to -0.08 ns; what is left goes to the
+# routed ECO.
 if {[info exists ::env(ICF_SETUP_ITERATIONS)] && [info commands ::icf_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::icf_repair_timing_helper
   proc ::repair_timing_helper {args} {
@@ -279,7 +283,11 @@ if {[info exists ::env(ICF_SETUP_ITERATIONS)] && [info commands ::icf_repair_tim
     if {[info exists ::env(ICF_HOLD_DELAY_CELLS)]} {
       unset_dont_use [get_lib_cells $::env(ICF_HOLD_DELAY_CELLS)]
     }
-    ::icf_repair_timing_helper -hold {*}$args
+    set hold_bound {}
+    if {[info exists ::env(ICF_HOLD_ITERATIONS)]} {
+      set hold_bound [list -max_iterations $::env(ICF_HOLD_ITERATIONS)]
+    }
+    ::icf_repair_timing_helper -hold {*}$hold_bound {*}$args
     if {[info exists ::env(ICF_HOLD_DELAY_CELLS)]} {
       set_dont_use [get_lib_cells $::env(ICF_HOLD_DELAY_CELLS)]
     }

@@ -92,6 +92,8 @@ export HOLD_SLACK_MARGIN = 8
 # size each pass over a thousand endpoints takes minutes
 export TNS_END_PERCENT = 10
 export ICF_SETUP_ITERATIONS = 20
+# hold passes at global route (pre_global_route.tcl)
+export ICF_HOLD_ITERATIONS = 1600
 
 # clock tree: LVT BUFx12 on M5, bank clock pins on the core clock's register
 # tree, and the
