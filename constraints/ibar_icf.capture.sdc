@@ -99,7 +99,15 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # and the hold checks stay. A top chain whose first flop is an APB register read
 # as a core-to-APB crossing with the port's delay counted from clk (-184 ps at SS,
 # run top-signoff-4).
-set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
+
+# A chain may start on an APB register, whose scan input then reads as a crossing
+# from clk, the scan ports' clock here, to apb_clk: the early sign-off run on the
+# stitched tree of top-route-15 found chain 6 starting on an APB status
+# synchronizer. With scan_en at 0 nothing crosses there, and the path keeps the
+# crossings' bound of one core period with no hold check (the clk to apb_clk
+# hold cut above).
+set_max_delay 941.18 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_clk]
 
 # apb port
 set outside [at_mean_arrival apb_clk]

@@ -819,7 +819,9 @@ constraints have none besides case analysis.
        4.5 ns outside. Timed as an input with the candidate port's 376 ps,
        ``rst_n`` missed setup by 458 ps at SS across the top's reset tree (run
        top-signoff-4).
-   * - ``set_false_path -setup`` from ``scan_in*``
+   * - ``set_false_path -setup`` from ``scan_in*`` to ``clk``'s registers,
+       and ``set_max_delay 941.18 -ignore_clock_latency`` from ``scan_in*`` to
+       ``apb_clk``'s
      - func, capture
      - ``scan_en`` is held at 0, so every scan flop takes its D input and
        nothing that enters at ``scan_in`` is captured. ``scan_enable_check``
@@ -828,7 +830,9 @@ constraints have none besides case analysis.
        an even number of inverters only. Hold from ``scan_in`` stays checked.
        A top chain that starts at an APB register read as a core-to-APB
        crossing with the port's delay counted from ``clk`` (-184 ps at SS, run
-       top-signoff-4).
+       top-signoff-4); such a path keeps the crossings' bound of one core
+       period, since a crossing with no bound fails sign-off (chain 6 starts on
+       an APB status synchronizer, run top-early-stitched-1).
    * - ``set_false_path -setup`` and ``-hold`` to the partitions' functional
        input pins
      - shift

@@ -451,6 +451,26 @@ Flow runs
      - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
      -
      - the retry works; routing 1,697 neighbour nets again costs most of a full route
+   * - top-early-stitched-1
+     - ibar_icf
+     - sign-off's early run on top-route-15's stitched tree with the scan inputs bounded to apb_clk
+     -
+     -
+     -
+     -
+     -
+     -
+     - constrained 26 of 26 (the chain that starts on an APB synchronizer keeps a bound); sdc and exceptions pass
+   * - ir-retry-2
+     - icf_partition
+     - sign-off power and IR only, on part-rebuild-1's routed partition, the IR tool item a third time
+     -
+     -
+     -
+     -
+     -
+     - 28.48 mW, as in ir-retry-1
+     - unchanged: the top's IR item stays a tool item
    * - ir-retry-1
      - icf_partition
      - sign-off power and IR only, on part-rebuild-1's routed partition, to try the IR tool item again

@@ -149,11 +149,11 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   hold into those D pins from the registers and the partitions, where every
   scan flop takes SI (specification, Timing exceptions); the session has not
   run with them yet.
-- Constraints on a stitched database. Sign-off's early run on top-route-15's
-  tree passes sdc and exceptions, but constrained finds a scan hop from a core
-  register into an APB synchronizer's SI that is an unbounded clk to apb_clk
-  crossing in func and capture. The CI's early run, on the synthesized netlist
-  without chains, cannot see it.
+- Constraints on a stitched database: closed. Sign-off's early run on
+  top-route-15's tree found chain 6 starting on an APB synchronizer, a scan
+  input path from clk to apb_clk with no bound in func and capture; the scan
+  inputs now keep one core period to apb_clk's registers, and the same run
+  passes constrained, sdc and exceptions (run top-early-stitched-1).
 - `make top-eco`. When detailed route stops on a pin without an access point
   (DRT-1231), the stage now reads the pins from its log and routes their nets
   again. On the routed partition (run eco-test-2) the second attempt got past
@@ -165,7 +165,8 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   1.6d: the partition's IR input still adds the listed SRAM power to the
   Liberty power (4.99 mW for each data SRAM, run part-rebuild-1), and again
   on the partition's routed layout with `--only power,ir`, where its SRAMs
-  count 18.36 mW of its 28.48 mW (IR 0.35%, passing, run ir-retry-1).
+  count 18.36 mW of its 28.48 mW (IR 0.35%, passing, run ir-retry-1); the
+  same again with the same signoff 1.6d (28.48 mW, run ir-retry-2).
 - Not run since top-route-8's routed layout: flat timing, the workload IR sum, the scan
   shift, BIST and four-state netlist simulations, the targets report, and the
   hand-off files. The release waits for a closed route.
