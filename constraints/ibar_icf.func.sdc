@@ -96,10 +96,34 @@ set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
 # A chain may start on an APB register, whose scan input then reads as a crossing
 # from clk, the scan ports' clock here, to apb_clk: the early sign-off run on the
 # stitched tree of top-route-15 found chain 6 starting on an APB status
-# synchronizer. With scan_en at 0 nothing crosses there, and the path keeps the
-# crossings' bound of one core period with no hold check (the clk to apb_clk
-# hold cut above).
-set_max_delay 941.18 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_clk]
+# synchronizer. With scan_en at 0 nothing crosses there, and such a path keeps
+# the crossings' bound of one core period with no hold check (the clk to apb_clk
+# hold cut above). The chain starts are found on the netlist: an apb_clk
+# register whose SI is driven by a scan_in port, through buffers only. The
+# synthesized netlist has no scan flop, and a stitch may start no chain there,
+# so the bound is set only where such a start exists.
+set apb_chain_starts {}
+foreach scan_pin [get_pins -quiet -of_objects [all_registers -clock apb_clk] -filter "name == SI"] {
+  set net [get_nets -quiet -of_objects $scan_pin]
+  while {[llength $net] == 1} {
+    if {[llength [get_ports -quiet -of_objects $net -filter "name =~ scan_in*"]] > 0} {
+      lappend apb_chain_starts $scan_pin
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/A]]
+  }
+}
+if {[llength $apb_chain_starts] > 0} {
+  set_max_delay 941.18 -ignore_clock_latency -from [get_ports scan_in*] -to $apb_chain_starts
+}
 
 # apb port
 set outside [at_mean_arrival apb_clk]

@@ -821,7 +821,8 @@ constraints have none besides case analysis.
        top-signoff-4).
    * - ``set_false_path -setup`` from ``scan_in*`` to ``clk``'s registers,
        and ``set_max_delay 941.18 -ignore_clock_latency`` from ``scan_in*`` to
-       ``apb_clk``'s
+       each ``apb_clk`` register that starts a chain (found on the netlist;
+       none before scan insertion)
      - func, capture
      - ``scan_en`` is held at 0, so every scan flop takes its D input and
        nothing that enters at ``scan_in`` is captured. ``scan_enable_check``
