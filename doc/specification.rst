@@ -867,9 +867,13 @@ and leaves ``test_mode`` and ``scan_en`` free, holding the clock multiplexers on
 only the flow reads: no path from ``scan_en`` and ``test_mode``, which are static
 in every mode and are left to the electrical repair, and no path from the resets
 to the outputs, which exists only through the test bypass. Hold in shift is
-repaired in a session of its own with the shift mode's constraints
-(``flow/mode_hold.tcl``), since the flow's constraint times a scan hop between an
-APB and a core register as a crossing without a hold check. That session sees
+repaired in sessions of their own with the shift mode's constraints
+(``flow/mode_hold.tcl``), one corner a session, since the flow's constraint times
+a scan hop between an APB and a core register as a crossing without a hold
+check. With both corners loaded, OpenSTA mixes the corners in the latency of the
+shift phases, which are generated clocks: on top-route-16's tree it read the APB
+read data outputs 180 ps short of hold at FF, where the fast corner alone reads
+them met. That session sees
 only the shift mode, so a repair there must not touch a functional path: hence
 the shift mode's hold exceptions to the scan flops' ``D`` pins above.
 

@@ -172,17 +172,21 @@ top-place: top-synth
 # The top's clock tree and routing are built against the partition's final
 # views, since the tree allows for the latency that they give.
 # After the tree, hold is repaired once more with the shift mode's constraints
-# in a session of its own (flow/mode_hold.tcl), before global route.
+# in sessions of their own, one corner each (flow/mode_hold.tcl), before global
+# route.
 top-final: top-place part-final-views
 	$(call restart,$(TOP_RESULTS),4_1_cts,$(CTS_INPUTS) $(ICF_ROOT)/flow/ibar_icf/flow.sdc $(PART_VIEWS)/icf_partition_slow.lib $(PART_VIEWS)/icf_partition_fast.lib,$(CTS_ON))
 	$(ORFS_TOP) cts
 	if [ ! -f $(TOP_RESULTS)/4_cts.shift_hold ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_RESULTS)/4_cts.shift_hold ]; then \
 	  $(ORFS_TOP) vars && \
-	  ICF_MODE_HOLD_ODB=$(TOP_RESULTS)/4_cts.odb ICF_MODE_HOLD_SDC=$(ICF_ROOT)/constraints/ibar_icf.shift.sdc \
-	  ICF_MODE_HOLD_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/base/vars.tcl \
-	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/mode_hold.tcl \
-	    > $(TOP_WORK)/logs/asap7/ibar_icf/base/4_2_shift_hold.log 2>&1 && \
-	  touch $(TOP_RESULTS)/4_cts.shift_hold || { tail -20 $(TOP_WORK)/logs/asap7/ibar_icf/base/4_2_shift_hold.log; exit 1; }; \
+	  for corner in fast slow; do \
+	    ICF_MODE_HOLD_ODB=$(TOP_RESULTS)/4_cts.odb ICF_MODE_HOLD_SDC=$(ICF_ROOT)/constraints/ibar_icf.shift.sdc \
+	    ICF_MODE_HOLD_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/base/vars.tcl ICF_MODE_HOLD_CORNER=$$corner \
+	    openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/mode_hold.tcl \
+	      > $(TOP_WORK)/logs/asap7/ibar_icf/base/4_2_shift_hold_$$corner.log 2>&1 || \
+	    { tail -20 $(TOP_WORK)/logs/asap7/ibar_icf/base/4_2_shift_hold_$$corner.log; exit 1; }; \
+	  done && \
+	  touch $(TOP_RESULTS)/4_cts.shift_hold; \
 	fi
 	$(ORFS_TOP) finish
 

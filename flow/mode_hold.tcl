@@ -12,7 +12,7 @@
 # these missed hold in shift by up to 247 ps at SS (run top-signoff-4).
 #
 # Environment: ICF_MODE_HOLD_VARS (the level's vars.tcl), ICF_MODE_HOLD_ODB (read and
-# written again), ICF_MODE_HOLD_SDC, ICF_HOLD_DELAY_CELLS (freed for the
+# written again), ICF_MODE_HOLD_SDC, ICF_MODE_HOLD_CORNER (slow or fast), ICF_HOLD_DELAY_CELLS (freed for the
 # repair), HOLD_SLACK_MARGIN (ps), ICF_MODE_HOLD_PARASITICS (placement or
 # global_routing; default placement).
 
@@ -21,11 +21,15 @@ source $::env(ICF_MODE_HOLD_VARS)
 # The kit's clock gates pass no edge in OpenSTA while SE is held at 1, as in
 # shift, so their Liberty is read with those conditions freed (read_liberty_icg).
 source $::env(ICF_ROOT)/flow/read_liberty_icg.tcl
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  read_liberty_icg [file join [file dirname $::env(ICF_MODE_HOLD_ODB)] liberty_$corner] \
-    $::env([string toupper $corner]_LIB_FILES) $corner
-}
+# One corner a session (ICF_MODE_HOLD_CORNER), as sign-off reads them: with the
+# slow and fast corners loaded together, OpenSTA mixes the corners in the
+# latency of the shift phases, which are generated clocks, and on top-route-16's
+# tree it read the APB read data outputs 180 ps short of hold in shift at FF
+# where the fast corner alone reads every shift_clk0 endpoint met (+8.1 ps) and
+# the partitions' scan inputs at +13.2 ps or more.
+set corner $::env(ICF_MODE_HOLD_CORNER)
+read_liberty_icg [file join [file dirname $::env(ICF_MODE_HOLD_ODB)] liberty_$corner] \
+  $::env([string toupper $corner]_LIB_FILES)
 read_db $::env(ICF_MODE_HOLD_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 # clock wires on M5, as the tree was built and balanced (pre_cts.tcl); with the
@@ -49,7 +53,7 @@ proc icf_mode_parasitics {parasitics} {
 }
 icf_mode_parasitics $parasitics
 
-utl::info FLW 980 "mode hold: [file tail $::env(ICF_MODE_HOLD_SDC)] on [file tail $::env(ICF_MODE_HOLD_ODB)]"
+utl::info FLW 980 "mode hold: [file tail $::env(ICF_MODE_HOLD_SDC)] on [file tail $::env(ICF_MODE_HOLD_ODB)] at $corner"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
