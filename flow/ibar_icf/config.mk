@@ -58,10 +58,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 # io placement repeats the floorplan's pin placement under the same constraints,
-# away from the notch's edges
+# away from the notch's edges (x > 129.06 on the top edge, y > 222.48 on the
+# right edge, as flow/ibar_icf/outline.tcl excludes them)
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-export PLACE_PINS_ARGS = -min_distance 0.096 -exclude top:131.22-262.44 -exclude right:218.97-437.94
+export PLACE_PINS_ARGS = -min_distance 0.096 -exclude top:129.06-258.12 -exclude right:222.48-444.96
 # the floorplan step removes the synthesis buffers rather than repairing timing,
 # which at this size takes longer than the placement
 export REMOVE_ABC_BUFFERS = 1
