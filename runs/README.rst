@@ -451,6 +451,16 @@ Flow runs
      - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
      -
      - the retry works; routing 1,697 neighbour nets again costs most of a full route
+   * - top-route-16
+     - ibar_icf
+     - top-route-14's placement: tree with the committed flow (10 threads), shift hold session; global route cut off when the machine was replaced
+     - -49.6 after the tree (flow)
+     - -2,200 after the tree (flow)
+     - +4.1 after the tree (flow)
+     - not reached
+     - not routed
+     - 1,725 clock balance cells
+     - the shift hold session loads one corner at a time; partition scan inputs meet hold in shift on the tree at FF and SS
    * - top-early-stitched-1
      - ibar_icf
      - sign-off's early run on top-route-15's stitched tree with the scan inputs bounded to apb_clk
