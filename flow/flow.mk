@@ -174,7 +174,10 @@ top-place: top-synth
 # After the tree, hold is repaired once more with the shift mode's constraints
 # in sessions of their own, one corner each (flow/mode_hold.tcl), before global
 # route.
-top-final: top-place part-final-views
+# Each stage can be taken alone: top-cts (tree and shift hold sessions), top-grt
+# (global route with its repair), top-final (detailed route, fill and GDS).
+.PHONY: top-cts top-grt
+top-cts: top-place part-final-views
 	$(call restart,$(TOP_RESULTS),4_1_cts,$(CTS_INPUTS) $(ICF_ROOT)/flow/ibar_icf/flow.sdc $(PART_VIEWS)/icf_partition_slow.lib $(PART_VIEWS)/icf_partition_fast.lib,$(CTS_ON))
 	$(ORFS_TOP) cts
 	if [ ! -f $(TOP_RESULTS)/4_cts.shift_hold ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_RESULTS)/4_cts.shift_hold ]; then \
@@ -188,6 +191,11 @@ top-final: top-place part-final-views
 	  done && \
 	  touch $(TOP_RESULTS)/4_cts.shift_hold; \
 	fi
+
+top-grt: top-cts
+	$(ORFS_TOP) grt
+
+top-final: top-grt
 	$(ORFS_TOP) finish
 
 # floorplan and scan targets on each placed level
@@ -226,6 +234,16 @@ part-image:
 
 top-image:
 	$(call layout_image,$(TOP_RESULTS))
+
+# the outline picture of the integration guide, from the top's floorplan
+OUTLINE_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+OUTLINE_TEXT ?= $(TOP_RESULTS)/2_floorplan.outline
+
+.PHONY: outline-image
+outline-image:
+	mkdir -p $(dir $(OUTLINE_TEXT))
+	CHECK_ODB=$(OUTLINE_ODB) OUTLINE_OUT=$(OUTLINE_TEXT) openroad -exit -no_splash -threads 1 $(ICF_ROOT)/flow/dump_outline.tcl
+	$(PYTHON_EXE) $(ICF_ROOT)/flow/outline_picture.py $(OUTLINE_TEXT) $(ICF_ROOT)/doc/integration_outline.png
 
 # the top after global route with its overflowing gcells in red
 # (scripts/congestion_boxes.py reads the router's congestion report)

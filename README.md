@@ -82,7 +82,7 @@ flow's, so they are not sign-off figures.
 | `make part-place`, `make top-place` | the flow through placement, partition then top |
 | `make lanes3` | the bench on a copy of the RTL built with `LANES` = 3 |
 | `make part-gpl`, `make part-check`, `make part-early`, `make top-early` | the CI's flow steps |
-| `make part-final`, `make top-final` | each level through its clock tree, routing, fill and GDS |
+| `make part-final`, `make top-final` | each level through its clock tree, routing, fill and GDS; the top's stages also one at a time: `make top-cts` (tree and the shift hold sessions), `make top-grt` (global route and its repair) |
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
 | `make handoff` | the hand-off files of both levels under build/handoff (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, scan chain order, timing reports) and their manifest, which fails on a missing or empty file |
 | `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
