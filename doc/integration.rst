@@ -162,28 +162,185 @@ fails and exits non-zero.
 Outline and pins
 ----------------
 
-The die is 258.12 x 444.96 um, with the notch at x > 129.06 um and y > 222.48 um,
-an area of 86,140 um2 (three quarters of the rectangle, 114,853 um2). The band
-along the south edge is 67.23 um high. These are the floorplan's figures. The top
-is routed on it only for measurement, with router violations left (run
-top-route-8), so it is not released.
-The block routes M1 to M7 for signals and uses M8 and M9 for power only, so chip
-signals cannot be routed over it.
+The block is an L. Its die is 258.12 x 444.96 um with the northeast quarter
+notched out for the neighbouring unit, and the notch covers x from 129.06 to
+258.12 um and y from 222.48 to 444.96 um. The L has an area of 86,140 um2, three
+quarters of the rectangle's 114,853 um2. The core is inset 0.54 um on every side.
+The notch holds no rows and is blocked on every routing and cut layer. The
+figures in this section come from the floorplan of run top-route-17, the top
+rebuilt from synthesis; top-route-16's floorplan gives the same figures.
+
+The band, the top's main region, runs along the south edge and is 67.23 um high
+(y from 0.54 to 67.77 um). The eight batch banks stand in four facing pairs at its
+bottom, from y = 4.848 to 32.848 um. A halo of 2.97 um separates the band from the
+partitions, which are 116.64 um square and placed in R0 with their pin edges
+facing south.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 35 35
 
-   * - Edge
-     - Ports
-   * - west, along the band
-     - ``cand_*``, ``clk``, ``rst_n``
-   * - south
-     - ``batch_*``
-   * - horizontal inner edge of the notch
-     - ``l1_*``
-   * - north, over the east channel (x from 117.8 to 128.5 um)
-     - ``apb_*``, ``scan_*``, ``test_mode``
+   * - Instance
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_partition0``
+     - (0.576, 327.780)
+     - (117.216, 444.420)
+   * - ``u_partition1``
+     - (0.576, 199.260)
+     - (117.216, 315.900)
+   * - ``u_partition2``
+     - (0.576, 70.740)
+     - (117.216, 187.380)
+   * - ``u_partition3``
+     - (129.024, 70.740)
+     - (245.664, 187.380)
+
+The channels ch01 (y from 315.90 to 327.78 um) and ch12 (y from 187.38 to
+199.26 um) are 11.88 um high and separate ``u_partition0`` from ``u_partition1``
+and ``u_partition1`` from ``u_partition2``. The east channel runs from the top of
+the band's halo (y = 70.74 um) to the north edge, at x from 117.216 to 129.024 um
+beside ``u_partition3`` and to 129.06 um beside the notch. The region under the notch
+lies between ``u_partition3`` and the notch (y from 187.38 to 222.48 um), and a
+strip 11.916 um wide separates ``u_partition3`` from the east edge of the core.
+The block uses M1 to M7 for its cells and signals and M8 and M9 for its power grid
+only, so chip signals cannot be routed over it.
+
+.. image:: integration_outline.png
+   :alt: The L outline with the band, the four partitions, the channels, the
+         notch and a coloured bar for each pin group on its edge
+
+``flow/dump_outline.tcl`` lists the outline, the macros and the pins of a
+floorplan, and ``flow/outline_picture.py`` draws the picture from that list.
+``make outline-image`` runs both on the top's floorplan in ``build/``, or on the
+database that ``OUTLINE_ODB`` names.
+
+Every port has one pin. The floorplan places the ``l1_*`` pins itself on the
+notch's horizontal edge (y = 222.48 um), in the dictionary order of their names
+with bit 0 first and about 1.12 um apart, and placement keeps them there. Every
+other group is constrained to a region, inside which the pin placer chooses the
+positions:
+
+- ``cand_*``, ``clk`` and ``rst_n`` on the west edge at y from 34.44 to
+  67.23 um, above the banks and their keep-out
+- ``batch_*`` on the south edge at x from 20.00 to 238.12 um
+- ``apb_*``, ``scan_*`` and ``test_mode`` on the north edge at x from 117.78 to
+  128.46 um, over the east channel
+
+The pin step at the start of placement places these groups again in the same
+regions, so their final positions differ from the floorplan's (in runs
+top-route-16 and top-route-17, 289 of the 924 pins moved, all on the north and
+south edges). The hand-off abstract gives the final positions. The east edge
+and the notch's vertical edge have no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 20 20 18
+
+   * - Ports (pins)
+     - Edge
+     - From (um)
+     - To (um)
+     - Layers (pins)
+   * - ``cand_*`` (457)
+     - west
+     - y = 41.664
+     - y = 67.176
+     - M4 (257), M6 (200)
+   * - ``clk``
+     - west
+     - y = 45.264
+     - y = 45.288
+     - M4
+   * - ``rst_n``
+     - west
+     - y = 43.536
+     - y = 43.560
+     - M4
+   * - ``batch_*`` (299)
+     - south
+     - x = 116.016
+     - x = 135.520
+     - M5 (198), M7 (101)
+   * - ``l1_fill_credit``
+     - notch
+     - x = 131.616
+     - x = 131.640
+     - M5
+   * - ``l1_fill_data`` (64)
+     - notch
+     - x = 132.720
+     - x = 203.112
+     - M5
+   * - ``l1_fill_line`` (22)
+     - notch
+     - x = 204.192
+     - x = 227.688
+     - M5
+   * - ``l1_fill_valid``
+     - notch
+     - x = 228.768
+     - x = 228.792
+     - M5
+   * - ``l1_req_credit``
+     - notch
+     - x = 229.872
+     - x = 229.896
+     - M5
+   * - ``l1_req_line`` (22)
+     - notch
+     - x = 230.976
+     - x = 254.472
+     - M5
+   * - ``l1_req_valid``
+     - notch
+     - x = 255.552
+     - x = 255.576
+     - M5
+   * - ``apb_*`` other than ``apb_clk`` and ``apb_rst_n`` (81)
+     - north
+     - x = 117.936
+     - x = 128.328
+     - M5
+   * - ``apb_clk``
+     - north
+     - x = 119.856
+     - x = 119.880
+     - M5
+   * - ``apb_rst_n``
+     - north
+     - x = 128.400
+     - x = 128.424
+     - M5
+   * - ``scan_in`` (40)
+     - north
+     - x = 117.840
+     - x = 127.848
+     - M5 (26), M7 (14)
+   * - ``scan_out`` (40)
+     - north
+     - x = 122.432
+     - x = 128.352
+     - M7
+   * - ``scan_en``
+     - north
+     - x = 120.720
+     - x = 120.744
+     - M5
+   * - ``scan_clk``
+     - north
+     - x = 122.160
+     - x = 122.184
+     - M5
+   * - ``test_mode``
+     - north
+     - x = 125.376
+     - x = 125.408
+     - M7
+
+The figures span the pin shapes along the edge. Pins on M4 and M5 are 0.024 um
+wide and 0.084 um deep (0.096 um for the ``l1_*`` pins), and pins on M6 and M7
+are 0.032 um wide and 0.069 um deep.
 
 Batch port
 ----------
