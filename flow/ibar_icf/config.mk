@@ -76,6 +76,10 @@ export POST_GLOBAL_PLACE_TCL = $(ICF_ROOT)/flow/post_global_place.tcl
 export ICF_FENCES_TCL = $(ICF_ROOT)/flow/ibar_icf/fences.tcl
 export POST_RESIZE_TCL = $(ICF_ROOT)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(ICF_ROOT)/flow/connect_supplies.tcl
+# a legalisation that fails on a cell left in the notch, a partition or a bank is
+# run again once with that cell moved to the obstruction's edge
+export PRE_DETAIL_PLACE_TCL = $(ICF_ROOT)/flow/ibar_icf/evict_obstructed.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ICF_ROOT)/flow/ibar_icf/evict_obstructed.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ICF_ROOT)/flow/post_repair.tcl
 export SCAN_CHAINS = 8
 export SCAN_FIRST = 32
