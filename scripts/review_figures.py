@@ -19,7 +19,10 @@ window less those under power straps. It is the global router's plan, not the
 detailed route. Densities count standard cells (taps and fill left out) by
 their centres. This is a report; it passes or fails nothing.
 
-Usage: review_figures.py STAGE_DUMP [GLOBAL_PLACEMENT_DUMP]
+Usage: review_figures.py [--no-guides] STAGE_DUMP [GLOBAL_PLACEMENT_DUMP]
+
+--no-guides is for a stage before global route: track use is then not
+measured, and the report says so. Without it, a dump with no guides fails.
 """
 import collections
 import math
@@ -92,10 +95,13 @@ def free_row_area(d, box, minus):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    args = sys.argv[1:]
+    no_guides = "--no-guides" in args
+    args = [a for a in args if a != "--no-guides"]
+    if len(args) not in (1, 2):
         raise SystemExit(__doc__)
-    d = read_dump(sys.argv[1])
-    gp = read_dump(sys.argv[2]) if len(sys.argv) == 3 else None
+    d = read_dump(args[0])
+    gp = read_dump(args[1]) if len(args) == 2 else None
     inst = d["inst"]
     part = {n: v[3] for n, v in inst.items() if v[0] == "partition"}
     if sorted(part) != ["u_partition0", "u_partition1", "u_partition2", "u_partition3"]:
@@ -160,6 +166,9 @@ def main():
               f"{len(out)} cells, {a_out:.0f} um2 on {rows_out:.0f} um2 ({100 * a_out / rows_out if rows_out else float('nan'):.1f}%)")
 
     # guides
+    if no_guides:
+        print("D14/D16/E7 track use: not measured (a stage before global route)")
+        return
     if d["guides"] == 0:
         raise SystemExit("review_figures: no routing guides in the stage's database (not globally routed)")
     sizes = collections.Counter(round(min(g[2][2] - g[2][0], g[2][3] - g[2][1]), 3) for g in d["guide"])

@@ -92,7 +92,7 @@ proc icf_evict_obstructed {} {
     }
   }
   set unit [[$block getTech] getDbUnitsPerMicron]
-  utl::info FLW 940 [format "obstructed cells: %d moved beside their obstruction, farthest %.1f um" \
+  utl::info FLW 990 [format "obstructed cells: %d moved beside their obstruction, farthest %.1f um" \
     $moved [expr {$farthest / double($unit)}]]
 }
 
@@ -102,7 +102,7 @@ if {[info commands ::icf_detailed_placement_stock] eq ""} {
     if {![catch {::icf_detailed_placement_stock {*}$args} message]} {
       return
     }
-    utl::warn FLW 941 "detailed placement failed ($message); moving the cells left in obstructions and legalising again"
+    utl::warn FLW 991 "detailed placement failed ($message); moving the cells left in obstructions and legalising again"
     icf_evict_obstructed
     ::icf_detailed_placement_stock {*}$args
   }
