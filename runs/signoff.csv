@@ -1,21 +1,21 @@
 name,figure,value
-ibar_icf,bench_candidates_per_kcycle,7996
-ibar_icf,bench_hit_latency_cycles,10
-ibar_icf,cell_area_um2,11393.01612
-ibar_icf,core_area_um2,114094.9152
-ibar_icf,die_area_um2,114853.0752
+ibar_icf,bench_candidates_per_kcycle,8000
+ibar_icf,bench_hit_latency_cycles,11
+ibar_icf,cell_area_um2,11393
+ibar_icf,core_area_um2,114095
+ibar_icf,die_area_um2,114853
 ibar_icf,excepted_endpoints,236
 ibar_icf,exceptions,16
 ibar_icf,hold_slack_ns,-0.312897
 ibar_icf,max_delays_ns,0.94118
 ibar_icf,period_ns,0.94118
-ibar_icf,power_mw,215.62033411123082
-ibar_icf,setup_slack_ns,-1.695027
+ibar_icf,power_mw,215.62
+ibar_icf,setup_slack_ns,-1.69503
 ibar_icf,synth_cells,68617
 ibar_icf,timed_endpoints,83898
-ibar_icf,wire_length_um,1138869.251
+ibar_icf,wire_length_um,1.13887e+06
 icf_partition,bench_candidates_per_kcycle,8000
-icf_partition,bench_hit_latency_cycles,10
+icf_partition,bench_hit_latency_cycles,11
 icf_partition,cell_area_um2,5039.04
 icf_partition,core_area_um2,13354.1
 icf_partition,die_area_um2,13604.9
