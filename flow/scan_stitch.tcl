@@ -94,6 +94,36 @@ proc order_by_clock {strip outward inward} {
   return $order
 }
 
+# The clock multiplexer that clocks a flop: its CLK net is traced back through
+# the tree's buffers, inverters, delay cells and clock gates.
+proc clock_mux_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 200 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match u_clock_mux_* [$driver getName]]} {
+      return [lindex [split [$driver getName] /] 0]
+    }
+    set next "NULL"
+    foreach name {A CLK} {
+      set input [$driver findITerm $name]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -154,6 +184,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr index
     }
     set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
+  }
+
+  # A chain starts on a flop of the core clock. Its first flop takes scan_in,
+  # whose input delay in the functional modes is referenced to the core clock's
+  # tree, so a first flop on apb_clk would make the port a crossing into the APB
+  # domain whose bound counts the tree's whole latency: -541 ps after the tree
+  # of run top-route-17, on u_apb_regs/g_status[12].u_status_sync/q. The first
+  # flop of another clock moves to the front instead, and the APB flop's scan
+  # input then comes from a register, as every other crossing does.
+  if {[clock_mux_of [lindex $order 0 2]] eq "u_clock_mux_apb"} {
+    set index 0
+    foreach entry $order {
+      if {[clock_mux_of [lindex $entry 2]] ne "u_clock_mux_apb"} {
+        break
+      }
+      incr index
+    }
+    if {$index < [llength $order]} {
+      utl::info FLW 903 "scan: chain $chain would start on [[lindex $order 0 2] getName] (apb_clk); [[lindex $order $index 2] getName] starts it"
+      set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+    }
   }
 
   set previous [port_input_net $block "scan_in\[$bit\]"]
