@@ -451,6 +451,16 @@ Flow runs
      - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
      -
      - the retry works; routing 1,697 neighbour nets again costs most of a full route
+   * - part-rebuild-2
+     - icf_partition
+     - rebuilt from an empty build folder on a new machine: synthesis to route, ECO, final views, whole sign-off (twice: bench figures renewed after the first)
+     - +10.4 (sign-off)
+     - 0
+     - +3.2 at FF (sign-off)
+     - none
+     - 0 router violations after 8 passes; DRC and LVS pass
+     - 28.48 mW; IR 0.35%
+     - SIGNOFF PASS, 28 checks; the route repeats part-rebuild-1 pass for pass; the IR tool item is unchanged
    * - top-route-16
      - ibar_icf
      - top-route-14's placement: tree with the committed flow (10 threads), shift hold session; global route cut off when the machine was replaced
