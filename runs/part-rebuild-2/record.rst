@@ -36,3 +36,22 @@ IR tool item, tried a fourth time
 Power is 28.479 mW again, as in runs ir-retry-1 and ir-retry-2, so sign-off
 still adds the listed SRAM power to the Liberty power; IR drop passes at 0.35%
 (2.42 mV). The top's IR item stays a tool item.
+
+Hand-off files of the partition
+-------------------------------
+
+``make -o part-final-views part-handoff HANDOFF_RUN=part-rebuild-2`` (80 s)
+wrote the partition's GDS, LEF, netlist, Liberty and SPEF at three corners,
+the SDC of each mode, the scan chain order (8 chains, 6,117 flops, 764 or 765
+each) and the timing reports, whose summary lines are::
+
+  TIMING icf_partition func slow     setup_wns 10.4   hold_wns 21.5
+  TIMING icf_partition func fast     setup_wns 207.1  hold_wns 4.9
+  TIMING icf_partition shift slow    setup_wns 1320.3 hold_wns 21.5
+  TIMING icf_partition shift fast    setup_wns 1449.4 hold_wns 3.2
+  TIMING icf_partition capture slow  setup_wns 10.4   hold_wns 21.5
+  TIMING icf_partition capture fast  setup_wns 208.5  hold_wns 3.2
+
+The manifest (``make handoff-manifest``) then fails, as it must with no routed
+top: ``MANIFEST FAIL: 19 of the hand-off files missing or wrong, no manifest
+written``, each of the top's files named as missing.
