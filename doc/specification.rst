@@ -684,7 +684,13 @@ them on a tree of their own, and each macro then gets a buffer beside the leaf
 buffer of its nearest register, fed from that buffer's input. The scan chains
 are stitched again after the tree with the flops of each clock net kept
 together, so that a chain changes leaf only between groups, and hold repair
-follows at the slow and fast corners.
+follows at the slow and fast corners. No chain starts on an ``apb_clk`` flop:
+the first flop of another clock in the chain's order moves to the front. The
+scan inputs' functional input delay counts from a core register's clock pin,
+so a chain that started in the APB domain made the port a crossing whose bound
+also counts the core tree's latency, which no wire can meet (-541 ps after the
+first tree of run top-route-17). At placement of that run three chains would
+have started on APB flops.
 
 At the top the tree builder puts the clock gates on a tree of their own as macro
 sinks. They are clustered at most two to a buffer and 60 um across, which cut
@@ -832,8 +838,12 @@ constraints have none besides case analysis.
        A top chain that starts at an APB register read as a core-to-APB
        crossing with the port's delay counted from ``clk`` (-184 ps at SS, run
        top-signoff-4); such a path keeps the crossings' bound of one core
-       period, since a crossing with no bound fails sign-off (chain 6 starts on
-       an APB status synchronizer, run top-early-stitched-1).
+       period, since a crossing with no bound fails sign-off (chain 6 started on
+       an APB status synchronizer, run top-early-stitched-1). The bound counts
+       the reference pin's clock arrival and cannot be met after the tree
+       (-541 ps, run top-route-17), so the stitch now starts no chain on an
+       APB flop, and the bound applies to no pin; it stays so that a chain that
+       did start there fails sign-off's timing rather than its crossings.
    * - ``set_false_path -setup`` and ``-hold`` to the partitions' functional
        input pins
      - shift
