@@ -451,6 +451,16 @@ Flow runs
      - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
      -
      - the retry works; routing 1,697 neighbour nets again costs most of a full route
+   * - top-route-17
+     - ibar_icf
+     - rebuilt from synthesis on a new machine: placed (first against the early abstract at 7 threads, then the final one at 10), tree, shift hold sessions, global route with repair (no overflow allowed); the first tree found the scan input bound fault
+     - -41.4 after placement repair, -118.0 after the tree, -32.1 after the setup repair at global route, -101.2 after its hold repair (OpenSTA, SS alone)
+     - -8,311 after the tree; -2,470 after the setup repair at global route; -5,554 after its hold repair
+     - +4.9 after the tree; -0.5 after repair at global route (flow)
+     - none
+     - not routed
+     - 3,273 hold buffers after the tree, 829 at global route
+     - legalisation retried with cells out of obstructions; no chain starts on an APB flop; hold repair with both corners loaded costs setup on the candidate inputs
    * - part-rebuild-2
      - icf_partition
      - rebuilt from an empty build folder on a new machine: synthesis to route, ECO, final views, whole sign-off (twice: bench figures renewed after the first)

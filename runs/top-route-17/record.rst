@@ -4,12 +4,16 @@ ibar_icf rebuilt from synthesis on a new machine
 The build folder was empty at the start of this run: the machine had been
 replaced and took every database with it. The top was taken again from
 synthesis with the committed flow (RTL of ccaee06), against the partition's
-early views from its rebuilt tree (run part-rebuild-2), with placement at 7
-threads beside the partition's route. The tree and global route follow
-against the partition's final views.
+early views from its rebuilt tree (run part-rebuild-2), with a first placement
+at 7 threads beside the partition's route. Once the partition's final views
+existed, the flow placed the top again from its floorplan against the final
+abstract, as ``make signoff`` does, at 10 threads; the tree, the shift hold
+sessions and global route followed at 10 threads. A first tree showed a
+constraint fault in the scan inputs (below), and placement, tree and global
+route were run again with the scan stitch corrected.
 
-Placement
----------
+First placement (7 threads, early abstract)
+-------------------------------------------
 
 Synthesis took 4 minutes, global placement 6.5 and the repair after it 2.7.
 Detailed placement stopped on its first attempt::
@@ -54,8 +58,8 @@ After the repair at placement (ideal clocks, SS)::
 
 .. image:: placement.png
 
-Review figures at placement
----------------------------
+Review figures at the first placement
+-------------------------------------
 
 ``scripts/review_figures.py --no-guides`` on the repaired placement, with the
 global placement for the fence members' displacement (the fences are made in
@@ -77,7 +81,7 @@ repair)::
 Densities count standard cells by their centres over the free rows, taps and
 fill left out.
 
-Sign-off's early run on the placed database
+Sign-off's early run on the first placement
 -------------------------------------------
 
 ``signoff run signoff/ibar_icf.toml --early 3_6_place_repair_timing.odb``
@@ -89,3 +93,159 @@ with the partition's early views, -j 4, signoff 1.6d (scan chains stitched)::
   PASS  constrained  26 of 26
   PASS  sdc          31 of 31
   SIGNOFF PARTIAL ibar_icf (not signed off): 5 passed
+
+Sign-off's early run reads ideal clocks, so it does not see the fault of the
+next section.
+
+First tree: a scan input bound that no wire can meet
+----------------------------------------------------
+
+Placement against the final abstract (10 threads) ended at -43.3 ps (14
+endpoints) after its repair, and the tree at -541.2 ps (TNS -4.5 ns)::
+
+  Startpoint: scan_in[37] (input port clocked by clk)
+  Endpoint: u_apb_regs/g_status[12].u_status_sync/q$_SDFF_PN0_ (apb_clk)
+    988.00  clock arrival at the input delay's reference pin (a core register)
+   1088.00  input external delay (+100)
+   1420.40  at SI, after 332 ps of port wire
+    879.25  required: set_max_delay 941.18 -ignore_clock_latency, less setup
+   -541.15  slack
+
+Chain 5 started on an APB status synchronizer. The scan inputs' functional
+input delay counts from a core register's clock pin, and ``-ignore_clock_latency``
+does not take that arrival out, so the bound that the constraints keep on such
+a chain start (commit 3ffc42b) cannot be met once the tree is built; the early
+runs, with ideal clocks, passed it. The flow's setup repair ended with
+this path still the worst. The scan stitch now starts no chain on an apb_clk flop
+(``flow/scan_stitch.tcl``, FLW-0903): at placement three chains would have
+started there (chains 5, 6 and 7), and the next flop of another clock in each
+chain's order starts it. On that first tree global route ended with no
+overflow (1,243,136 um, M7 16.6%) and was stopped in its repair.
+
+Placement, tree and global route with the corrected stitch
+----------------------------------------------------------
+
+Placement (from global placement, 10 threads) ended at -41.4 ps (7 endpoints,
+group 0's survivor return) after its repair; detailed placement passed at the
+first attempt.
+
+.. image:: placement.png
+
+Tree (17 minutes)::
+
+  clock balance: 12,661 registers from 826.3 to 1,072.1 ps, target 998.0 ps
+  clock balance: 1,731 delay cells; registers from 975.8 to 1,072.1 ps;
+                 14 units later than the target (ch01 leaves at 1,045 to
+                 1,050 ps, ch12's west end at 1,062 to 1,072 ps)
+  partitions delayed at u_clock_mux_part<p>/u_mux/B1, all four
+
+.. list-table:: Clock groups after the tree, SS, placement parasitics
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Spread (ps)
+   * - banks
+     - 16
+     - 986.1 to 998.6 (12.6)
+   * - port registers
+     - 856
+     - 983.1 to 1,006.5 (23.4)
+   * - gated registers
+     - 3,209
+     - 975.8 to 1,070.3 (94.5)
+   * - ungated registers
+     - 8,596
+     - 982.8 to 1,072.1 (89.3)
+   * - APB registers
+     - 77
+     - 965.9 to 1,012.1 (46.2)
+
+After the tree's repair (setup bounded at 20 passes, then hold)::
+
+  setup  -121.2 ps after the setup passes, 199 endpoints;
+         -118.0 ps, TNS -8.3 ns after 3,273 hold buffers
+         (top-route-15: -49.6 ps, TNS -2.2 ns)
+  hold   +4.9 ps
+
+The worst path runs from the survivor return register ``return_ray_q[0][21]``
+into group 0's ``stored_q``: the SDFHx1 drives 23 fF at a 300 ps slew (175 ps
+clock to output) and two long wires of 157 and 170 ps follow, 967 ps of data
+path in all (review H4's class). The violating endpoints at SS, placement
+parasitics: ``u_input_stage/part_data`` 103, survivor returns' ``stored_q`` 71,
+``entry_match_q`` 49, others 26.
+
+Shift hold sessions, one corner each::
+
+  fast  -66.2 ps before, 76 cells, +8.04 ps after
+  slow  -86.1 ps before, 19 cells, +9.46 ps after
+
+Global route
+------------
+
+At 10 threads, 30 minutes in all (pin access 187 s, route 247 s)::
+
+  overflow     none (FLW-0945), without -allow_congestion
+  wire length  1,246,833 um; M7 16.6% used, total 29.7%
+  repair       setup -124.5 ps, 428 endpoints, TNS -11.1 ns at its start
+               (u_input_stage/part_data[228]); -32.1 ps, 269 endpoints,
+               TNS -2.5 ns after 20 bounded passes (group 1's entry_match_q)
+               (top-route-15: -73.9 and -39.0 ps)
+  hold         724 endpoints; 829 hold buffers; -0.5 ps left (TNS -0.7 ps)
+               after the bound of 1,600 passes, at u_l1_unit/fill_line_reg[21]
+
+.. image:: global_route.png
+
+An OpenSTA session on the global route's database (slow corner alone, flow
+constraints, global-route parasitics) reads setup -101.2 ps, TNS -5.55 ns
+after the hold repair, against the repair's -32.1 ps before it. The violating
+endpoints: ``u_input_stage/part_data`` 122, survivor returns' ``stored_q`` 102,
+``entry_match_q`` 57, ``u_l1_unit/fill_data_reg`` 13, others 28. The worst::
+
+  cand_data[186] -> u_input_stage/part_data[186]
+    input delay 376 ps from the reference pin's 1,026.8 ps
+    hold25014, hold21961, hold21962 (HB4xp67): 146 + 150 + 121 ps at SS
+    slack -101.2 ps
+
+With the fast corner alone the same path holds +95.5 ps of hold slack
+(reference pin at 534.9 ps, capture clock at 625.8 ps), so at least one of
+its three delay cells is more than hold needs. The flow repairs hold with the
+slow and fast corners loaded together, which the closing notes of signoff 1.6d
+name as a source of hold repair that sign-off, one corner at a time, does not
+ask for. This is the class to take out first: hold repair at the tree and at
+global route one corner a session, as the shift hold session already is.
+
+Review figures at global route
+------------------------------
+
+``scripts/review_figures.py`` on the global route's database
+(``review_global_route.txt``; ``review_placement.txt`` holds the same at
+placement)::
+
+  D11  ch01 fence 393 members, ch12 fence 1,195 (the upper broadcast copy's 896
+       cells among them), no other cells inside either; largest displacement
+       from global placement 2.9 um (ch01) and 2.8 um (ch12);
+       placement check: no violation (FLW-0012)
+  D12  outside the fences: ch01 4.8%, ch12 13.3% after hold repair
+  D15  band 62.9% after the tree and hold repair (below 70%); region under the
+       notch 45.8%; die 114,853 um2, the L 86,140 um2
+  D14  east channel, guide-based track use, worst cut:
+       beside u_partition3 and the notch region: M3 59%, M5 63%, M7 68%
+       beside u_partition0 and u_partition1:     M3 60%, M5 60%, M7 40%
+  D16  M7 over u_partition2: 518 nets on 1,635 tracks (32%) at the worst cut,
+       power straps taken off; E7: over its east 20 um, 24 nets on 278 tracks (9%)
+
+The fence of ch12 held 1,651 members in the first placement (7 threads) and
+1,195 in this one: the first had 456 timing-driven placement buffers on the
+upper copy's outputs at the time the fences were made, this one none.
+
+Decided
+-------
+
+- A legalisation that fails on a cell left in an obstruction runs again with
+  that cell at the obstruction's edge.
+- No scan chain starts on an APB flop.
+- Global route ends with no overflow and setup at -32.1 ps after its setup
+  repair (within 5% of the period), but the hold repair that follows takes it
+  to -101.2 ps on candidate inputs and survivor returns; detailed route waits
+  for hold repair one corner a session.
