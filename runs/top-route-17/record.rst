@@ -236,7 +236,7 @@ placement)::
        power straps taken off; E7: over its east 20 um, 24 nets on 278 tracks (9%)
 
 The fence of ch12 held 1,651 members in the first placement (7 threads) and
-1,195 in this one: the first had 456 timing-driven placement buffers on the
+1,195 in this one: the first had 456 buffers of the placement step (``place*``) on the
 upper copy's outputs at the time the fences were made, this one none.
 
 Decided

@@ -13,23 +13,21 @@ copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM mac
 
 The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
-gives SIGNOFF PASS (run part-eco-3; rebuilt from an empty build folder with the
-same result, run part-rebuild-1). The top `ibar_icf`, rebuilt from synthesis
-with the registered survivor heads of ccaee06, is placed, its tree built and
-balanced, and globally routed with no overflow (run top-route-14). Global route had let 151 to 292 overflowing gcells through on
-earlier runs because the router halves M7 over the partitions' M6
-obstructions; it now reads the partitions as core cells while it routes, which
-gives M7 its tracks back. With the clock balance corrected (the tree builder no
-longer clones the clock multiplexer, no leaf is delayed twice, and a
-partition's delay sits on its functional clock only), setup after the tree is
--49.6 ps (TNS -2.2 ns) at the registered survivor heads, with the port
-registers within 18.3 ps of one another, and -39.0 ps (TNS -1.2 ns) after
-repair at global route, again with no overflow (run top-route-15). Detailed route of
-top-route-14's global route, whose tree still had the faulty balance, was
-running with the stock passes when the work was landed. The top's routing,
-DRC, LVS, hold in shift and timing are open. The RTL was frozen at e9e85cb and
-has changed since for a failing goal, timing misses and a bench test
-(specification, section RTL freeze). Every known miss is listed in
+gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
+twice with the same result, the second time on a new machine (runs
+part-rebuild-1 and part-rebuild-2). The top `ibar_icf`, rebuilt from synthesis
+on that machine with the registered survivor heads of ccaee06, is placed, its
+tree built and balanced, and globally routed with no overflow (run
+top-route-17). Global route reads the partitions as core cells while it
+routes, since the router halves M7 over their M6 obstructions. Setup is -32.1
+ps after the setup repair at global route, within 5% of the period, and -101.2
+ps after the hold repair that follows it, whose delay cells on the candidate
+inputs hold about 95 ps more than the fast corner alone asks; the flow repairs
+hold with both corners loaded, and that repair is to be done one corner a
+session before detailed route. No routed layout of this RTL exists, so the
+top's routing, DRC, LVS and routed timing are open. The RTL was frozen at
+e9e85cb and has changed since for a failing goal, timing misses and a bench
+test (specification, section RTL freeze). Every known miss is listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -41,7 +39,7 @@ flow's, so they are not sign-off figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| partition sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks; rebuilt from an empty build folder, SIGNOFF PASS, 28 checks (signoff 1.6d) | part-eco-3, 3069959; part-rebuild-1, 15c185b |
+| partition sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks; rebuilt from an empty build folder, SIGNOFF PASS, 28 checks (signoff 1.6d), twice | part-eco-3, 3069959; part-rebuild-1, 15c185b; part-rebuild-2, 6da1c45 |
 | partition setup, SS / TT / FF | no negative slack | func +10.4 / +180.9 / +229.5 ps, shift +1,320 / +1,405 / +1,452 ps | part-eco-3 |
 | partition hold, SS / TT / FF | no negative slack | func +21.5 / +11.6 / +4.9 ps, capture and shift +21.5 / +11.6 / +3.2 ps | part-eco-3 |
 | partition routing | no violation | 0 router violations, DRC 0 beyond the stock markers, LVS clean | part-eco-3 |
@@ -51,8 +49,8 @@ flow's, so they are not sign-off figures.
 | top sign-off, three modes | SIGNOFF PASS | not passed. Measuring route of top-route-12, sign-off without DRC, LVS and the function checks (clocks, sdc, constrained and exceptions stopped unfinished): lock, placement, size, structure, grid, macros, power, parasitics and corners pass; electrical, slack, IR and routing open | top-signoff-4 at 797c668; top-signoff-3 |
 | top setup, SS / TT / FF | no negative slack | func -184 ps at SS, 541 endpoints, TNS -18.6 ns (worst a scan input into an APB synchronizer; the design's own worst classes in top-route-12's record); shift -70 ps at SS; capture -458 ps at SS on the reset path (func -357 ps on top-signoff-3) | top-signoff-4 |
 | top hold, SS / TT / FF | no negative slack | func met / -15 / -45 ps, at u_partition0's outputs into its ch01 registers; shift -247 / -165 / -129 ps on scan_in into u_partition2; capture -83 ps at SS on apb_rst_n | top-signoff-4 |
-| top routing | no overflow, no violation | global route: no overflow after 15 extra passes (was 151 overflowing gcells on top-route-13, 61 on top-route-12), with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 507 violations after pass 6, not finished when the work was landed (top-route-13: 349 after pass 6, 39 after pass 16) | top-route-14 at 31f0019; top-route-13 at cb55bfc
-| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the corrected clock balance, placement parasitics: port registers 992.6 to 1,011.0 ps (18.3 ps spread), ungated registers 95.5 ps, gated 101.5 ps, banks 11.4 ps, partition clock pins 19.8 ps; 17 units later than the target (ch12 west and ch01 leaves, up to 80 ps); sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-15 at a9818c9; top-signoff-3 |
+| top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; not yet routed in detail (top-route-14's detailed route, on an older tree, stood at 507 violations after pass 6; top-route-13's at 39 after pass 16) | top-route-17 at aad47e1; top-route-14 at 31f0019; top-route-13 at cb55bfc |
+| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the clock balance, placement parasitics: port registers 983.1 to 1,006.5 ps (23.4 ps spread), ungated registers 89.3 ps, gated 94.5 ps, banks 12.6 ps; 14 units later than the target (ch12 west and ch01 leaves, up to 74 ps); sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-17 at aad47e1; top-signoff-3 |
 | top slew | 320 ps | 540 pins over at SS (232 at TT), worst 0.82 ns at the upper broadcast copy's inputs in ch12 | top-signoff-4 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
@@ -118,37 +116,34 @@ stage when its inputs change.
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
-- Top routing. Global route now ends with no overflow (run top-route-14): the
-  router halves the capacity of M7 over every gcell where a block obstructs
-  M6 (GlobalRouter::adjustTransitionLayers), which left about 4 tracks a gcell
-  over u_partition1 for u_partition0's 448 candidate nets, and the flow now
-  reads the partitions as core cells while it routes. Detailed route of that
-  global route with the stock passes stood at 507 violations after pass 6
-  (49,367, 14,012, 12,712, 2,234, 914, 665 before; top-route-13's stood at 349
-  there) and had not ended when the work was landed, so no routed layout of
-  this RTL exists, and DRC, LVS and the routed timing are open.
-- Top timing. After the corrected clock balance, setup after the tree is
-  -49.6 ps (253 endpoints, TNS -2.2 ns) at group 0's registered survivor head
-  and -39.0 ps (178 endpoints, TNS -1.2 ns) after repair at global route
-  (run top-route-15). The tree's worst path runs from a return register in
-  ch01 through 890 ps of data path, 120 ps of it in the wire to the band
-  (review H4). Top-route-14's global
-  route read -127.4 ps after repair on its faulty tree. Seventeen leaves stay
-  up to 80 ps later than the balance's target, at ch12's west end and in ch01,
-  at the end of the tree's longest runs.
-- Top hold in shift. The shift hold session (`flow/mode_hold.tcl`) ran in
-  top-route-14 and top-route-15. Into the partitions' scan inputs the hold
-  slack was -115 to -280 ps while each partition's functional delay also
-  delayed its shift clock; with that delay on the functional input of its
-  multiplexer it is -139 to +35 ps for three partitions (u_partition0's
-  multiplexer was found through the tree's buffers only after that run). The
-  worst left in the session were the APB read data outputs (-178 ps) and
-  u_partition1's scan inputs (-62.5 ps). The session sees only the shift
-  mode, and its buffers on the scan flops' D pins took group 3's survivor
-  heads to -341.3 ps of functional setup, so the shift constraints now cut
-  hold into those D pins from the registers and the partitions, where every
-  scan flop takes SI (specification, Timing exceptions); the session has not
-  run with them yet.
+- Top routing. Global route ends with no overflow (runs top-route-14 and
+  top-route-17): the router halves the capacity of M7 over every gcell where
+  a block obstructs M6 (GlobalRouter::adjustTransitionLayers), and the flow
+  reads the partitions as core cells while it routes. No detailed route of
+  this RTL has ended (top-route-14's stood at 507 violations after pass 6 on
+  an older tree), so DRC, LVS and the routed timing are open.
+- Top timing. On the rebuilt top, setup is -118.0 ps after the tree (TNS
+  -8.3 ns), -32.1 ps after the setup repair at global route and -101.2 ps
+  after the hold repair there (run top-route-17; top-route-15 read -49.6 and
+  -39.0 ps). The hold repair's delay cells on the candidate inputs cost up to
+  417 ps at SS, and on the worst path the fast corner alone leaves 95.5 ps of
+  hold slack with them in place: the flow repairs hold with the slow and fast
+  corners in one session, which over-repairs. Hold repair one corner a
+  session, as the shift hold session already runs, is the next change. The
+  tree's other worst class runs from the survivor return registers in ch01
+  (an SDFHx1 driving 23 fF at a 300 ps slew) through two long wires into the
+  band (review H4). Fourteen leaves stay up to 74 ps later than the balance's
+  target, at ch12's west end and in ch01.
+- Top hold in shift. The shift hold session now runs one corner a session;
+  on top-route-17's tree it took the fast corner from -66.2 to +8.0 ps with 76
+  cells and the slow corner from -86.1 to +9.5 ps with 19. With both corners
+  in one session it had read the APB read data outputs 180 ps short at FF,
+  which the fast corner alone reads met (run top-route-16). Not yet measured
+  by sign-off on a routed layout.
+- Scan chain starts. A chain that starts on an apb_clk flop makes its scan
+  input a crossing into the APB domain whose bound counts the core tree's
+  latency at the input delay's reference pin, -541 ps after the tree (run
+  top-route-17); the stitch now starts no chain there.
 - Constraints on a stitched database: closed. Sign-off's early run on
   top-route-15's tree found chain 6 starting on an APB synchronizer, a scan
   input path from clk to apb_clk with no bound in func and capture; the scan
@@ -166,7 +161,8 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   Liberty power (4.99 mW for each data SRAM, run part-rebuild-1), and again
   on the partition's routed layout with `--only power,ir`, where its SRAMs
   count 18.36 mW of its 28.48 mW (IR 0.35%, passing, run ir-retry-1); the
-  same again with the same signoff 1.6d (28.48 mW, run ir-retry-2).
+  same again with the same signoff 1.6d (28.48 mW, run ir-retry-2) and in
+  the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2).
 - Not run since top-route-8's routed layout: flat timing, the workload IR sum, the scan
   shift, BIST and four-state netlist simulations, the targets report, and the
   hand-off files. The release waits for a closed route.
