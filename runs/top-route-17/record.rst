@@ -208,12 +208,18 @@ endpoints: ``u_input_stage/part_data`` 122, survivor returns' ``stored_q`` 102,
     slack -101.2 ps
 
 With the fast corner alone the same path holds +95.5 ps of hold slack
-(reference pin at 534.9 ps, capture clock at 625.8 ps), so at least one of
-its three delay cells is more than hold needs. The flow repairs hold with the
-slow and fast corners loaded together, which the closing notes of signoff 1.6d
-name as a source of hold repair that sign-off, one corner at a time, does not
-ask for. This is the class to take out first: hold repair at the tree and at
-global route one corner a session, as the shift hold session already is.
+(reference pin ``fill_credit_q[1]`` at 534.9 ps, capture clock at 625.8 ps),
+and the same with the slow and fast corners loaded together, as the flow loads
+them; so on this database at least one of its three delay cells is more than
+hold needs. Over the whole database, with the fast corner alone, 505 of the
+2,883 ``hold*`` cells have more than 60 ps of hold slack at their output and 36
+more than 120 ps (an HB4xp67 delays about 50 ps at FF). Why the repairs at the
+tree and at global route put them there is not found: ``hold21961`` and
+``hold21962`` come from the tree's repair, ``hold25014`` from global route's,
+and the input delay's reference pin is chosen again from the tree as it stands
+each time the constraints are read (with the slow corner alone it is
+``u_l1_unit/fill_credit_count[0][0]`` at 1,026.8 ps). This is the class to
+take out first, before detailed route.
 
 Review figures at global route
 ------------------------------
@@ -248,4 +254,4 @@ Decided
 - Global route ends with no overflow and setup at -32.1 ps after its setup
   repair (within 5% of the period), but the hold repair that follows takes it
   to -101.2 ps on candidate inputs and survivor returns; detailed route waits
-  for hold repair one corner a session.
+  until the surplus hold cells are understood and taken out.

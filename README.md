@@ -22,10 +22,9 @@ top-route-17). Global route reads the partitions as core cells while it
 routes, since the router halves M7 over their M6 obstructions. Setup is -32.1
 ps after the setup repair at global route, within 5% of the period, and -101.2
 ps after the hold repair that follows it, whose delay cells on the candidate
-inputs hold about 95 ps more than the fast corner alone asks; the flow repairs
-hold with both corners loaded, and that repair is to be done one corner a
-session before detailed route. No routed layout of this RTL exists, so the
-top's routing, DRC, LVS and routed timing are open. The RTL was frozen at
+inputs cost up to 417 ps at SS where the fast corner alone reads 95 ps of hold
+to spare; why the repair put them there is not yet found. No routed layout
+of this RTL exists, so the top's routing, DRC, LVS and routed timing are open. The RTL was frozen at
 e9e85cb and has changed since for a failing goal, timing misses and a bench
 test (specification, section RTL freeze). Every known miss is listed in
 `signoff/pending` and below.
@@ -126,11 +125,12 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   -8.3 ns), -32.1 ps after the setup repair at global route and -101.2 ps
   after the hold repair there (run top-route-17; top-route-15 read -49.6 and
   -39.0 ps). The hold repair's delay cells on the candidate inputs cost up to
-  417 ps at SS, and on the worst path the fast corner alone leaves 95.5 ps of
-  hold slack with them in place: the flow repairs hold with the slow and fast
-  corners in one session, which over-repairs. Hold repair one corner a
-  session, as the shift hold session already runs, is the next change. The
-  tree's other worst class runs from the survivor return registers in ch01
+  417 ps at SS, and on the worst path the fast corner alone, and both corners
+  together, leave 95.5 ps of hold slack with them in place; 505 of 2,883 hold
+  cells have more than 60 ps of hold slack at their output at FF. Why the
+  repairs put them there is not yet found, and taking them out is the next
+  change. The tree's other worst class runs from the survivor return
+  registers in ch01
   (an SDFHx1 driving 23 fF at a 300 ps slew) through two long wires into the
   band (review H4). Fourteen leaves stay up to 74 ps later than the balance's
   target, at ch12's west end and in ch01.
