@@ -221,6 +221,15 @@ each time the constraints are read (with the slow corner alone it is
 ``u_l1_unit/fill_credit_count[0][0]`` at 1,026.8 ps). This is the class to
 take out first, before detailed route.
 
+A probe in a scratch session on the global route's database (both corners,
+placement parasitics, so its figures differ from global route's): the 126
+hold cells on failing setup paths with more than 70 ps of hold slack at their
+output were taken out one at a time, each only while it still met both
+conditions, which left 44 removed. Setup TNS went from -5.09 to -3.60 ns, the
+worst setup slack stayed at -135.7 ps, and the worst hold slack went from
++3.1 to -11.4 ps. The surplus cells are part of the TNS, not of the worst path
+on this reading; the probe changed no database of the run.
+
 Review figures at global route
 ------------------------------
 
