@@ -221,6 +221,22 @@ each time the constraints are read (with the slow corner alone it is
 ``u_l1_unit/fill_credit_count[0][0]`` at 1,026.8 ps). This is the class to
 take out first, before detailed route.
 
+All three delay cells of the worst path were already in the tree's
+database (``4_1_cts.odb``), so the tree's hold repair put them there. Read with
+the constraints that the flow writes at the tree (``4_cts.sdc``, whose
+reference pin for the candidate inputs is ``g_group[2].u_batch_group/age_q[0][16]``),
+the capture register ``u_input_stage/part_data[186]`` is clocked 101.7 ps
+before the reference pin at SS (911.0 against 1,012.7 ps) and 101.2 ps after it
+at FF (625.8 against 524.6 ps): the skew between the two changes sign between
+the corners. Hold at FF then asks about 95 ps of data path, which delay cells
+give at two to three times that delay at SS. On the capture branch the
+balance's delay cell ``clock_balance_1054`` (HB4xp67) delays 103.7 ps at SS and
+87.1 ps at FF, where the reference branch's ``clock_balance_734`` (HB4xp67)
+delays 38.0 ps at FF. The balance sets the registers' arrivals at SS only; how
+its delay cells scale to FF against the tree's BUFx12 is the lead to follow.
+With one of the three cells taken out the path would still hold about 31 ps at
+FF on this reading.
+
 A probe in a scratch session on the global route's database (both corners,
 placement parasitics, so its figures differ from global route's): the 126
 hold cells on failing setup paths with more than 70 ps of hold slack at their

@@ -127,9 +127,12 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   -39.0 ps). The hold repair's delay cells on the candidate inputs cost up to
   417 ps at SS, and on the worst path the fast corner alone, and both corners
   together, leave 95.5 ps of hold slack with them in place; 505 of 2,883 hold
-  cells have more than 60 ps of hold slack at their output at FF. Why the
-  repairs put them there is not yet found, and taking them out is the next
-  change. The tree's other worst class runs from the survivor return
+  cells have more than 60 ps of hold slack at their output at FF. The
+  tree's repair put the worst path's three cells there. Its capture register
+  is clocked 101.7 ps before the input delay's reference register at SS and
+  101.2 ps after it at FF, so the skew changes sign between the corners; the
+  clock balance sets arrivals at SS only, and how its delay cells scale to FF
+  is the lead. Why the repair put a third cell there is not yet found. The tree's other worst class runs from the survivor return
   registers in ch01
   (an SDFHx1 driving 23 fF at a 300 ps slew) through two long wires into the
   band (review H4). Fourteen leaves stay up to 74 ps later than the balance's
