@@ -132,8 +132,8 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   is clocked 101.7 ps before the input delay's reference register at SS and
   101.2 ps after it at FF, so the skew changes sign between the corners; the
   clock balance sets arrivals at SS only, and how its delay cells scale to FF
-  is the lead. Why the repair put a third cell there is not yet found. The tree's other worst class runs from the survivor return
-  registers in ch01
+  is the lead. Why the repair put a third cell there is not yet found. The
+  tree's other worst class runs from the survivor return registers in ch01
   (an SDFHx1 driving 23 fF at a 300 ps slew) through two long wires into the
   band (review H4). Fourteen leaves stay up to 74 ps later than the balance's
   target, at ch12's west end and in ch01.
@@ -143,15 +143,14 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   in one session it had read the APB read data outputs 180 ps short at FF,
   which the fast corner alone reads met (run top-route-16). Not yet measured
   by sign-off on a routed layout.
-- Scan chain starts. A chain that starts on an apb_clk flop makes its scan
-  input a crossing into the APB domain whose bound counts the core tree's
-  latency at the input delay's reference pin, -541 ps after the tree (run
-  top-route-17); the stitch now starts no chain there.
-- Constraints on a stitched database: closed. Sign-off's early run on
-  top-route-15's tree found chain 6 starting on an APB synchronizer, a scan
-  input path from clk to apb_clk with no bound in func and capture; the scan
-  inputs now keep one core period to apb_clk's registers, and the same run
-  passes constrained, sdc and exceptions (run top-early-stitched-1).
+- Scan chain starts. Sign-off's early run on top-route-15's tree found chain
+  6 starting on an APB synchronizer, a scan input path from clk to apb_clk
+  with no bound in func and capture, and the constraints gave such a start one
+  core period (run top-early-stitched-1). That bound counts the core tree's
+  latency at the input delay's reference pin, which the early run's ideal
+  clocks do not show: -541 ps after top-route-17's first tree. The stitch now
+  starts no chain on an apb_clk flop, so the bound applies to no pin; sign-off
+  has not yet run on a tree stitched this way.
 - `make top-eco`. When detailed route stops on a pin without an access point
   (DRT-1231), the stage now reads the pins from its log and routes their nets
   again. On the routed partition (run eco-test-2) the second attempt got past
@@ -166,9 +165,11 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   count 18.36 mW of its 28.48 mW (IR 0.35%, passing, run ir-retry-1); the
   same again with the same signoff 1.6d (28.48 mW, run ir-retry-2) and in
   the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2).
-- Not run since top-route-8's routed layout: flat timing, the workload IR sum, the scan
-  shift, BIST and four-state netlist simulations, the targets report, and the
-  hand-off files. The release waits for a closed route.
+- Not run since top-route-8's routed layout: flat timing, the workload IR
+  sum, the scan shift, BIST and four-state netlist simulations, the targets
+  report, and the top's hand-off files. The partition's hand-off files were
+  built from its rebuilt layout (run part-rebuild-2), and the manifest fails
+  on the top's missing files. The release waits for a closed route.
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
