@@ -3,7 +3,7 @@
 # their footprints and pins, so the placement and routing stand as they are. The
 # drivers of nets over the slew limit and the cells of paths that miss setup move
 # to SLVT; flops keep their Vt. A level may add steps that place and route
-# (ICF_ECO_ROUTE_TCL). Writes 6_1_fill.odb and .sdc, from which the flow's final
+# (ICF_ECO_ROUTE_TCL), and steps ahead of the swaps (ICF_ECO_PRE_TCL). Writes 6_1_fill.odb and .sdc, from which the flow's final
 # report and GDS follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -36,6 +36,11 @@ proc icf_to_slvt {inst} {
   return 1
 }
 set ::icf_swapped {}
+
+# a level's own steps ahead of the swaps (the top's trim of surplus hold cells)
+if {[info exists ::env(ICF_ECO_PRE_TCL)] && $::env(ICF_ECO_PRE_TCL) ne ""} {
+  source $::env(ICF_ECO_PRE_TCL)
+}
 
 report_worst_slack -max
 report_worst_slack -min

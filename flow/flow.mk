@@ -102,18 +102,45 @@ part-eco: part-final
 	  { tail -30 $(PART_WORK)/logs/asap7/icf_partition/eco/6_0_eco.log; exit 1; }
 	$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
 
-# ECO on the routed top, as the flow variant eco: the Vt swaps of flow/eco.tcl, then
-# hold delay cells placed among the locked cells and routed incrementally
+# ECO on the routed top, as the flow variant eco: surplus hold cells taken out
+# (flow/ibar_icf/eco_trim.tcl), the Vt swaps of flow/eco.tcl, then hold delay
+# cells placed among the locked cells and the changed nets routed incrementally
 # (flow/ibar_icf/eco_hold.tcl)
 TOP_ECO := $(TOP_WORK)/results/asap7/ibar_icf/eco
 TOP_ECO_VARS := $(TOP_WORK)/objects/asap7/ibar_icf/eco/vars.sh
+
+# Before the ECO, the hold surplus of the repairs' cells is read in each mode at
+# each corner, one session each (flow/ibar_icf/hold_surplus.tcl): first the
+# functional mode at SS for the cells on paths under ICF_ECO_TRIM_SETUP ps of
+# setup, then the other five sessions for those cells, side by side. The ECO's
+# trim (flow/ibar_icf/eco_trim.tcl) takes out those with surplus in all six.
+TOP_SURPLUS := $(TOP_WORK)/reports/asap7/ibar_icf/eco/hold_surplus
+ICF_ECO_TRIM_SETUP ?= 10
+SURPLUS_CORES := $(shell expr $(FLOW_CORES) / 5 + 1)
+# mode, corner, cell selection
+define hold_surplus
+mkdir -p $(TOP_SURPLUS) && CHECK_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/eco/vars.tcl ICF_ROOT=$(ICF_ROOT) \
+  CHECK_ODB=$(TOP_ECO)/6_final.odb CHECK_SPEF=$(TOP_ECO)/6_final.spef \
+  CHECK_SDC=$(ICF_ROOT)/constraints/ibar_icf.$(1).sdc CHECK_CORNER=$(2) $(3) \
+  CHECK_OUT=$(TOP_SURPLUS)/$(1).$(2).txt \
+  openroad -exit -no_splash -threads $(SURPLUS_CORES) $(ICF_ROOT)/flow/ibar_icf/hold_surplus.tcl \
+    > $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_hold_surplus_$(1)_$(2).log 2>&1 || \
+  { tail -20 $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_hold_surplus_$(1)_$(2).log; exit 1; }
+endef
 
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/asap7/ibar_icf/eco $(TOP_WORK)/reports/asap7/ibar_icf/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/
 	$(ORFS_TOP) FLOW_VARIANT=eco vars
+	$(call hold_surplus,func,slow,CHECK_SETUP_BELOW=$(ICF_ECO_TRIM_SETUP))
+	for entry in func:fast shift:slow shift:fast capture:slow capture:fast; do \
+	  ( $(call hold_surplus,$${entry%%:*},$${entry##*:},CHECK_CANDIDATES=$(TOP_SURPLUS)/func.slow.txt) ) & \
+	done; \
+	status=0; for job in 1 2 3 4 5; do wait -n || status=1; done; exit $$status
 	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_ECO_VARS) && \
+	  ICF_ECO_PRE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_trim.tcl ICF_ECO_SURPLUS_DIR=$(TOP_SURPLUS) \
+	  ICF_ECO_TRIM_SETUP=$(ICF_ECO_TRIM_SETUP) \
 	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl ICF_ECO_LOG=$(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \
 	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log 2>&1 || \
@@ -153,8 +180,8 @@ part-views: part-abstract
 part-final-views: part-eco
 	$(call write_views,icf_partition,$(PART_WORK),$(PART_ECO),$(PART_VIEWS),6_final)
 
-top-final-views: top-final
-	$(call write_views,ibar_icf,$(TOP_WORK),$(TOP_RESULTS),$(TOP_VIEWS),6_final)
+top-final-views: top-eco
+	$(call write_views,ibar_icf,$(TOP_WORK),$(TOP_ECO),$(TOP_VIEWS),6_final)
 
 # top
 top-synth: part-views

@@ -26,8 +26,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-remove_fillers
-global_route -start_incremental
+# the trim (eco_trim.tcl) may have started the incremental route already
+if {![info exists ::icf_eco_incremental]} {
+  remove_fillers
+  global_route -start_incremental
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -63,6 +66,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# the nets that the trim merged
+if {[info exists ::icf_eco_trimmed_nets]} {
+  foreach net $::icf_eco_trimmed_nets {
+    dict set touched [$net getName] $net
   }
 }
 # A new cell can crowd the pins of the cells beside it: detailed route then
