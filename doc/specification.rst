@@ -715,7 +715,14 @@ arrival of the registers under it, each leaf buffer of the ungated tree by its
 registers' mean, each bank's clock buffer by its pins, and each partition's clock
 pin by its arrival plus the partition's own insertion delay of 230 ps at SS (its
 sign-off reads 291 ps of clock latency, 58 ps of them in the port's driver), so
-that the partition's registers meet the top's. The target is the arrival that
+that the partition's registers meet the top's. The partition's timing views are
+written one corner a session and without the constraints' driving cells, so
+they carry no port driver either: the slow view's clock tree path is 236.3 ps.
+Written with ``set_drive 0`` over the constraints' driving cells, which OpenSTA
+keeps and prefers, it read 289.4 ps, and every output of the view came 54.6 ps
+late at SS, which hid hold misses from the partitions' outputs at the top and
+gave the top's inputs into the partitions about 39 ps of setup that they do not
+have (run top-route-18). The target is the arrival that
 all but 5% of the registers reach. On the tree of run top-route-13 this took
 1,461 delay cells; the registers went from 654 to 865 ps to 744 to 865 ps, the
 port registers to 744 to 780 ps, and the units left later than the target are
@@ -737,6 +744,22 @@ clock as well, and the top's scan inputs into the partition then missed hold in
 shift by up to 280 ps. The register branch of the tree starts behind the tree
 builder's own delay buffers (270 ps on the tree of run top-route-15), which
 match it to the clock gates' branch and are shared by every register.
+
+A port path counts from the input delay's reference register, and OpenSTA
+removes no reconvergence pessimism between that register's clock path and the
+capture register's, so the 5% derates act on the whole latency at both ends:
+about 100 ps at SS and 60 ps at FF on a tree of about 1,000 ps, which the
+candidate port's 376 ps outside and its hold repair must both carry. The hold
+repairs after the tree and at global route work on estimated parasitics and
+leave delay cells that the routed layout does not need: at global route of run
+top-route-17 the worst setup path, the candidate port into
+``u_input_stage/part_data[186]`` (-87.1 ps at SS), kept three HB4 cells and
++96.6 ps of hold at FF. The routed ECO therefore first reads, one mode and one
+corner a session, each hold cell on a path under 10 ps of setup
+(``flow/ibar_icf/hold_surplus.tcl``), and takes out the cells that leave at
+least 18 ps of hold after their own delay in every mode at both corners, at
+most one for each hold endpoint (``flow/ibar_icf/eco_trim.tcl``), before its Vt
+swaps and its own hold repair (run top-route-18).
 
 The APB tree is delayed at its multiplexer until its registers sit as far
 behind their multiplexer as the core registers sit behind theirs, since in

@@ -8,10 +8,17 @@ foreach lib_file $::env(LIB_FILES) {
 }
 read_db $::env(VIEW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(ICF_FLOW_SDC)
-
 # The top drives every input from its own cells and tree, so no port driver is
-# counted into the view's arcs.
+# counted into the view's arcs. set_drive 0 does not undo the SDC's
+# set_driving_cell, which OpenSTA keeps and prefers: with it in place the
+# partition's slow view counted the clock port's BUFx2 into its clock tree path
+# (289.4 ps against the tree's own, run top-route-18). The SDC's driving cells
+# are therefore not set here.
+rename set_driving_cell icf_set_driving_cell
+proc set_driving_cell {args} {}
+source $::env(ICF_FLOW_SDC)
+rename set_driving_cell {}
+rename icf_set_driving_cell set_driving_cell
 set_drive 0 [all_inputs]
 
 if {$::env(VIEW_SPEF) ne ""} {
