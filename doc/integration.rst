@@ -71,7 +71,8 @@ Hand-off files
 final database and views into ``build/handoff/<level>``, for ``icf_partition``
 and ``ibar_icf``, and lists them in ``build/handoff/MANIFEST.txt``. The partition's
 files come from its ECO database (the flow variant eco), the top's from its final
-routed database. ``make part-handoff`` and ``make top-handoff`` build one level.
+routed database after its ECO (the flow variant eco as well). ``make
+part-handoff`` and ``make top-handoff`` build one level.
 The top's scan order needs the partition's, and its timing reports read the
 partition's final Liberty views. The top's files wait for its final database.
 
@@ -86,7 +87,9 @@ partition's final Liberty views. The top's files wait for its final database.
    * - ``<level>.lef``
      - abstract
    * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
-     - timing model at SS, TT and FF, each written in a session of its own
+     - timing model at SS, TT and FF, each written in a session of its own and
+       with no driver on any input, so that the arcs start at the pins (the
+       partition's slow clock tree path is 236.3 ps)
    * - ``<level>.v``
      - final netlist with scan; the top's has the partitions as instances of
        ``icf_partition``
