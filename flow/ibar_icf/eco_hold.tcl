@@ -68,6 +68,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the nets of the violations that detailed route left (ICF_ECO_DRC_REPORT, the
+# route's last report): at the top's first closed route one M6 short of a net
+# against u_partition3's west edge stood through 40 passes (run top-route-18)
+set drc_nets 0
+if {[info exists ::env(ICF_ECO_DRC_REPORT)] && [file exists $::env(ICF_ECO_DRC_REPORT)]} {
+  set report [open $::env(ICF_ECO_DRC_REPORT)]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    # the report spells the name as the database does, escapes and all
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr drc_nets
+    }
+  }
+  close $report
+}
+utl::info FLW 942 "eco: $drc_nets nets of the route's remaining violations routed again"
 # the nets that the trim merged
 if {[info exists ::icf_eco_trimmed_nets]} {
   foreach net $::icf_eco_trimmed_nets {
