@@ -28,6 +28,10 @@ foreach inst [$block getInsts] {
 
 # the trim (eco_trim.tcl) may have started the incremental route already
 if {![info exists ::icf_eco_incremental]} {
+  # the flow's wrapper of global_route, as in eco_trim.tcl
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && [info commands ::icf_global_route] eq ""} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
   remove_fillers
   global_route -start_incremental
 }

@@ -105,6 +105,13 @@ utl::info FLW 987 "eco trim: [dict size $cells] hold cells in the tables, [lleng
 report_worst_slack -max
 report_tns
 
+# The incremental route reads the routing as global route left it, with the
+# partitions read as core cells and the shadow layer open: without the flow's
+# wrapper of global_route (PRE_GLOBAL_ROUTE_TCL) it stopped on the partitions'
+# pins (GRT-0703, run top-route-18).
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && [info commands ::icf_global_route] eq ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 remove_fillers
 global_route -start_incremental
 set ::icf_eco_incremental 1
