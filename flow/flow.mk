@@ -140,7 +140,7 @@ top-eco: top-final
 	status=0; for job in 1 2 3 4 5; do wait -n || status=1; done; exit $$status
 	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_ECO_VARS) && \
 	  ICF_ECO_PRE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_trim.tcl ICF_ECO_SURPLUS_DIR=$(TOP_SURPLUS) \
-	  ICF_ECO_TRIM_SETUP=$(ICF_ECO_TRIM_SETUP) ICF_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/ibar_icf/base/5_route_drc.rpt \
+	  ICF_ECO_TRIM_SETUP=$(ICF_ECO_TRIM_SETUP) ICF_ECO_FULL_GRT=1 ICF_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/ibar_icf/base/5_route_drc.rpt \
 	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl ICF_ECO_LOG=$(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \
 	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log 2>&1 || \

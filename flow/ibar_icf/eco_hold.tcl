@@ -32,8 +32,11 @@ if {![info exists ::icf_eco_incremental]} {
   if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && [info commands ::icf_global_route] eq ""} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
+  set ::icf_eco_full_grt [expr {[info exists ::env(ICF_ECO_FULL_GRT)] && $::env(ICF_ECO_FULL_GRT)}]
   remove_fillers
-  global_route -start_incremental
+  if {!$::icf_eco_full_grt} {
+    global_route -start_incremental
+  }
 }
 
 set locked {}
@@ -144,7 +147,11 @@ dict for {name net} $touched {
 }
 utl::info FLW 940 "eco: $added hold cells added, [dict size $touched] nets routed again ($neighbours of them beside the new cells)"
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {$::icf_eco_full_grt} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
 
 set drt_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $drt_passes -verbose 1]
 foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
@@ -192,7 +199,9 @@ for {set attempt 0} {1} {incr attempt} {
     error $message
   }
   utl::warn FLW 941 "eco: detailed route stopped on pins without access ([llength $pins] in the log); [dict size $nets] nets lose their wires and the route starts again"
-  global_route -start_incremental
+  if {!$::icf_eco_full_grt} {
+    global_route -start_incremental
+  }
   dict for {name entry} $nets {
     lassign $entry net iterm
     if {[$net getWire] ne "NULL"} {
@@ -201,7 +210,11 @@ for {set attempt 0} {1} {incr attempt} {
     $iterm disconnect
     $iterm connect $net
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$attempt.rpt
+  if {$::icf_eco_full_grt} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$attempt.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$attempt.rpt
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

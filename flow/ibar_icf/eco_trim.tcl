@@ -105,15 +105,21 @@ utl::info FLW 987 "eco trim: [dict size $cells] hold cells in the tables, [lleng
 report_worst_slack -max
 report_tns
 
-# The incremental route reads the routing as global route left it, with the
-# partitions read as core cells and the shadow layer open: without the flow's
-# wrapper of global_route (PRE_GLOBAL_ROUTE_TCL) it stopped on the partitions'
-# pins (GRT-0703, run top-route-18).
+# The routing is read through the flow's wrapper of global_route
+# (PRE_GLOBAL_ROUTE_TCL), with the partitions read as core cells and the shadow
+# layer open, as global route made it. On the top's routed database the
+# incremental route stopped on loading the stored guides, with or without the
+# wrapper (GRT-0703, run top-route-18), so with ICF_ECO_FULL_GRT = 1 the ECO
+# routes every net globally once its edits are made (eco_hold.tcl), and
+# detailed route then routes only the nets that have lost their wires.
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && [info commands ::icf_global_route] eq ""} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
+set ::icf_eco_full_grt [expr {[info exists ::env(ICF_ECO_FULL_GRT)] && $::env(ICF_ECO_FULL_GRT)}]
 remove_fillers
-global_route -start_incremental
+if {!$::icf_eco_full_grt} {
+  global_route -start_incremental
+}
 set ::icf_eco_incremental 1
 set ::icf_eco_trimmed_nets {}
 if {[llength $chosen] > 0} {
