@@ -759,7 +759,12 @@ corner a session, each hold cell on a path under 10 ps of setup
 (``flow/ibar_icf/hold_surplus.tcl``), and takes out the cells that leave at
 least 18 ps of hold after their own delay in every mode at both corners, at
 most one for each hold endpoint (``flow/ibar_icf/eco_trim.tcl``), before its Vt
-swaps and its own hold repair (run top-route-18).
+swaps and its own hold repair (run top-route-18). The nets that the ECO merges or
+cuts, those of the cells beside its new cells and those of the violations that
+detailed route left lose their wires; one global route of every net through the
+flow's wrapper (partitions read as core cells, shadow layer open) gives them
+guides, since the incremental global route stopped on loading the routed top's
+stored guides (GRT-0703), and detailed route routes them.
 
 The APB tree is delayed at its multiplexer until its registers sit as far
 behind their multiplexer as the core registers sit behind theirs, since in
