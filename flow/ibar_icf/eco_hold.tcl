@@ -147,8 +147,14 @@ dict for {name net} $touched {
 }
 utl::info FLW 940 "eco: $added hold cells added, [dict size $touched] nets routed again ($neighbours of them beside the new cells)"
 global_connect
+# The full route's guides serve only the nets that lost their wires, while the
+# others keep theirs, so its overflow is let through: without the flow's passes
+# and -allow_congestion it stopped on congestion (GRT-0116, run top-route-18).
+proc icf_eco_full_global_route {report} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $report
+}
 if {$::icf_eco_full_grt} {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  icf_eco_full_global_route $::env(REPORTS_DIR)/congestion_eco.rpt
 } else {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
@@ -211,7 +217,7 @@ for {set attempt 0} {1} {incr attempt} {
     $iterm connect $net
   }
   if {$::icf_eco_full_grt} {
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$attempt.rpt
+    icf_eco_full_global_route $::env(REPORTS_DIR)/congestion_eco_$attempt.rpt
   } else {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$attempt.rpt
   }
