@@ -405,7 +405,7 @@ run for these findings.
      - top flow run through detailed placement: largest displacement of a fence
        member, check_placement, fence membership in the floorplan check, and
        setup of the crossing paths after the move
-     - measured at placement and global route of run top-route-17 (scripts/review_figures.py): largest displacement of a fence member from global placement 2.9 um (ch01) and 2.8 um (ch12), no cell of another group inside either fence, placement check clean; the crossing paths' setup after the move is not yet measured on a routed layout, so the item stays open
+     - measured at placement and global route of run top-route-17 (scripts/review_figures.py): largest displacement of a fence member from global placement 2.9 um (ch01) and 2.8 um (ch12), no cell of another group inside either fence, placement check clean; the crossing paths' setup after the move is not yet measured on a routed layout, so the item stays open. Routed in run top-route-18 (detailed route closed to one violation, at u_partition3's west edge); the channel registers' crossing paths are not among the failing setup classes of the pre-ECO sign-off reading there (the worst are the candidate port, the survivor return buffers and the batch units' compare registers), which is not yet a per-path measurement
    * - D12
      - The outline calls the 2.97 um strip above the band a halo, and the
        crossing budgets place repeaters in it. If it is a placement halo, as a
@@ -423,7 +423,7 @@ run for these findings.
        repeaters and clock and hold buffers.
      - top placement and CTS runs: density of ch12 and ch01 outside the fences
        after hold repair, and detailed placement without failures
-     - measured in run top-route-17 after the tree and hold repair at global route: ch12 13.3% and ch01 4.8% outside their fences, fences at 43.3% and 16.9%; detailed placement passed (the one failure, a repeater in the notch, was fixed in the flow); open until routed
+     - measured in run top-route-17 after the tree and hold repair at global route: ch12 13.3% and ch01 4.8% outside their fences, fences at 43.3% and 16.9%; detailed placement passed (the one failure, a repeater in the notch, was fixed in the flow). Routed in run top-route-18: no router violation in ch01 or ch12 after the last pass; open until the layout is signed off
    * - D13
      - The partition's core of 115.56 um is 53.5 steps of the 2.16 um grid that
        the text says it follows (the die of 116.64 um is 54). In the top, a + c
@@ -453,7 +453,7 @@ run for these findings.
        ch01).
      - top global route: vertical track use on M3, M5 and M7 within the east
        channel, and the routed lengths of the link nets
-     - measured at global route of run top-route-17 from the routing guides: worst cut M3 60%, M5 63%, M7 68% of the east channel's tracks less the straps; the routed lengths of the link nets are not measured, so the item stays open
+     - measured at global route of run top-route-17 from the routing guides: worst cut M3 60%, M5 63%, M7 68% of the east channel's tracks less the straps; the routed lengths of the link nets are not measured, so the item stays open. Routed in run top-route-18: the one violation that detailed route left is an M6 short against u_partition3's west edge, on the east channel's east side (x = 128.7 um, y = 125.4 um), which the routed ECO routes again
    * - D15
      - The die row compares 258.12 by 444.96 um (114,853 um2) with the limit,
        which is the bounding rectangle with the notch. The L itself is 86,140 um2,
@@ -481,7 +481,7 @@ run for these findings.
        nets take over a partition, and give the fill against what is left.
      - top global route with the power grid in place: M7 use and overflow within
        the bounds of ``u_partition2``
-     - measured at global route of run top-route-17 from the routing guides with the power straps taken off: M7 over u_partition2 518 nets on 1,635 tracks (32%) at the worst cut, no overflow; open until routed
+     - measured at global route of run top-route-17 from the routing guides with the power straps taken off: M7 over u_partition2 518 nets on 1,635 tracks (32%) at the worst cut, no overflow. Routed in run top-route-18: no router violation over u_partition2 after the last pass; the routed M7 use there is not measured, so the item stays open
 
 Review of the survivor return register
 --------------------------------------

@@ -1,0 +1,136 @@
+ibar_icf detailed route of top-route-17, and the routed ECO with its hold trim
+==============================================================================
+
+This run takes top-route-17's global route (flow at aad47e1; no flow file
+changed since, checked with ``git diff aad47e1 -- flow constraints rtl``)
+through detailed route, fill and the final report at 10 threads
+(``make -o part-final-views -o part-views -o top-grt top-final FLOW_CORES=10``),
+then through the routed ECO (``make top-eco``) with the hold trim of c21d1c7.
+
+Why route at -87 ps
+-------------------
+
+The flow's own constraint at global route (5_1_grt.sdc, whose input delays
+keep the reference register that the tree's session chose) reads, one corner a
+session in OpenSTA with global-route parasitics::
+
+  SS  setup -87.1 ps, TNS -3.86 ns, 276 endpoints; hold +9.8 ps
+  FF  setup met; hold -9.7 ps (u_input_stage/part_data[273], the candidate port)
+
+That is 9.3% of the period, over the 5% that a route should start from. The
+failing endpoints by class, with the hold slack at their D pin at each corner
+(worst over every path into the pin)::
+
+  class                                   ends  worst hold SS  worst hold FF  median SS / FF
+  g_group[].u_surv_return/stored_q          102        68.9          11.6       110.3 / 37.2
+  u_input_stage/part_data (candidate port)   78       156.5          41.5       177.0 / 52.1
+  g_group[].u_batch_group/entry_match_q      57        87.4          38.1       129.8 / 59.7
+  g_group[].u_batch_group/ready_q            11        60.3          27.2        84.6 / 35.8
+  others                                     28
+
+The 21 worst endpoints are all candidate-port captures, from -87.1 to -31.3 ps,
+and each keeps more hold slack at both corners than one of its own hold cells
+delays: the worst, ``cand_data[186]`` into ``u_input_stage/part_data[186]``,
+runs through three HB4 cells (``hold25014``, ``hold21961``, ``hold21962``,
+118.2, 116.5 and 86.7 ps at SS; 53.5, 53.4 and 41.8 ps at FF) with +96.6 ps of
+hold at FF and +266.3 ps at SS in the functional mode, and +106.2 / +282.0 ps
+in shift. Two of the cells came from the hold repair after the tree, one from
+the hold repair at global route, each on estimated parasitics. The rest of the
+failing endpoints lie within 33 ps. Since the surplus hold cells can be taken
+out on the routed layout, where the parasitics are extracted, the route was
+started, and the routed ECO was given a trim of such cells
+(``flow/ibar_icf/hold_surplus.tcl``, ``flow/ibar_icf/eco_trim.tcl``).
+
+Neither corner nor the number of corners loaded explains the surplus: a session
+with both corners loaded reads the worst path's hold as +85.1 ps at FF and
++256.5 ps at SS, the same as one corner a session on the database as it stands.
+Input paths timed from a reference register get no clock reconvergence credit
+(the report shows 0.00 ps of pessimism removed), so the 5% derates act on the
+whole latency of about 1,000 ps at SS at both ends of the check: some 100 ps at
+SS and 60 ps at FF that a register-to-register path of the same clock does not
+carry. The tree's latency comes from the partitions' clock pins, fed about
+760 ps after the clock port at SS, plus their own 230 ps; the register tree
+takes 11 BUFx12 (265 ps) from the tree builder and up to 1,731 delay cells from
+the clock balance to meet that. A shorter tree would cut the derates' share on
+every port path; that is for a later tree.
+
+The trim on global route (test)
+-------------------------------
+
+The six tables (three modes, two corners) were made on 5_1_grt.odb with
+global-route parasitics: the functional mode at SS named 465 hold cells on
+paths under 10 ps of setup; 229 of them keep at least 18 ps of hold after their
+own delay in all six readings, and one per hold endpoint gives 108. In a
+scratch session the removal went through and the candidate-port endpoints left
+the 30 worst; the session's timing used placement parasitics for the merged
+nets, so its slack figures are not taken as results.
+
+Detailed route
+--------------
+
+``make -o part-final-views -o part-views -o top-grt top-final FLOW_CORES=10``
+from 22:51 to 00:27 UTC: detailed route 1 h 32 min (stock passes, 27 GB peak),
+fill, final report and GDS. Violations after each pass::
+
+  48,117  12,847  11,756  1,159  418  300  202  150  107  77  52  34  20  20
+  9  8  8  8  8  6  6  2  2  2  2  2  2  1 ... 1 (to the last pass)
+
+1,088,308 um of wire (M2 134,456, M3 302,078, M4 201,949, M5 140,415, M6
+108,419, M7 200,987 um) and 1,109,505 vias. The one violation left is an M6
+short of ``g_group[1].u_batch_group/net14224`` against u_partition3's
+obstruction at its west edge (x = 128.72 um, y = 125.4 um), where it had stood
+since pass 27; the pass-15 report also held an M6 short and spacing marker at
+the same edge and five shorts and spacing markers among the candidate port's
+hold cells at the band's west end (x = 6.3 um, y = 47.5 to 50.2 um), which
+later passes cleared. This is the first closed detailed route of the present
+RTL and floorplan. ``routed.png`` is the layout picture (blocks grey, banks
+orange, standard cells blue, the notch hatched).
+
+.. image:: routed.png
+
+Routed timing before the ECO
+----------------------------
+
+One mode and corner a session on the routed database with its extracted
+parasitics (the six hold surplus sessions of the ECO)::
+
+  func / capture SS   setup -124.9 ps   hold -55.5 ps
+  func / capture FF   setup +200.3 ps   hold -49.7 ps
+  shift SS            setup +295.8 ps   hold -161.7 ps
+  shift FF            setup +513.9 ps   hold -79.0 ps
+
+Setup came out 25 ps worse than at global route (-99.4 ps with the same
+constraints), where the kit's note for this size expected it 20 to 45 ps
+better. Failing setup endpoints at SS by class: survivor return stored_q 135,
+candidate port part_data 86, batch entry_match_q 78, age_q 28. Failing hold:
+in func, the SI pins of group 0's survivor return bank entries (46 at SS, worst
+-55.5 ps from u_batch_readout/out_q, a scan hop between units) and the
+partitions' outputs into their channel registers (surv_ray_q, surv_instance_q,
+miss_line_q; -49.7 ps at FF); in shift, the top's scan inputs into the
+partitions' scan inputs (-161.7 ps at SS into u_partition3/scan_in[3]) and the
+partitions' scan outputs to the scan_out ports.
+
+The worst shift path shows the cause: the shift phase reaches u_partition3's
+clock pin through the phase's clock gate (ICGx1 driving 30 fF, 471 ps slew) and
+the partition's clock multiplexer driving 34 fF straight into the pin (326 ps
+slew at the pin), so the view's hold constraint reads 139 ps; the data comes
+from scan_in[27] on the north edge through one BUFx12f driving 83 fF (about
+380 um of wire) at a 691 ps slew. These nets' slews at global route were not
+read in this run.
+
+Sign-off on the routed layout before the ECO (``signoff run`` with a copy of
+signoff/ibar_icf.toml whose files name the base variant's 6_final, kept under
+build/check, ``--only`` without DRC, LVS and the function checks, ``-j 4``,
+output in build/check/top18_base)::
+
+  PASS  lock, placement, size, structure, grid, power, macros, parasitics, corners
+  FAIL  crossings   7 of 11 (mended in dfb39d3: 12 of 12 with --only crossings)
+  FAIL  electrical  1 of 19: slew 174 pins over at SS, worst 0.54 ns at the
+        first buffer under a survivor bank entry's clock gate (ICGx1 driving its
+        subtree's root); 52 at TT and 50 at FF (wire13391/A 0.43 ns);
+        capacitance 24.4 fF on the last APB clock delay cell (23.04 allowed)
+  FAIL  slack       40 of 54: setup func SS -147.5 ps (cand_data[186] into
+        u_input_stage/part_data[186]), 557 endpoints, TNS -18.0 ns; hold func SS
+        -55.5 ps (98 endpoints), TT -40.7, FF -49.7 ps (351); shift hold SS
+        -161.7 ps (46), TT -89.9, FF -79.0 ps; shift output hold SS -96.2 ps
+        (scan_out[7] from u_partition0)
