@@ -15,19 +15,21 @@ The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
 twice with the same result, the second time on a new machine (runs
-part-rebuild-1 and part-rebuild-2). The top `ibar_icf`, rebuilt from synthesis
-on that machine with the registered survivor heads of ccaee06, is placed, its
-tree built and balanced, and globally routed with no overflow (run
-top-route-17). Global route reads the partitions as core cells while it
-routes, since the router halves M7 over their M6 obstructions. Setup is -32.1
-ps after the setup repair at global route, within 5% of the period, and -101.2
-ps after the hold repair that follows it, whose delay cells on the candidate
-inputs cost up to 417 ps at SS where the fast corner alone reads 95 ps of hold
-to spare; why the repair put them there is not yet found. No routed layout
-of this RTL exists, so the top's routing, DRC, LVS and routed timing are open. The RTL was frozen at
-e9e85cb and has changed since for a failing goal, timing misses and a bench
-test (specification, section RTL freeze). Every known miss is listed in
-`signoff/pending` and below.
+part-rebuild-1 and part-rebuild-2), and signed off again with its timing views
+written without the port driver that they had counted into every arc (run
+part-views-fix-1). The top `ibar_icf`, rebuilt from synthesis with the
+registered survivor heads of ccaee06, is routed in detail for the first time on
+this RTL and floorplan: the stock passes end with one M6 short against
+u_partition3's west edge (run top-route-18). Sign-off on that routed layout,
+before its ECO, passes lock, placement, size, structure, grid, power, macros,
+parasitics and corners, and fails slack (setup -147.5 ps at SS, hold -55.5 ps
+in func and -161.7 ps in shift), electrical (174 pins over the slew limit at
+SS), IR (2.42%, a tool item) and routing (the one short); its crossings failure
+is mended. The routed ECO takes out surplus hold cells, swaps Vt, adds hold
+cells and routes the changed nets again; its result and sign-off are in the
+run's record. The RTL was frozen at e9e85cb and has changed since for a failing
+goal, timing misses and a bench test (specification, section RTL freeze).
+Every known miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -38,24 +40,24 @@ flow's, so they are not sign-off figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| partition sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks; rebuilt from an empty build folder, SIGNOFF PASS, 28 checks (signoff 1.6d), twice | part-eco-3, 3069959; part-rebuild-1, 15c185b; part-rebuild-2, 6da1c45 |
+| partition sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks; rebuilt from an empty build folder, SIGNOFF PASS, 28 checks (signoff 1.6d), twice; again with the views written without the port driver, SIGNOFF PASS, 28 checks | part-eco-3, 3069959; part-rebuild-1, 15c185b; part-rebuild-2, 6da1c45; part-views-fix-1, 017fec4 |
 | partition setup, SS / TT / FF | no negative slack | func +10.4 / +180.9 / +229.5 ps, shift +1,320 / +1,405 / +1,452 ps | part-eco-3 |
 | partition hold, SS / TT / FF | no negative slack | func +21.5 / +11.6 / +4.9 ps, capture and shift +21.5 / +11.6 / +3.2 ps | part-eco-3 |
 | partition routing | no violation | 0 router violations, DRC 0 beyond the stock markers, LVS clean | part-eco-3 |
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.35% (2.42 mV), 28.48 mW | part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | not passed. Measuring route of top-route-12, sign-off without DRC, LVS and the function checks (clocks, sdc, constrained and exceptions stopped unfinished): lock, placement, size, structure, grid, macros, power, parasitics and corners pass; electrical, slack, IR and routing open | top-signoff-4 at 797c668; top-signoff-3 |
-| top setup, SS / TT / FF | no negative slack | func -184 ps at SS, 541 endpoints, TNS -18.6 ns (worst a scan input into an APB synchronizer; the design's own worst classes in top-route-12's record); shift -70 ps at SS; capture -458 ps at SS on the reset path (func -357 ps on top-signoff-3) | top-signoff-4 |
-| top hold, SS / TT / FF | no negative slack | func met / -15 / -45 ps, at u_partition0's outputs into its ch01 registers; shift -247 / -165 / -129 ps on scan_in into u_partition2; capture -83 ps at SS on apb_rst_n | top-signoff-4 |
-| top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; not yet routed in detail (top-route-14's detailed route, on an older tree, stood at 507 violations after pass 6; top-route-13's at 39 after pass 16) | top-route-17 at aad47e1; top-route-14 at 31f0019; top-route-13 at cb55bfc |
+| top sign-off, three modes | SIGNOFF PASS | not passed. First closed route of this RTL, before its ECO, sign-off without DRC, LVS and the function checks: lock, placement, size, structure, grid, power, macros, parasitics and corners pass; crossings failed 4 of 11 items and passes after dfb39d3 (`--only crossings`); electrical, slack, IR and routing fail | top-route-18 at cbf81c5 (build/check/top18_base) |
+| top setup, SS / TT / FF | no negative slack | func -147.5 ps at SS, 557 endpoints, TNS -18.0 ns (worst the candidate port into u_input_stage/part_data[186], then the survivor return buffers and the batch units' compare registers); met at TT and FF; capture as func | top-route-18, before its ECO |
+| top hold, SS / TT / FF | no negative slack | func -55.5 / -40.7 / -49.7 ps (scan hops into group 0's survivor bank entries at SS, the partitions' outputs into their channel registers at FF); shift -161.7 / -89.9 / -79.0 ps on the top's scan inputs into the partitions' scan inputs, and shift output hold -96.2 ps at SS on scan_out from u_partition0 | top-route-18, before its ECO |
+| top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 1 violation left, an M6 short against u_partition3's west edge (1,088,308 um, 1,109,505 vias) | top-route-17 at aad47e1; top-route-18 |
 | top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the clock balance, placement parasitics: port registers 983.1 to 1,006.5 ps (23.4 ps spread), ungated registers 89.3 ps, gated 94.5 ps, banks 12.6 ps; 14 units later than the target (ch12 west and ch01 leaves, up to 74 ps); sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-17 at aad47e1; top-signoff-3 |
-| top slew | 320 ps | 540 pins over at SS (232 at TT), worst 0.82 ns at the upper broadcast copy's inputs in ch12 | top-signoff-4 |
+| top slew | 320 ps | 174 pins over at SS (52 at TT, 50 at FF), worst 0.54 ns at the first buffer under a survivor bank entry's clock gate; one capacitance miss, 24.4 fF on the last APB clock delay cell (23.04 allowed) | top-route-18, before its ECO |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
 | top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | netsim-5 |
 | SLVT share | 32% of cells at most | partition 17.4%, top 24.2% | netsim-5 |
-| static IR drop, workload | 2.4% at the measured power, summed | sign-off on the new grid: VDD 2.41%, VSS 1.76% for the top, with each bank counted at its Liberty power plus 1.0 mW (tool item); the summed figure of scripts/ir_func.py was not run on this layout (7.50% on the earlier grid, netsim-5) | top-signoff-4; netsim-5 |
+| static IR drop, workload | 2.4% at the measured power, summed | sign-off on the routed top: VDD 2.42% (17 mV at bank 5), with each bank counted at its Liberty power plus 1.0 mW (tool item); VSS passes; the summed figure of scripts/ir_func.py was not run on this layout (7.50% on the earlier grid, netsim-5) | top-route-18; netsim-5 |
 | static IR drop, shift at 1.25 times | 3% summed | VDD 1.62%, VSS 1.38% | netsim-5 |
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the final netlists of top-route-8 (BIST on seeds 1, 2 and 3) | netsim-5 |
 | flat timing, both levels | no negative slack | slow: setup func -372 ps, shift -1,727 ps, hold -138 ps (func), -252 ps (shift); fast: setup func +97 ps, hold -181 ps | netsim-5 |
@@ -83,7 +85,7 @@ flow's, so they are not sign-off figures.
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
 | `make handoff` | the hand-off files of both levels under build/handoff (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, scan chain order, timing reports) and their manifest, which fails on a missing or empty file |
 | `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
-| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the same Vt swaps, then HB hold cells placed among locked cells and routed incrementally (`flow/ibar_icf/eco_hold.tcl`); when detailed route stops on a pin without an access point (DRT-1231, run eco-test-1), the pins are read from the stage's log, their nets lose their wires and the route starts again; see the open items for its test |
+| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the hold surplus of the repairs' cells read one mode and corner a session (`flow/ibar_icf/hold_surplus.tcl`), surplus cells on paths short of setup taken out (`flow/ibar_icf/eco_trim.tcl`), the Vt swaps of `flow/eco.tcl`, HB hold cells placed among locked cells, the nets of the route's remaining violations, and one global route of every net before detailed route routes the nets that lost their wires (`flow/ibar_icf/eco_hold.tcl`); the top's sign-off, views, hand-off and own scripts read its result |
 | `make top-congestion-image` | the top after global route, with the router's overflowing gcells in red |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on both levels and the project's own scripts (`scripts/signoff.sh`) |
 | `make scan-shift-sim`, `make bist-netlist-sim`, `make four-state-netlist`, `make flat-timing`, `make ir-shift`, `make ir-func`, `make targets` | the project's own scripts on the final netlists and layouts, one at a time |
@@ -115,47 +117,51 @@ stage when its inputs change.
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
-- Top routing. Global route ends with no overflow (runs top-route-14 and
-  top-route-17): the router halves the capacity of M7 over every gcell where
-  a block obstructs M6 (GlobalRouter::adjustTransitionLayers), and the flow
-  reads the partitions as core cells while it routes. No detailed route of
-  this RTL has ended (top-route-14's stood at 507 violations after pass 6 on
-  an older tree), so DRC, LVS and the routed timing are open.
-- Top timing. On the rebuilt top, setup is -118.0 ps after the tree (TNS
-  -8.3 ns), -32.1 ps after the setup repair at global route and -101.2 ps
-  after the hold repair there (run top-route-17; top-route-15 read -49.6 and
-  -39.0 ps). The hold repair's delay cells on the candidate inputs cost up to
-  417 ps at SS, and on the worst path the fast corner alone, and both corners
-  together, leave 95.5 ps of hold slack with them in place; 505 of 2,883 hold
-  cells have more than 60 ps of hold slack at their output at FF. The
-  tree's repair put the worst path's three cells there. Its capture register
-  is clocked 101.7 ps before the input delay's reference register at SS and
-  101.2 ps after it at FF, so the skew changes sign between the corners; the
-  clock balance sets arrivals at SS only, and how its delay cells scale to FF
-  is the lead. Why the repair put a third cell there is not yet found. The
-  tree's other worst class runs from the survivor return registers in ch01
-  (an SDFHx1 driving 23 fF at a 300 ps slew) through two long wires into the
-  band (review H4). Fourteen leaves stay up to 74 ps later than the balance's
-  target, at ch12's west end and in ch01.
-- Top hold in shift. The shift hold session now runs one corner a session;
-  on top-route-17's tree it took the fast corner from -66.2 to +8.0 ps with 76
-  cells and the slow corner from -86.1 to +9.5 ps with 19. With both corners
-  in one session it had read the APB read data outputs 180 ps short at FF,
-  which the fast corner alone reads met (run top-route-16). Not yet measured
-  by sign-off on a routed layout.
-- Scan chain starts. Sign-off's early run on top-route-15's tree found chain
-  6 starting on an APB synchronizer, a scan input path from clk to apb_clk
-  with no bound in func and capture, and the constraints gave such a start one
-  core period (run top-early-stitched-1). That bound counts the core tree's
-  latency at the input delay's reference pin, which the early run's ideal
-  clocks do not show: -541 ps after top-route-17's first tree. The stitch now
-  starts no chain on an apb_clk flop, so the bound applies to no pin; sign-off
-  has not yet run on a tree stitched this way.
-- `make top-eco`. When detailed route stops on a pin without an access point
-  (DRT-1231), the stage now reads the pins from its log and routes their nets
-  again. On the routed partition (run eco-test-2) the second attempt got past
-  the pin that stopped run eco-test-1, and its route was still running when
-  this was written.
+- Top routing. The first closed detailed route of this RTL ends its stock
+  passes with one M6 short of a batch unit net against u_partition3's west
+  edge (run top-route-18); the routed ECO routes that net again. DRC and LVS
+  have not run on it.
+- Top timing, routed (run top-route-18, sign-off before the ECO): setup -147.5
+  ps at SS (557 endpoints: the candidate port into the input stage, the
+  survivor return buffers, the batch units' compare registers); hold -55.5 ps
+  at SS in func (scan hops into group 0's survivor bank entries) and -49.7 ps
+  at FF (the partitions' outputs into their channel registers); 174 pins over
+  the slew limit at SS. Causes read from the routed paths: input paths timed
+  from a reference register get no reconvergence credit, so the 5% derates act
+  on the tree's whole latency of about 1,000 ps at both ends (some 100 ps at
+  SS); the register tree diverges from the clock gates' tree right after the
+  core clock multiplexer and every leaf carries its own balance cells, so two
+  registers share only 654 ps of their 1,000; the hold repairs on estimated
+  parasitics left surplus cells on the candidate port (three HB4 cells, 417 ps
+  at SS, with +96.6 ps of hold at FF at global route), which the routed ECO now
+  trims (c21d1c7); the clock gates of the survivor bank entries (ICGx1) drive
+  their subtrees' roots at up to 0.54 ns. A shorter tree with a common trunk,
+  and stronger clock gates placed at their subtrees, are the next tree's work.
+- Top hold in shift. On the routed top the top's scan inputs into the
+  partitions' scan inputs miss hold in shift by up to 161.7 ps at SS (46
+  endpoints), and the partitions' scan outputs to the scan_out ports by 96.2
+  ps: the phase's clock gate (ICGx1, 471 ps slew) and the partition's clock
+  multiplexer drive the partition's clock pin straight over a long wire (326 ps
+  slew at the pin, so the view's hold constraint reads 139 ps), while a scan
+  input from the north edge reaches u_partition3 through one BUFx12f over about
+  380 um (691 ps slew). The shift hold sessions after the tree read +8.0 ps at
+  FF and +9.5 ps at SS on estimated parasitics (run top-route-17); the routed
+  ECO repairs hold in the flow's constraint only, not in shift.
+- Scan chain starts and ends. The stitch starts no chain on an apb_clk flop,
+  since such a start made the scan input a crossing whose bound counts the
+  core tree's latency (-541 ps after top-route-17's first tree). On the routed
+  top no chain starts on one, and sign-off's crossings check found the APB
+  command synchronizer's request ending top chain 3, now listed with the scan
+  inputs into the partitions (dfb39d3); a stitch that ends no chain on an APB
+  flop would need neither entry.
+- `make top-eco`. On the routed top the incremental global route stopped on
+  loading the stored guides (GRT-0703), with or without the flow's wrapper, and
+  a full global route without the flow's passes stopped on congestion
+  (GRT-0116); the ECO now makes its edits, routes every net globally once with
+  the flow's passes and overflow let through, and detailed route routes the
+  nets that lost their wires (run top-route-18). Detailed route then takes its
+  first pass over the whole top, so an ECO costs about as much as its bounded
+  passes of a full route.
 - Sign-off's IR check counts each bank at 6.85 mW, its Liberty power plus the
   specified 1.0 mW, which is listed as a tool item; `scripts/ir_func.py`
   solves the top with 1.0 mW a bank and stands in. Tried again with signoff
@@ -164,12 +170,15 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   on the partition's routed layout with `--only power,ir`, where its SRAMs
   count 18.36 mW of its 28.48 mW (IR 0.35%, passing, run ir-retry-1); the
   same again with the same signoff 1.6d (28.48 mW, run ir-retry-2) and in
-  the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2).
+  the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2),
+  and again on the routed top (VDD 2.42% at bank 5, run top-route-18), unchanged.
 - Not run since top-route-8's routed layout: flat timing, the workload IR
   sum, the scan shift, BIST and four-state netlist simulations, the targets
-  report, and the top's hand-off files. The partition's hand-off files were
-  built from its rebuilt layout (run part-rebuild-2), and the manifest fails
-  on the top's missing files. The release waits for a closed route.
+  report, and the top's hand-off files; the top's routed layout of
+  top-route-18 has no ECO result signed off yet. The partition's hand-off
+  files were built from its rebuilt layout (run part-rebuild-2, Liberty again
+  in part-views-fix-1), and the manifest fails on the top's missing files. The
+  release waits for a signed-off top.
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
