@@ -451,6 +451,26 @@ Flow runs
      - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
      -
      - the retry works; routing 1,697 neighbour nets again costs most of a full route
+   * - top-route-18
+     - ibar_icf
+     - top-route-17's global route routed in detail with the stock passes (10 threads, 1 h 32 min), fill, final report, GDS; routed ECO with the hold trim (first two attempts stopped in its global route, GRT-0703 and GRT-0116); sign-off before the ECO without DRC, LVS and the function checks
+     - -87.1 at global route (flow constraint), -124.9 routed (OpenSTA, SS alone); sign-off -147.5 before the ECO
+     - sign-off -18.0 ns before the ECO
+     - sign-off func -55.5 SS / -49.7 FF, shift -161.7 SS
+     - none at global route
+     - 1 router violation after the stock passes (M6 short at u_partition3's west edge)
+     - 52 surplus hold cells taken out and 598 added by the ECO
+     - first closed detailed route of this RTL; the ECO routes globally once through the flow's wrapper; crossings mended; the tree's shared latency, the clock gates' drive and the shift clock pins' slew are the next causes
+   * - part-views-fix-1
+     - icf_partition
+     - timing views written again without the constraints' driving cells; whole sign-off again
+     - +10.4 (sign-off)
+     - 0
+     - +3.2 at FF (sign-off)
+     - none
+     - as part-rebuild-2
+     - slow view's clock tree path 289.4 -> 236.3 ps; outputs 54.6 ps earlier
+     - SIGNOFF PASS, 28 checks; the top's earlier timing read the partitions' outputs 54.6 ps late
    * - top-route-17
      - ibar_icf
      - rebuilt from synthesis on a new machine: placed (first against the early abstract at 7 threads, then the final one at 10), tree, shift hold sessions, global route with repair (no overflow allowed); the first tree found the scan input bound fault
