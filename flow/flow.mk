@@ -114,6 +114,9 @@ TOP_ECO_VARS := $(TOP_WORK)/objects/asap7/ibar_icf/eco/vars.sh
 # functional mode at SS for the cells on paths under ICF_ECO_TRIM_SETUP ps of
 # setup, then the other five sessions for those cells, side by side. The ECO's
 # trim (flow/ibar_icf/eco_trim.tcl) takes out those with surplus in all six.
+# The ECO's detailed route takes the stock 64 passes: after its full global
+# route it starts again from a first pass over the whole top (23,660 violations
+# after it in run top-route-18), which ten passes do not close.
 TOP_SURPLUS := $(TOP_WORK)/reports/asap7/ibar_icf/eco/hold_surplus
 ICF_ECO_TRIM_SETUP ?= 10
 SURPLUS_CORES := $(shell expr $(FLOW_CORES) / 5 + 1)
@@ -140,7 +143,7 @@ top-eco: top-final
 	status=0; for job in 1 2 3 4 5; do wait -n || status=1; done; exit $$status
 	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_ECO_VARS) && \
 	  ICF_ECO_PRE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_trim.tcl ICF_ECO_SURPLUS_DIR=$(TOP_SURPLUS) \
-	  ICF_ECO_TRIM_SETUP=$(ICF_ECO_TRIM_SETUP) ICF_ECO_FULL_GRT=1 ICF_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/ibar_icf/base/5_route_drc.rpt \
+	  ICF_ECO_TRIM_SETUP=$(ICF_ECO_TRIM_SETUP) ICF_ECO_FULL_GRT=1 ICF_ECO_DRT_ITERATIONS=64 ICF_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/ibar_icf/base/5_route_drc.rpt \
 	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl ICF_ECO_LOG=$(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \
 	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log 2>&1 || \
