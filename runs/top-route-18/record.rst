@@ -134,3 +134,35 @@ output in build/check/top18_base)::
         -55.5 ps (98 endpoints), TT -40.7, FF -49.7 ps (351); shift hold SS
         -161.7 ps (46), TT -89.9, FF -79.0 ps; shift output hold SS -96.2 ps
         (scan_out[7] from u_partition0)
+
+Routed ECO
+----------
+
+The ECO (flow/eco.tcl with the top's hooks) ran three times on the routed
+database. The first two stopped in global route and changed nothing: the
+incremental route stopped on loading the routed top's stored guides
+(``GRT-0703 No segment was found in the routing that connects to the pin
+position``), with and without the flow's wrapper of global_route (d3bde19); a
+full global route without the flow's congestion passes stopped on congestion
+(GRT-0116). The third (8d9f6d4, the commands of ``make top-eco`` from its
+eco.tcl step, since the six hold surplus tables of the first attempt stood for
+the same database) makes its edits, routes every net globally once with the
+flow's passes and its overflow let through, and detailed route routes the
+nets that lost their wires, bounded at ten passes (since e490b43, 64). In the
+ECO's session (flow constraint, slow and fast corners loaded, the route's
+extracted parasitics; merged and new nets read without parasitics until the
+final report)::
+
+  start                    setup -126.9 ps  TNS -14.46 ns  hold -55.5 ps
+  after the trim           setup  -95.7 ps  TNS -12.22 ns  (52 cells out;
+                           101 of 453 cells on paths under 10 ps of setup had
+                           surplus in all six tables)
+  after 212 Vt swaps       setup  -74.7 ps  TNS  -6.64 ns  (36 slew drivers)
+  hold repair              705 endpoints, 598 HB and buffer cells, stopped by
+                           its 5% bound with misses left (RSZ-0064)
+  nets routed again        6,156 (4,912 of them beside the new cells, 1 of the
+                           route's last violation)
+  global route             56 overflowing gcells on 188 nets before its reroute
+                           round, let through
+  detailed route           23,660 violations after the first pass, which covers
+                           the whole top again
