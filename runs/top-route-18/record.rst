@@ -166,3 +166,69 @@ final report)::
                            round, let through
   detailed route           23,660 violations after the first pass, which covers
                            the whole top again
+
+The route after the ECO: 23,660, 2,145, 1,249, 201, 58, 29, 17, 17, 6, 6 and 4
+violations after its ten passes (47 min 42 s), the four at the east channel's
+edges against the partitions' obstructions: M2 shorts of ``part_bist_fail[6]``
+and ``[7]`` at u_partition2's east edge (x = 117.2 um) and M4 and M6 spacing
+markers at u_partition3's west edge (x = 128.7 um). The short that detailed
+route had left is gone. The final report and GDS of the eco variant followed.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/ibar_icf.toml --only lock,placement,size,structure,
+crossings,grid,power,macros,parasitics,corners,electrical,slack,ir,routing,drc,
+lvs,equiv,clocks,sdc,constrained,exceptions -j 6 --out build/check/top18_eco``
+at 8d9f6d4 (a first attempt at -j 10 was ended by the machine's out-of-memory
+killer beside the own scripts and the pre-ECO run, which it ended too; see
+below). ``signoff_eco.txt`` holds the tool's lines as they came::
+
+  PASS  lock, placement, size, structure, crossings (12 of 12), grid, equiv,
+        macros, power, parasitics, corners
+  FAIL  lvs      7 of 8: the layout traces clean; the one failure is the
+        pending row ibar_icf:lvs, under which nothing fails any more
+  OPEN  electrical  1 of 19: slew 312 pins over at SS (147 at TT, 144 at FF),
+        worst 0.56 ns at the first buffer under a survivor bank entry's clock
+        gate and 0.55 ns at input426/A; capacitance 24.6 fF on the last APB
+        clock delay cell
+  OPEN  slack    44 of 54: setup func SS -275.5 ps (cand_data[353] into
+        u_input_stage/part_data[353]), 847 endpoints, TNS -26.3 ns; hold func
+        SS -9.9 ps (3 endpoints), met at TT and FF; shift hold SS -159.7 ps
+        (17 endpoints), TT -89.6, FF -78.6 ps; shift output hold -97.0 ps
+
+Against the reading before the ECO, hold in func went from -55.5 / -40.7 /
+-49.7 ps to -9.9 ps / met / met, and setup from -147.5 ps (557 endpoints) to
+-275.5 ps (847). The worst path now runs from the port over 28 fF (225 ps
+slew) into a hold cell of the repair at global route (hold24964, HB4) that
+drives 15 fF at a 361 ps slew, 310 ps in that one cell. The ECO's own session
+read -74.7 ps after its trim and Vt swaps, on the route's parasitics; its 598
+hold cells and the new routes of 6,156 nets lie between that reading and this
+one, and which of them cost the setup is not yet separated. Shift hold is
+unchanged, as the ECO repairs hold in the flow's constraint only.
+
+Own scripts on the ECO result
+-----------------------------
+
+The scripts of ``make signoff`` (scripts/signoff.sh), one by one, on the eco
+variant's final netlist and parasitics with the partition's of part-rebuild-2
+(logs under build, summary in this record)::
+
+  flat timing, slow   func setup -275.6 ps (TNS -26.3 ns), hold -9.9 ps;
+                      shift setup -440.7 ps (into the partitions), hold -53.5 ps;
+                      capture setup -273.4 ps, hold -9.9 ps
+  flat timing, fast   func setup +154.3 ps, hold -1.1 ps; shift setup +162.6 ps,
+                      hold -19.0 ps; capture setup +153.3 ps, hold -2.3 ps
+  scan shift simulation   PASS (SCAN SHIFT PASS, activity window written)
+  BIST simulation         PASS on seeds 1, 2 and 3 (the stuck cell reads
+                          BIST_FAIL 000200)
+  four-state simulation   PASS
+  static IR, shift at 1.25 times   PASS, VDD 0.77% (top 4.23 mV, partition
+                          1.14 mV), VSS 0.71%, against 3%
+  targets                 PASS (partition 54.07%, SLVT 17.4% and 24.0%,
+                          channels 11.88 and 11.81 um, chains within 0.13%)
+
+The slow flat run was first ended by the out-of-memory killer in its capture
+mode, beside the sign-off at -j 10; capture was run again alone. The workload
+IR sum (scripts/ir_func.py) needs the sign-off's power report of this layout
+and was not run.
