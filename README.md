@@ -26,8 +26,11 @@ parasitics and corners, and fails slack (setup -147.5 ps at SS, hold -55.5 ps
 in func and -161.7 ps in shift), electrical (174 pins over the slew limit at
 SS), IR (2.42%, a tool item) and routing (the one short); its crossings failure
 is mended. The routed ECO takes out surplus hold cells, swaps Vt, adds hold
-cells and routes the changed nets again; its result and sign-off are in the
-run's record. The RTL was frozen at e9e85cb and has changed since for a failing
+cells and routes the changed nets again: after it LVS traces clean and
+functional hold is -9.9 ps at SS and met at TT and FF, while setup fell to
+-275.5 ps at SS, shift hold stays at -159.7 ps, 312 pins exceed the slew limit
+and four router markers stand at the partitions' edges. The scan shift, BIST
+and four-state simulations pass on its netlist. The RTL was frozen at e9e85cb and has changed since for a failing
 goal, timing misses and a bench test (specification, section RTL freeze).
 Every known miss is listed in `signoff/pending` and below.
 
@@ -47,21 +50,21 @@ flow's, so they are not sign-off figures.
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.35% (2.42 mV), 28.48 mW | part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | not passed. First closed route of this RTL, before its ECO, sign-off without DRC, LVS and the function checks: lock, placement, size, structure, grid, power, macros, parasitics and corners pass; crossings failed 4 of 11 items and passes after dfb39d3 (`--only crossings`); electrical, slack, IR and routing fail | top-route-18 at cbf81c5 (build/check/top18_base) |
-| top setup, SS / TT / FF | no negative slack | func -147.5 ps at SS, 557 endpoints, TNS -18.0 ns (worst the candidate port into u_input_stage/part_data[186], then the survivor return buffers and the batch units' compare registers); met at TT and FF; capture as func | top-route-18, before its ECO |
-| top hold, SS / TT / FF | no negative slack | func -55.5 / -40.7 / -49.7 ps (scan hops into group 0's survivor bank entries at SS, the partitions' outputs into their channel registers at FF); shift -161.7 / -89.9 / -79.0 ps on the top's scan inputs into the partitions' scan inputs, and shift output hold -96.2 ps at SS on scan_out from u_partition0 | top-route-18, before its ECO |
-| top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 1 violation left, an M6 short against u_partition3's west edge (1,088,308 um, 1,109,505 vias) | top-route-17 at aad47e1; top-route-18 |
+| top sign-off, three modes | SIGNOFF PASS | not passed. Routed top after its ECO, sign-off without the function checks: lock, placement, size, structure, crossings, grid, equiv, macros, power, parasitics and corners pass; LVS traces clean (its one failure is the pending row, now removed); electrical and slack fail; the rest below. Before the ECO: crossings failed 4 of 11 items (mended in dfb39d3) | top-route-18 at 8d9f6d4 (build/check/top18_eco); before the ECO at cbf81c5 |
+| top setup, SS / TT / FF | no negative slack | func -275.5 ps at SS, 847 endpoints, TNS -26.3 ns (the candidate port into the input stage through a hold cell of the repair at global route at a 361 ps slew, then the survivor return buffers and the batch units' compare registers); met at TT and FF; capture as func. Before the ECO -147.5 ps, 557 endpoints | top-route-18 |
+| top hold, SS / TT / FF | no negative slack | func -9.9 ps / met / met (before the ECO -55.5 / -40.7 / -49.7 ps); shift -159.7 / -89.6 / -78.6 ps on the top's scan inputs into the partitions' scan inputs, and shift output hold -97.0 ps at SS on scan_out from u_partition0 | top-route-18 |
+| top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 1 violation left (an M6 short against u_partition3's west edge); after the ECO's ten passes 4 markers at the east channel's edges against the partitions' obstructions | top-route-17 at aad47e1; top-route-18 |
 | top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the clock balance, placement parasitics: port registers 983.1 to 1,006.5 ps (23.4 ps spread), ungated registers 89.3 ps, gated 94.5 ps, banks 12.6 ps; 14 units later than the target (ch12 west and ch01 leaves, up to 74 ps); sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-17 at aad47e1; top-signoff-3 |
-| top slew | 320 ps | 174 pins over at SS (52 at TT, 50 at FF), worst 0.54 ns at the first buffer under a survivor bank entry's clock gate; one capacitance miss, 24.4 fF on the last APB clock delay cell (23.04 allowed) | top-route-18, before its ECO |
+| top slew | 320 ps | 312 pins over at SS (147 at TT, 144 at FF) after the ECO, 174 at SS before it; worst 0.56 ns at the first buffer under a survivor bank entry's clock gate; one capacitance miss, 24.6 fF on the last APB clock delay cell (23.04 allowed) | top-route-18 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
-| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | netsim-5 |
-| SLVT share | 32% of cells at most | partition 17.4%, top 24.2% | netsim-5 |
+| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-route-18 (targets script) |
+| SLVT share | 32% of cells at most | partition 17.4%, top 24.0% | top-route-18 (targets script) |
 | static IR drop, workload | 2.4% at the measured power, summed | sign-off on the routed top: VDD 2.42% (17 mV at bank 5), with each bank counted at its Liberty power plus 1.0 mW (tool item); VSS passes; the summed figure of scripts/ir_func.py was not run on this layout (7.50% on the earlier grid, netsim-5) | top-route-18; netsim-5 |
-| static IR drop, shift at 1.25 times | 3% summed | VDD 1.62%, VSS 1.38% | netsim-5 |
-| scan shift, BIST and four-state simulations, final netlists | pass | pass on the final netlists of top-route-8 (BIST on seeds 1, 2 and 3) | netsim-5 |
-| flat timing, both levels | no negative slack | slow: setup func -372 ps, shift -1,727 ps, hold -138 ps (func), -252 ps (shift); fast: setup func +97 ps, hold -181 ps | netsim-5 |
-| scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,511 or 1,512 (0.07%) | part-eco-3, top-cts-2 |
+| static IR drop, shift at 1.25 times | 3% summed | VDD 0.77% (top 4.23 mV, partition 1.14 mV), VSS 0.71%, on the routed top after its ECO | top-route-18 |
+| scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its ECO (BIST on seeds 1, 2 and 3) | top-route-18 |
+| flat timing, both levels | no negative slack | routed top after its ECO, slow: setup func -275.6 ps, shift -440.7 ps, capture -273.4 ps, hold func -9.9 ps, shift -53.5 ps; fast: setup met, hold func -1.1 ps, shift -19.0 ps | top-route-18 |
+| scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,588 or 1,589 (0.06%) | part-eco-3; top-route-18 |
 | sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 on each of seeds 1 to 50 with the registered survivor heads (8,000 on seeds 1 to 100 with the survivor return register, 1 to 160 before it) | workload-sweep-3, ccaee06; workload-sweep-2, 45d28ee; workload-sweep-1, 5cbe94d |
 | hit latency, port to bank write | 13 cycles at most | 11 | bench at ccaee06 |
 | size | 60,000 planned cells at the top, at most 1.5 times | top 62,124 without buffers and ties; partition 32,668 | size check at abbe293, part-eco-3 |
@@ -121,12 +124,15 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   passes with one M6 short of a batch unit net against u_partition3's west
   edge (run top-route-18); the routed ECO routes that net again. DRC and LVS
   have not run on it.
-- Top timing, routed (run top-route-18, sign-off before the ECO): setup -147.5
-  ps at SS (557 endpoints: the candidate port into the input stage, the
-  survivor return buffers, the batch units' compare registers); hold -55.5 ps
-  at SS in func (scan hops into group 0's survivor bank entries) and -49.7 ps
-  at FF (the partitions' outputs into their channel registers); 174 pins over
-  the slew limit at SS. Causes read from the routed paths: input paths timed
+- Top timing, routed (run top-route-18). Before the ECO: setup -147.5 ps at
+  SS (557 endpoints: the candidate port into the input stage, the survivor
+  return buffers, the batch units' compare registers); hold -55.5 ps at SS in
+  func (scan hops into group 0's survivor bank entries) and -49.7 ps at FF
+  (the partitions' outputs into their channel registers); 174 pins over the
+  slew limit at SS. After the ECO: setup -275.5 ps (847 endpoints, worst from
+  the candidate port through a hold cell of the repair at global route at a
+  361 ps slew), functional hold -9.9 ps, 312 slew pins; which of the ECO's hold
+  cells and new routes cost the setup is not yet separated. Causes read from the routed paths: input paths timed
   from a reference register get no reconvergence credit, so the 5% derates act
   on the tree's whole latency of about 1,000 ps at both ends (some 100 ps at
   SS); the register tree diverges from the clock gates' tree right after the
