@@ -453,7 +453,7 @@ run for these findings.
        ch01).
      - top global route: vertical track use on M3, M5 and M7 within the east
        channel, and the routed lengths of the link nets
-     - measured at global route of run top-route-17 from the routing guides: worst cut M3 60%, M5 63%, M7 68% of the east channel's tracks less the straps; the routed lengths of the link nets are not measured, so the item stays open. Routed in run top-route-18: the one violation that detailed route left is an M6 short against u_partition3's west edge, on the east channel's east side (x = 128.7 um, y = 125.4 um), which the routed ECO routes again
+     - measured at global route of run top-route-17 from the routing guides: worst cut M3 60%, M5 63%, M7 68% of the east channel's tracks less the straps; the routed lengths of the link nets are not measured, so the item stays open. Routed in run top-route-18: the one violation that detailed route left is an M6 short against u_partition3's west edge, on the east channel's east side (x = 128.7 um, y = 125.4 um); after the routed ECO's ten passes four markers stand at the east channel's edges against the partitions' obstructions (M2 shorts at u_partition2's east edge, M4 and M6 spacing at u_partition3's west edge), the class of the partitions' routing keep-out ring
    * - D15
      - The die row compares 258.12 by 444.96 um (114,853 um2) with the limit,
        which is the bounding rectangle with the notch. The L itself is 86,140 um2,

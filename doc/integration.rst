@@ -13,8 +13,9 @@ Hand-off views
 
 The Makefile builds every view for both levels. The partition's views come from
 its ECO (the flow variant eco) and its sign-off passes. The top's views come from
-its second routed database (run top-route-4), which still has 2,525 router
-violations and misses setup and hold, so the design is not signed off.
+its routed database after its ECO (run top-route-18), which leaves four router
+markers at the partitions' edges, traces clean in LVS, and misses setup, shift
+hold and the slew limit, so the design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -27,39 +28,39 @@ violations and misses setup and hold, so the design is not signed off.
    * - GDS
      - yes
      - yes, with the partitions
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
    * - LEF abstract
      - yes
      - yes
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
    * - Liberty timing model
      - yes
      - yes
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
    * - netlist (with scan)
      - yes
      - yes
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
    * - SPEF
      - yes
      - yes
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
    * - SDC, one for each mode
      - yes
      - yes
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
    * - timing reports for each mode
      - yes
      - yes
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
    * - IR maps, workload and shift
      - yes
      - yes
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
    * - scan chain order
      - yes
      - yes
-     - partition built; top built from its second routed database
+     - partition built; top built from its ECO database of run top-route-18
 
 The macro views have a typical corner only, so every timing and power figure that
 rests on them is an estimate.
