@@ -232,3 +232,26 @@ The slow flat run was first ended by the out-of-memory killer in its capture
 mode, beside the sign-off at -j 10; capture was run again alone. The workload
 IR sum (scripts/ir_func.py) needs the sign-off's power report of this layout
 and was not run.
+
+Hand-off
+--------
+
+``make -o part-final-views -o part-views -o top-eco top-final-views`` wrote the
+top's timing views from the eco variant's final database, one corner a session
+and without input drivers; ``make ... handoff HANDOFF_RUN=top-route-18`` then
+built the top's files and the manifest::
+
+  MANIFEST PASS: 38 files of icf_partition, ibar_icf, written to build/handoff/MANIFEST.txt
+
+The partition's files are those of part-rebuild-2 (its Liberty of
+part-views-fix-1); the top's (GDS with the partitions and banks merged, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, the three modes' SDC, scan chain
+order and timing reports) come from this run's ECO database, which is not
+signed off. The timing reports' first lines agree with the sign-off after the
+ECO::
+
+  TIMING ibar_icf func slow    setup_wns -275.5 setup_tns -26323.5 hold_wns -9.9 hold_tns -20.1
+  TIMING ibar_icf func fast    setup_wns  153.3 setup_tns      0.0 hold_wns  0.6 hold_tns   0.0
+  TIMING ibar_icf shift slow   setup_wns  295.8 setup_tns      0.0 hold_wns -159.7 hold_tns -2128.2
+  TIMING ibar_icf shift fast   setup_wns  514.0 setup_tns      0.0 hold_wns -78.6 hold_tns -698.4
+  TIMING ibar_icf capture slow setup_wns -275.5 setup_tns -26323.5 hold_wns -9.9 hold_tns -20.1

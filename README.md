@@ -178,13 +178,12 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   same again with the same signoff 1.6d (28.48 mW, run ir-retry-2) and in
   the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2),
   and again on the routed top (VDD 2.42% at bank 5, run top-route-18), unchanged.
-- Not run since top-route-8's routed layout: flat timing, the workload IR
-  sum, the scan shift, BIST and four-state netlist simulations, the targets
-  report, and the top's hand-off files; the top's routed layout of
-  top-route-18 has no ECO result signed off yet. The partition's hand-off
-  files were built from its rebuilt layout (run part-rebuild-2, Liberty again
-  in part-views-fix-1), and the manifest fails on the top's missing files. The
-  release waits for a signed-off top.
+- The workload IR sum (scripts/ir_func.py) has not run on the routed top; it
+  needs the sign-off's report of the layout. The hand-off files of both levels
+  and their manifest (38 files, MANIFEST PASS) were built from the routed top
+  after its ECO and the partition of part-rebuild-2 (run top-route-18); the
+  top's are not signed off. The IR maps as pictures and the release wait for a
+  signed-off top.
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
