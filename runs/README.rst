@@ -454,13 +454,13 @@ Flow runs
    * - top-route-18
      - ibar_icf
      - top-route-17's global route routed in detail with the stock passes (10 threads, 1 h 32 min), fill, final report, GDS; routed ECO with the hold trim (first two attempts stopped in its global route, GRT-0703 and GRT-0116); sign-off before the ECO without DRC, LVS and the function checks
-     - -87.1 at global route (flow constraint), -124.9 routed (OpenSTA, SS alone); sign-off -147.5 before the ECO
-     - sign-off -18.0 ns before the ECO
-     - sign-off func -55.5 SS / -49.7 FF, shift -161.7 SS
+     - -87.1 at global route (flow constraint), -124.9 routed (OpenSTA, SS alone); sign-off -147.5 before the ECO, -275.5 after it
+     - sign-off -18.0 ns before the ECO, -26.3 ns after it
+     - sign-off func -55.5 SS / -49.7 FF before the ECO, -9.9 SS / met after it; shift -159.7 SS after it
      - none at global route
-     - 1 router violation after the stock passes (M6 short at u_partition3's west edge)
-     - 52 surplus hold cells taken out and 598 added by the ECO
-     - first closed detailed route of this RTL; the ECO routes globally once through the flow's wrapper; crossings mended; the tree's shared latency, the clock gates' drive and the shift clock pins' slew are the next causes
+     - 1 router violation after the stock passes (M6 short at u_partition3's west edge); 4 markers at the partitions' edges after the ECO's ten passes; LVS clean after the ECO
+     - 52 surplus hold cells taken out and 598 added by the ECO; hand-off manifest passes (38 files)
+     - first closed detailed route of this RTL; the ECO fixes functional hold but costs setup; it routes globally once through the flow's wrapper; crossings mended; the tree's shared latency, the clock gates' drive and the shift clock pins' slew are the next causes
    * - part-views-fix-1
      - icf_partition
      - timing views written again without the constraints' driving cells; whole sign-off again

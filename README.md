@@ -10,6 +10,7 @@ core's L1. It is built in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as four harden
 copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM macros.
 
 ![partition routed after its ECO: SRAMs orange with their keep-outs, cells blue](runs/part-route-5/layout.png)
+![top routed after its ECO (run top-route-18): partitions grey, banks orange, cells blue, the notch hatched](runs/top-route-18/routed.png)
 
 The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
