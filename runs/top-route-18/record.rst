@@ -197,6 +197,17 @@ below). ``signoff_eco.txt`` holds the tool's lines as they came::
         SS -9.9 ps (3 endpoints), met at TT and FF; shift hold SS -159.7 ps
         (17 endpoints), TT -89.6, FF -78.6 ps; shift output hold -97.0 ps
 
+Later lines of the same run::
+
+  OPEN  ir       1 of 2: VDD 2.42% at bank 5 (the tool item, unchanged); VSS passes
+  OPEN  routing  5 of 8: the ECO route's four markers (M2 shorts of
+        part_bist_fail[6] and [7] at 117.366 um, M4 and M6 spacing at
+        128.7 um), each against a partition's obstruction
+  FAIL  drc      3 of 4: the deck finds nothing beyond the markers of the 19
+        rules that the kit's stock blocks break too (239,981, not judged) on
+        the 234 of the die's 1,170 windows that it draws; the one failure is
+        the pending row ibar_icf:drc, now removed
+
 Against the reading before the ECO, hold in func went from -55.5 / -40.7 /
 -49.7 ps to -9.9 ps / met / met, and setup from -147.5 ps (557 endpoints) to
 -275.5 ps (847). The worst path now runs from the port over 28 fF (225 ps

@@ -123,8 +123,10 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
 
 - Top routing. The first closed detailed route of this RTL ends its stock
   passes with one M6 short of a batch unit net against u_partition3's west
-  edge (run top-route-18); the routed ECO routes that net again. DRC and LVS
-  have not run on it.
+  edge (run top-route-18); after the routed ECO's ten passes four markers stand
+  at the east channel's edges against the partitions' obstructions, the class
+  that a routing keep-out ring at the partitions' edges is for. Sign-off's DRC
+  (on the 234 windows that it draws) and LVS pass on the layout after the ECO.
 - Top timing, routed (run top-route-18). Before the ECO: setup -147.5 ps at
   SS (557 endpoints: the candidate port into the input stage, the survivor
   return buffers, the batch units' compare registers); hold -55.5 ps at SS in
