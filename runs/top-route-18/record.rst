@@ -208,6 +208,19 @@ Later lines of the same run::
         the 234 of the die's 1,170 windows that it draws; the one failure is
         the pending row ibar_icf:drc, now removed
 
+The checks sdc, constrained, exceptions and clocks wait for an audit session
+a mode at SS, each single-threaded on the flattened top: func took about 52
+minutes and shift about 56; the capture audit was ended at 12 minutes to land
+the session, so these four checks end in an error (openroad exited with -15)
+and their verdicts on this layout are not known. The run's last line::
+
+  SIGNOFF FAIL ibar_icf (not signed off): 11 passed; failed: drc, lvs, sdc,
+  constrained, exceptions; open: routing, ir, slack, clocks, electrical
+
+drc and lvs fail only on their pending rows, since removed. The figures line
+gives 76,215 synthesized cells, 218.73 mW, 1,102,100 um of wire, setup
+-275.5 ps and hold -159.7 ps (shift).
+
 Against the reading before the ECO, hold in func went from -55.5 / -40.7 /
 -49.7 ps to -9.9 ps / met / met, and setup from -147.5 ps (557 endpoints) to
 -275.5 ps (847). The worst path now runs from the port over 28 fF (225 ps

@@ -51,7 +51,7 @@ flow's, so they are not sign-off figures.
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.35% (2.42 mV), 28.48 mW | part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | not passed. Routed top after its ECO, sign-off without the function checks: lock, placement, size, structure, crossings, grid, equiv, macros, power, parasitics and corners pass; LVS traces clean (its one failure is the pending row, now removed); electrical and slack fail; the rest below. Before the ECO: crossings failed 4 of 11 items (mended in dfb39d3) | top-route-18 at 8d9f6d4 (build/check/top18_eco); before the ECO at cbf81c5 |
+| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL on the routed top after its ECO, run without the function checks: lock, placement, size, structure, crossings, grid, equiv, macros, power, parasitics and corners pass; DRC (on the 234 windows it draws) and LVS pass but for their pending rows, since removed; electrical, slack, IR and routing open; sdc, constrained, exceptions and clocks not decided (their capture audit was ended for time after func and shift took about an hour each). Before the ECO: crossings failed 4 of 11 items (mended in dfb39d3) | top-route-18 at 8d9f6d4 (build/check/top18_eco); before the ECO at cbf81c5 |
 | top setup, SS / TT / FF | no negative slack | func -275.5 ps at SS, 847 endpoints, TNS -26.3 ns (the candidate port into the input stage through a hold cell of the repair at global route at a 361 ps slew, then the survivor return buffers and the batch units' compare registers); met at TT and FF; capture as func. Before the ECO -147.5 ps, 557 endpoints | top-route-18 |
 | top hold, SS / TT / FF | no negative slack | func -9.9 ps / met / met (before the ECO -55.5 / -40.7 / -49.7 ps); shift -159.7 / -89.6 / -78.6 ps on the top's scan inputs into the partitions' scan inputs, and shift output hold -97.0 ps at SS on scan_out from u_partition0 | top-route-18 |
 | top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 1 violation left (an M6 short against u_partition3's west edge); after the ECO's ten passes 4 markers at the east channel's edges against the partitions' obstructions | top-route-17 at aad47e1; top-route-18 |
