@@ -254,8 +254,15 @@ variant's final netlist and parasitics with the partition's of part-rebuild-2
 
 The slow flat run was first ended by the out-of-memory killer in its capture
 mode, beside the sign-off at -j 10; capture was run again alone. The workload
-IR sum (scripts/ir_func.py) needs the sign-off's power report of this layout
-and was not run.
+IR sum (scripts/ir_func.py) ran on the sign-off's report of this layout (the
+sign-off's folder linked under build/check/irfunc18, since the script names
+its input relative to the project; a folder outside it stopped the script at
+its output line)::
+
+  top: banks at 1.0 mW, partitions at 28.48 mW, total 171.96 mW
+  rail   top_pct part_pct  sum_pct  limit  result
+  VDD      1.370    0.346    1.716    2.4  PASS
+  VSS      1.337    0.346    1.683    2.4  PASS
 
 Hand-off
 --------

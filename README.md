@@ -61,7 +61,7 @@ flow's, so they are not sign-off figures.
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
 | top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-route-18 (targets script) |
 | SLVT share | 32% of cells at most | partition 17.4%, top 24.0% | top-route-18 (targets script) |
-| static IR drop, workload | 2.4% at the measured power, summed | sign-off on the routed top: VDD 2.42% (17 mV at bank 5), with each bank counted at its Liberty power plus 1.0 mW (tool item); VSS passes; the summed figure of scripts/ir_func.py was not run on this layout (7.50% on the earlier grid, netsim-5) | top-route-18; netsim-5 |
+| static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its ECO, banks at 1.0 mW: VDD 1.72% (top 1.37%, partition 0.35%), VSS 1.68%, pass; sign-off's own top figure VDD 2.42% with each bank at its Liberty power plus 1.0 mW (tool item) | top-route-18 |
 | static IR drop, shift at 1.25 times | 3% summed | VDD 0.77% (top 4.23 mV, partition 1.14 mV), VSS 0.71%, on the routed top after its ECO | top-route-18 |
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its ECO (BIST on seeds 1, 2 and 3) | top-route-18 |
 | flat timing, both levels | no negative slack | routed top after its ECO, slow: setup func -275.6 ps, shift -440.7 ps, capture -273.4 ps, hold func -9.9 ps, shift -53.5 ps; fast: setup met, hold func -1.1 ps, shift -19.0 ps | top-route-18 |
@@ -181,8 +181,7 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   same again with the same signoff 1.6d (28.48 mW, run ir-retry-2) and in
   the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2),
   and again on the routed top (VDD 2.42% at bank 5, run top-route-18), unchanged.
-- The workload IR sum (scripts/ir_func.py) has not run on the routed top; it
-  needs the sign-off's report of the layout. The hand-off files of both levels
+- The hand-off files of both levels
   and their manifest (38 files, MANIFEST PASS) were built from the routed top
   after its ECO and the partition of part-rebuild-2 (run top-route-18); the
   top's are not signed off. The IR maps as pictures and the release wait for a
