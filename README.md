@@ -180,7 +180,8 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   count 18.36 mW of its 28.48 mW (IR 0.35%, passing, run ir-retry-1); the
   same again with the same signoff 1.6d (28.48 mW, run ir-retry-2) and in
   the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2),
-  and again on the routed top (VDD 2.42% at bank 5, run top-route-18), unchanged.
+  and again on the routed top (VDD 2.42% at bank 5, run top-route-18), unchanged;
+  there the stand-in sums VDD to 1.72% with 1.0 mW a bank, under 2.4%.
 - The hand-off files of both levels
   and their manifest (38 files, MANIFEST PASS) were built from the routed top
   after its ECO and the partition of part-rebuild-2 (run top-route-18); the
