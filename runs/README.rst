@@ -451,6 +451,16 @@ Flow runs
      - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
      -
      - the retry works; routing 1,697 neighbour nets again costs most of a full route
+   * - ir-maps-1
+     - both
+     - IR drop maps drawn by scripts/ir_map.py from the voltage files of top-route-18 after its ECO (sign-off, scripts/ir_func.py, scripts/ir_shift.py) and part-rebuild-2 (sign-off)
+     -
+     -
+     -
+     -
+     -
+     - top VDD 2.42% (sign-off), 1.37% (ir_func.py, top alone); partition 0.33%
+     - the worst points lie at the band's south edge on the banks (sign-off) and in the halo under u_partition2 (ir_func.py)
    * - top-route-18
      - ibar_icf
      - top-route-17's global route routed in detail with the stock passes (10 threads, 1 h 32 min), fill, final report, GDS; routed ECO with the hold trim (first two attempts stopped in its global route, GRT-0703 and GRT-0116); sign-off before the ECO without DRC, LVS and the function checks
