@@ -4,9 +4,10 @@
 # drivers of nets over the slew limit and the cells of paths that miss setup move
 # to SLVT; flops keep their Vt. A level may add steps that place and route
 # (ICF_ECO_ROUTE_TCL), and steps ahead of the swaps (ICF_ECO_PRE_TCL). Writes 6_1_fill.odb and .sdc, from which the flow's final
-# report and GDS follow.
+# report and GDS follow. ICF_ECO_INPUT names the database read (default
+# 6_final.odb), for a level whose other sessions change it first.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design [expr {[info exists ::env(ICF_ECO_INPUT)] ? $::env(ICF_ECO_INPUT) : "6_final.odb"}] 6_final.sdc
 set ::clock_tree_built 1
 source $::env(ICF_FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -119,6 +119,11 @@ TOP_ECO_VARS := $(TOP_WORK)/objects/asap7/ibar_icf/eco/vars.sh
 # after it in run top-route-18), which ten passes do not close.
 TOP_SURPLUS := $(TOP_WORK)/reports/asap7/ibar_icf/eco/hold_surplus
 ICF_ECO_TRIM_SETUP ?= 10
+# Hold in shift mode is then repaired on the routed parasitics, at SS and then
+# at FF, one session each (flow/ibar_icf/eco_shift_hold.tcl), since the
+# functional constraint that the ECO itself reads has no shift clocks. The
+# margin covers the nets that the sessions leave unrouted and unannotated.
+ICF_ECO_SHIFT_HOLD_MARGIN ?= 15
 SURPLUS_CORES := $(shell expr $(FLOW_CORES) / 5 + 1)
 # mode, corner, cell selection
 define hold_surplus
@@ -141,8 +146,18 @@ top-eco: top-final
 	  ( $(call hold_surplus,$${entry%%:*},$${entry##*:},CHECK_CANDIDATES=$(TOP_SURPLUS)/func.slow.txt) ) & \
 	done; \
 	status=0; for job in 1 2 3 4 5; do wait -n || status=1; done; exit $$status
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_0_shift_hold.odb
+	for corner in slow fast; do \
+	  ICF_SHIFT_HOLD_ODB=$(TOP_ECO)/6_0_shift_hold.odb ICF_SHIFT_HOLD_SDC=$(ICF_ROOT)/constraints/ibar_icf.shift.sdc \
+	  ICF_SHIFT_HOLD_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/eco/vars.tcl ICF_SHIFT_HOLD_CORNER=$$corner \
+	  ICF_SHIFT_HOLD_SPEF=$(TOP_ECO)/6_final.spef ICF_SHIFT_HOLD_MARGIN=$(ICF_ECO_SHIFT_HOLD_MARGIN) \
+	  ICF_SHIFT_HOLD_CELL=HB4xp67_ASAP7_75t_R \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/ibar_icf/eco_shift_hold.tcl \
+	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_shift_hold_$$corner.log 2>&1 || \
+	  { tail -20 $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_shift_hold_$$corner.log; exit 1; }; \
+	done
 	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_ECO_VARS) && \
-	  ICF_ECO_PRE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_trim.tcl ICF_ECO_SURPLUS_DIR=$(TOP_SURPLUS) \
+	  ICF_ECO_INPUT=6_0_shift_hold.odb ICF_ECO_PRE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_trim.tcl ICF_ECO_SURPLUS_DIR=$(TOP_SURPLUS) \
 	  ICF_ECO_TRIM_SETUP=$(ICF_ECO_TRIM_SETUP) ICF_ECO_FULL_GRT=1 ICF_ECO_DRT_ITERATIONS=64 ICF_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/ibar_icf/base/5_route_drc.rpt \
 	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl ICF_ECO_LOG=$(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \

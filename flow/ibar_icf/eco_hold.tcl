@@ -104,8 +104,12 @@ if {[info exists ::icf_eco_trimmed_nets]} {
 # A new cell can crowd the pins of the cells beside it: detailed route then
 # stopped on an untouched net's pin without an access point (DRT-1231, the scan
 # enable of a register beside a new cell, in a test on the routed partition).
-# The signal nets of every cell within a row and 1 um of a new cell are routed
-# again as well; clock nets keep their wires.
+# With ICF_ECO_NEIGHBOURS = 1 the signal nets of every cell within a row and
+# 1 um of a new cell are routed again as well. It is off by default: in run
+# top-route-18 it took 4,912 of the 6,156 nets that the ECO routed again, those
+# nets came back longer (cand_data[353] from 7.6 to 22.5 fF) and setup at SS
+# fell from -147.5 to -275.5 ps. The retry below serves the pins instead.
+set neighbour_reroute [expr {[info exists ::env(ICF_ECO_NEIGHBOURS)] && $::env(ICF_ECO_NEIGHBOURS)}]
 set dbu [$block getDbUnitsPerMicron]
 set reach $dbu
 set rows {}
@@ -119,6 +123,9 @@ foreach inst [$block getInsts] {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set neighbours 0
+if {!$neighbour_reroute} {
+  set new_cells {}
+}
 foreach cell $new_cells {
   set box [$cell getBBox]
   foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
