@@ -25,7 +25,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(ICF_SHIFT_HOLD_SPEF)
 
 set block [ord::get_db_block]
-set margin [expr {$::env(ICF_SHIFT_HOLD_MARGIN) / 1000.0}]
+# the margin in the constraint's time unit (ps on this kit)
+set margin [expr {$::env(ICF_SHIFT_HOLD_MARGIN) * 1e-12 / [sta::time_ui_sta 1.0]}]
 set cell $::env(ICF_SHIFT_HOLD_CELL)
 set prefix hold_shift_$corner
 utl::info FLW 990 "shift hold: [file tail $::env(ICF_SHIFT_HOLD_SDC)] at $corner"
