@@ -13,9 +13,9 @@ Hand-off views
 
 The Makefile builds every view for both levels. The partition's views come from
 its ECO (the flow variant eco) and its sign-off passes. The top's views come from
-its routed database after its ECO (run top-route-18), which leaves four router
-markers at the partitions' edges, traces clean in LVS, and misses setup, shift
-hold and the slew limit, so the design is not signed off.
+its routed database after its second ECO (run top-eco-2), which leaves one
+router marker at a partition's edge, passes DRC and LVS, and misses setup, hold
+by up to 12.8 ps and the slew limit, so the design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -28,39 +28,39 @@ hold and the slew limit, so the design is not signed off.
    * - GDS
      - yes
      - yes, with the partitions
-     - partition built; top built from its ECO database of run top-route-18
+     - partition built; top built from its ECO database of run top-eco-2
    * - LEF abstract
      - yes
      - yes
-     - partition built; top built from its ECO database of run top-route-18
+     - partition built; top built from its ECO database of run top-eco-2
    * - Liberty timing model
      - yes
      - yes
-     - partition built; top built from its ECO database of run top-route-18
+     - partition built; top built from its ECO database of run top-eco-2
    * - netlist (with scan)
      - yes
      - yes
-     - partition built; top built from its ECO database of run top-route-18
+     - partition built; top built from its ECO database of run top-eco-2
    * - SPEF
      - yes
      - yes
-     - partition built; top built from its ECO database of run top-route-18
+     - partition built; top built from its ECO database of run top-eco-2
    * - SDC, one for each mode
      - yes
      - yes
-     - partition built; top built from its ECO database of run top-route-18
+     - partition built; top built from its ECO database of run top-eco-2
    * - timing reports for each mode
      - yes
      - yes
-     - partition built; top built from its ECO database of run top-route-18
+     - partition built; top built from its ECO database of run top-eco-2
    * - IR maps, workload and shift
      - yes
      - yes
-     - partition built; top built from its ECO database of run top-route-18
+     - pictures in runs/ir-maps-1, drawn from the files of runs top-route-18 and part-rebuild-2
    * - scan chain order
      - yes
      - yes
-     - partition built; top built from its ECO database of run top-route-18
+     - partition built; top built from its ECO database of run top-eco-2
 
 The macro views have a typical corner only, so every timing and power figure that
 rests on them is an estimate.

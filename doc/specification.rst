@@ -759,12 +759,21 @@ corner a session, each hold cell on a path under 10 ps of setup
 (``flow/ibar_icf/hold_surplus.tcl``), and takes out the cells that leave at
 least 18 ps of hold after their own delay in every mode at both corners, at
 most one for each hold endpoint (``flow/ibar_icf/eco_trim.tcl``), before its Vt
-swaps and its own hold repair (run top-route-18). The nets that the ECO merges or
-cuts, those of the cells beside its new cells and those of the violations that
-detailed route left lose their wires; one global route of every net through the
-flow's wrapper (partitions read as core cells, shadow layer open) gives them
-guides, since the incremental global route stopped on loading the routed top's
-stored guides (GRT-0703), and detailed route routes them.
+swaps and its own hold repair (run top-route-18). Hold in shift mode is
+repaired ahead of it, one corner a session on the routed parasitics
+(``flow/ibar_icf/eco_shift_hold.tcl``): HB4 cells go in front of each partition
+scan input and at the driver of each scan output port that misses hold by
+less than 15 ps of margin, one at a time, because the ECO itself reads only the
+functional constraint and the top's scan inputs into the partitions missed
+shift hold by up to 161.7 ps at SS after the route. Only the nets that the ECO
+merges or cuts and those of the violations that detailed route left lose their
+wires. The first form of the ECO also routed again the nets of every cell
+beside a new cell, 4,912 of its 6,156 nets, which came back longer and cost
+128 ps of setup at SS (run top-route-18), so it was dropped (run top-eco-2).
+One global route of every net through the flow's wrapper (partitions read as
+core cells, shadow layer open) gives the unrouted nets guides, since the
+incremental global route stopped on loading the routed top's stored guides
+(GRT-0703), and detailed route routes them.
 
 The APB tree is delayed at its multiplexer until its registers sit as far
 behind their multiplexer as the core registers sit behind theirs, since in

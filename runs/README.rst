@@ -451,6 +451,16 @@ Flow runs
      - the retry passed the stopping pin; 19,493 violations after the route's first pass, not finished
      -
      - the retry works; routing 1,697 neighbour nets again costs most of a full route
+   * - top-eco-2
+     - ibar_icf
+     - top-route-18's route through the routed ECO again: shift hold cells at SS and FF on the routed parasitics (119 HB4), trim, Vt swaps, hold repair, 1,244 nets routed again (no neighbour nets), 53 detailed passes in 1 h 54 min; sign-off without the function checks
+     - sign-off -288.1 at SS (four endpoints under -100, the rest within -94)
+     - sign-off -12.7 ns
+     - sign-off func -12.8 SS / met / met; shift -12.8 SS, -10.9 FF
+     - 4 gcells in the ECO's global route
+     - 1 router marker (M2 short of a shift hold cell at u_partition2's edge); DRC and LVS pass
+     - 153 slew pins at SS; port skew 60.0 ps at SS; clock slew 289 ps at TT
+     - shift hold and output hold mended; TNS halved; sdc, constrained and exceptions pass; the ECO's hold repair puts its cell at an input port's edge and costs the candidate port up to 288 ps
    * - ir-maps-1
      - both
      - IR drop maps drawn by scripts/ir_map.py from the voltage files of top-route-18 after its ECO (sign-off, scripts/ir_func.py, scripts/ir_shift.py) and part-rebuild-2 (sign-off)

@@ -45,8 +45,9 @@ proc icf_pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-# partition pins take the cell in front of them; an output port takes it at its
-# driver, which then drives the cell alone
+# partition pins take the cell in front of them, an output port at the port,
+# so that the long wire keeps its driver (at the driver, an HB4 drove the wire
+# to scan_out[6] at a 602 ps slew, run top-eco-2)
 set inserted 0
 set skipped {}
 for {set pass 0} {$pass < 8} {incr pass} {
@@ -62,7 +63,9 @@ for {set pass 0} {$pass < 8} {incr pass} {
         dict set skipped $name "no driver"
         continue
       }
-      insert_buffer -net [$net getName] -buffer_cell $cell -location [icf_pin_location $driver] \
+      set box [$port getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
         -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
     } else {
       set slash [string last / $name]

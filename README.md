@@ -10,7 +10,7 @@ core's L1. It is built in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as four harden
 copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM macros.
 
 ![partition routed after its ECO: SRAMs orange with their keep-outs, cells blue](runs/part-route-5/layout.png)
-![top routed after its ECO (run top-route-18): partitions grey, banks orange, cells blue, the notch hatched](runs/top-route-18/routed.png)
+![top routed after its second ECO (run top-eco-2): partitions grey, banks orange, cells blue, the notch hatched](runs/top-eco-2/routed.png)
 
 The design is **not signed off**. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
@@ -19,19 +19,18 @@ twice with the same result, the second time on a new machine (runs
 part-rebuild-1 and part-rebuild-2), and signed off again with its timing views
 written without the port driver that they had counted into every arc (run
 part-views-fix-1). The top `ibar_icf`, rebuilt from synthesis with the
-registered survivor heads of ccaee06, is routed in detail for the first time on
-this RTL and floorplan: the stock passes end with one M6 short against
-u_partition3's west edge (run top-route-18). Sign-off on that routed layout,
-before its ECO, passes lock, placement, size, structure, grid, power, macros,
-parasitics and corners, and fails slack (setup -147.5 ps at SS, hold -55.5 ps
-in func and -161.7 ps in shift), electrical (174 pins over the slew limit at
-SS), IR (2.42%, a tool item) and routing (the one short); its crossings failure
-is mended. The routed ECO takes out surplus hold cells, swaps Vt, adds hold
-cells and routes the changed nets again: after it LVS traces clean and
-functional hold is -9.9 ps at SS and met at TT and FF, while setup fell to
--275.5 ps at SS, shift hold stays at -159.7 ps, 312 pins exceed the slew limit
-and four router markers stand at the partitions' edges. The scan shift, BIST
-and four-state simulations pass on its netlist. The RTL was frozen at e9e85cb and has changed since for a failing
+registered survivor heads of ccaee06, is routed in detail with the stock passes
+(one M6 short left, run top-route-18) and then taken through a scripted routed
+ECO: shift hold cells on the routed parasitics, surplus hold cells taken out,
+Vt swaps, functional hold cells, and the changed nets routed again (run
+top-eco-2). Sign-off on that layout, without the function checks, passes lock,
+placement, size, structure, crossings, grid, equiv, power, macros, parasitics,
+corners and LVS, and fails slack (setup -288.1 ps at SS on 501 endpoints, all
+but four within 94 ps; hold -12.8 ps at SS in func and shift, -10.9 ps at FF in
+shift), electrical (153 pins over the slew limit at SS), IR (2.42%, a tool
+item) and routing (one M2 short of a new shift hold cell against a
+partition's edge). The scan shift, BIST and four-state simulations pass on its
+netlist. The RTL was frozen at e9e85cb and has changed since for a failing
 goal, timing misses and a bench test (specification, section RTL freeze).
 Every known miss is listed in `signoff/pending` and below.
 
@@ -51,20 +50,20 @@ flow's, so they are not sign-off figures.
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.35% (2.42 mV), 28.48 mW | part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL on the routed top after its ECO, run without the function checks: lock, placement, size, structure, crossings, grid, equiv, macros, power, parasitics and corners pass; DRC (on the 234 windows it draws) and LVS pass but for their pending rows, since removed; electrical, slack, IR and routing open; sdc, constrained, exceptions and clocks not decided (their capture audit was ended for time after func and shift took about an hour each). Before the ECO: crossings failed 4 of 11 items (mended in dfb39d3) | top-route-18 at 8d9f6d4 (build/check/top18_eco); before the ECO at cbf81c5 |
-| top setup, SS / TT / FF | no negative slack | func -275.5 ps at SS, 847 endpoints, TNS -26.3 ns (the candidate port into the input stage through a hold cell of the repair at global route at a 361 ps slew, then the survivor return buffers and the batch units' compare registers); met at TT and FF; capture as func. Before the ECO -147.5 ps, 557 endpoints | top-route-18 |
-| top hold, SS / TT / FF | no negative slack | func -9.9 ps / met / met (before the ECO -55.5 / -40.7 / -49.7 ps); shift -159.7 / -89.6 / -78.6 ps on the top's scan inputs into the partitions' scan inputs, and shift output hold -97.0 ps at SS on scan_out from u_partition0 | top-route-18 |
-| top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 1 violation left (an M6 short against u_partition3's west edge); after the ECO's ten passes 4 markers at the east channel's edges against the partitions' obstructions | top-route-17 at aad47e1; top-route-18 |
-| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | the flow after the clock balance, placement parasitics: port registers 983.1 to 1,006.5 ps (23.4 ps spread), ungated registers 89.3 ps, gated 94.5 ps, banks 12.6 ps; 14 units later than the target (ch12 west and ch01 leaves, up to 74 ps); sign-off on a routed layout: port skew 278 ps at SS, clock slew 303 ps on 596 pins (before the balance) | top-route-17 at aad47e1; top-signoff-3 |
-| top slew | 320 ps | 312 pins over at SS (147 at TT, 144 at FF) after the ECO, 174 at SS before it; worst 0.56 ns at the first buffer under a survivor bank entry's clock gate; one capacitance miss, 24.6 fF on the last APB clock delay cell (23.04 allowed) | top-route-18 |
+| top sign-off, three modes | SIGNOFF PASS | not signed off: on the routed top after its second ECO, run without the function checks (SIGNOFF PARTIAL), lock, placement, size, structure, crossings, grid, equiv, power, macros, parasitics, corners, LVS, DRC (on the 234 windows it draws), sdc, constrained, exceptions and levels pass; slack, clocks, electrical, IR and routing are open under their pending rows | top-eco-2 at c20caab (build/check/top19) |
+| top setup, SS / TT / FF | no negative slack | func -288.1 ps at SS, 501 endpoints, TNS -12.7 ns, all but four within 94 ps (the four worst are candidate-port captures behind an HB4 that the ECO's hold repair put at the port; the rest are the survivor return buffers and the batch units' compare registers); met at TT and FF; capture as func. First ECO -275.5 ps (847 endpoints), before any ECO -147.5 ps (557 endpoints) | top-eco-2 at c20caab; top-route-18 |
+| top hold, SS / TT / FF | no negative slack | func -12.8 ps / met / met (2 endpoints); shift -12.8 ps / met / -10.9 ps (2 endpoints each); shift output hold met. First ECO: shift -159.7 / -89.6 / -78.6 ps and output hold -97.0 ps | top-eco-2; top-route-18 |
+| top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 1 violation left (an M6 short against u_partition3's west edge); after the second ECO's 53 passes one M2 short of a new shift hold cell's net against u_partition2's east edge; DRC and LVS pass | top-route-17 at aad47e1; top-route-18; top-eco-2 |
+| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew of clk 60.0 ps at SS, 51.6 ps at TT, 44.6 ps at FF (27 of 874 port registers over at SS, the latest the input stage's part_data registers); clock slew 289 ps at TT on 333 of 12,740 clock pins; clock skew 214 ps | top-eco-2 |
+| top slew | 320 ps | 153 pins over at SS (71 at TT, 66 at FF), worst 1.77 ns at the input of a shift hold cell at the end of a long scan net, then the shift hold cells that drive the wire to a scan output port (0.60 ns) and the first buffers under the survivor bank entries' clock gates (0.54 ns); capacitance 25.6 fF on a shift hold cell and 24.4 fF on the last APB clock delay cell (23.04 fF allowed). First ECO: 312 pins | top-eco-2; top-route-18 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
-| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-route-18 (targets script) |
-| SLVT share | 32% of cells at most | partition 17.4%, top 24.0% | top-route-18 (targets script) |
+| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-eco-2 (targets script) |
+| SLVT share | 32% of cells at most | partition 17.4%, top 23.9% | top-eco-2 (targets script) |
 | static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its ECO, banks at 1.0 mW: VDD 1.72% (top 1.37%, partition 0.35%), VSS 1.68%, pass; sign-off's own top figure VDD 2.42% with each bank at its Liberty power plus 1.0 mW (tool item) | top-route-18 |
-| static IR drop, shift at 1.25 times | 3% summed | VDD 0.77% (top 4.23 mV, partition 1.14 mV), VSS 0.71%, on the routed top after its ECO | top-route-18 |
-| scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its ECO (BIST on seeds 1, 2 and 3) | top-route-18 |
-| flat timing, both levels | no negative slack | routed top after its ECO, slow: setup func -275.6 ps, shift -440.7 ps, capture -273.4 ps, hold func -9.9 ps, shift -53.5 ps; fast: setup met, hold func -1.1 ps, shift -19.0 ps | top-route-18 |
+| static IR drop, shift at 1.25 times | 3% summed | VDD 0.77% (top 4.23 mV, partition 1.14 mV), VSS 0.71%, on the routed top after its second ECO | top-eco-2 |
+| scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its second ECO (BIST on seeds 1, 2 and 3) | top-eco-2 |
+| flat timing, both levels | no negative slack | routed top after its second ECO, slow: setup func -290.6 ps, shift -436.7 ps (into the partitions), capture -290.8 ps, hold func -12.8 ps, shift +10.2 ps; fast: setup met, hold func -0.3 ps, shift -10.9 ps, capture -0.5 ps | top-eco-2 |
 | scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,588 or 1,589 (0.06%) | part-eco-3; top-route-18 |
 | sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 on each of seeds 1 to 50 with the registered survivor heads (8,000 on seeds 1 to 100 with the survivor return register, 1 to 160 before it) | workload-sweep-3, ccaee06; workload-sweep-2, 45d28ee; workload-sweep-1, 5cbe94d |
 | hit latency, port to bank write | 13 cycles at most | 11 | bench at ccaee06 |
@@ -89,7 +88,7 @@ flow's, so they are not sign-off figures.
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
 | `make handoff` | the hand-off files of both levels under build/handoff (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, scan chain order, timing reports) and their manifest, which fails on a missing or empty file |
 | `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
-| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the hold surplus of the repairs' cells read one mode and corner a session (`flow/ibar_icf/hold_surplus.tcl`), surplus cells on paths short of setup taken out (`flow/ibar_icf/eco_trim.tcl`), the Vt swaps of `flow/eco.tcl`, HB hold cells placed among locked cells, the nets of the route's remaining violations, and one global route of every net before detailed route routes the nets that lost their wires (`flow/ibar_icf/eco_hold.tcl`); the top's sign-off, views, hand-off and own scripts read its result |
+| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the hold surplus of the repairs' cells read one mode and corner a session (`flow/ibar_icf/hold_surplus.tcl`), hold in shift mode repaired at SS and FF on the routed parasitics by HB4 cells at the partitions' scan inputs and scan output ports (`flow/ibar_icf/eco_shift_hold.tcl`), surplus cells on paths short of setup taken out (`flow/ibar_icf/eco_trim.tcl`), the Vt swaps of `flow/eco.tcl`, HB hold cells placed among locked cells, the nets of the route's remaining violations, and one global route of every net before detailed route routes the nets that lost their wires (`flow/ibar_icf/eco_hold.tcl`); the top's sign-off, views, hand-off and own scripts read its result |
 | `make top-congestion-image` | the top after global route, with the router's overflowing gcells in red |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on both levels and the project's own scripts (`scripts/signoff.sh`) |
 | `make scan-shift-sim`, `make bist-netlist-sim`, `make four-state-netlist`, `make flat-timing`, `make ir-shift`, `make ir-func`, `make targets` | the project's own scripts on the final netlists and layouts, one at a time |
@@ -122,40 +121,35 @@ stage when its inputs change.
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
 - Top routing. The first closed detailed route of this RTL ends its stock
-  passes with one M6 short of a batch unit net against u_partition3's west
-  edge (run top-route-18); after the routed ECO's ten passes four markers stand
-  at the east channel's edges against the partitions' obstructions, the class
-  that a routing keep-out ring at the partitions' edges is for. Sign-off's DRC
-  (on the 234 windows that it draws) and LVS pass on the layout after the ECO.
-- Top timing, routed (run top-route-18). Before the ECO: setup -147.5 ps at
-  SS (557 endpoints: the candidate port into the input stage, the survivor
-  return buffers, the batch units' compare registers); hold -55.5 ps at SS in
-  func (scan hops into group 0's survivor bank entries) and -49.7 ps at FF
-  (the partitions' outputs into their channel registers); 174 pins over the
-  slew limit at SS. After the ECO: setup -275.5 ps (847 endpoints, worst from
-  the candidate port through a hold cell of the repair at global route at a
-  361 ps slew), functional hold -9.9 ps, 312 slew pins; which of the ECO's hold
-  cells and new routes cost the setup is not yet separated. Causes read from the routed paths: input paths timed
-  from a reference register get no reconvergence credit, so the 5% derates act
-  on the tree's whole latency of about 1,000 ps at both ends (some 100 ps at
-  SS); the register tree diverges from the clock gates' tree right after the
-  core clock multiplexer and every leaf carries its own balance cells, so two
-  registers share only 654 ps of their 1,000; the hold repairs on estimated
-  parasitics left surplus cells on the candidate port (three HB4 cells, 417 ps
-  at SS, with +96.6 ps of hold at FF at global route), which the routed ECO now
-  trims (c21d1c7); the clock gates of the survivor bank entries (ICGx1) drive
-  their subtrees' roots at up to 0.54 ns. A shorter tree with a common trunk,
-  and stronger clock gates placed at their subtrees, are the next tree's work.
-- Top hold in shift. On the routed top the top's scan inputs into the
-  partitions' scan inputs miss hold in shift by up to 161.7 ps at SS (46
-  endpoints), and the partitions' scan outputs to the scan_out ports by 96.2
-  ps: the phase's clock gate (ICGx1, 471 ps slew) and the partition's clock
-  multiplexer drive the partition's clock pin straight over a long wire (326 ps
-  slew at the pin, so the view's hold constraint reads 139 ps), while a scan
-  input from the north edge reaches u_partition3 through one BUFx12f over about
-  380 um (691 ps slew). The shift hold sessions after the tree read +8.0 ps at
-  FF and +9.5 ps at SS on estimated parasitics (run top-route-17); the routed
-  ECO repairs hold in the flow's constraint only, not in shift.
+  passes with one M6 short against u_partition3's west edge (run
+  top-route-18); after the second routed ECO one M2 short stands, of a new
+  shift hold cell's net against u_partition2's east edge (run top-eco-2), the
+  class that a routing keep-out ring at the partitions' edges is for. DRC (on
+  the 234 windows that it draws) and LVS pass.
+- Top timing after the second routed ECO (run top-eco-2). Setup -288.1 ps at
+  SS on 501 endpoints, all but four within 94 ps. The four worst are candidate
+  port captures where the ECO's hold repair put an HB4 at the port, so that it
+  drives the port's long wire: part_data[273] went from -10.2 ps of hold at FF
+  to +156 ps, and setup to -288.1 ps. Such endpoints need a small delay cell at
+  the register instead. The rest are the survivor return buffers and the batch
+  units' compare registers: input paths timed from a reference register get
+  no reconvergence credit, so the 5% derates act on the tree's whole latency
+  of about 1,000 ps at both ends, and the register tree leaves the clock gates'
+  tree right after the core clock multiplexer, so two registers share only
+  654 ps of their 1,000. Hold misses by 12.8 ps at SS in func and shift and by
+  10.9 ps at FF in shift, on two endpoints each. The first form of the ECO
+  routed again the nets beside every new cell, which came back longer and cost
+  128 ps of setup (run top-route-18), so only the cut and merged nets are
+  routed again now.
+- Top clocks and slew. Port skew of clk is 60.0 ps at SS against 47.1 ps, and
+  clock slew 289 ps at TT against 60 ps on 333 clock pins. 153 pins exceed the
+  slew limit at SS: the worst are the inputs of the shift hold cells at the far
+  end of the long scan nets from the north edge (1.77 ns), the shift hold cells
+  that the first version of `flow/ibar_icf/eco_shift_hold.tcl` put at a scan
+  output's driver (now placed at the port, not yet run), and the first buffers
+  under the survivor bank entries' clock gates (ICGx1). A shorter tree with a
+  common trunk, stronger clock gates at their subtrees and repeaters on the
+  long scan nets are the next work.
 - Scan chain starts and ends. The stitch starts no chain on an apb_clk flop,
   since such a start made the scan input a crossing whose bound counts the
   core tree's latency (-541 ps after top-route-17's first tree). On the routed
@@ -168,9 +162,10 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   a full global route without the flow's passes stopped on congestion
   (GRT-0116); the ECO now makes its edits, routes every net globally once with
   the flow's passes and overflow let through, and detailed route routes the
-  nets that lost their wires (run top-route-18). Detailed route then takes its
-  first pass over the whole top, so an ECO costs about as much as its bounded
-  passes of a full route.
+  nets that lost their wires (run top-route-18). Detailed route then starts
+  with a pass over the whole top: the second ECO's 1,244 nets took 53 passes
+  and 1 h 54 min, half an hour of it in the router's stubborn-tile passes
+  (run top-eco-2).
 - Sign-off's IR check counts each bank at 6.85 mW, its Liberty power plus the
   specified 1.0 mW, which is listed as a tool item; `scripts/ir_func.py`
   solves the top with 1.0 mW a bank and stands in. Tried again with signoff
