@@ -461,5 +461,12 @@ grid, with pads of at least 16 um that land on the five M9 straps of each bump
 line, since the block's IR figures assume that feed (``scripts/bumps.py`` writes
 the points). The block's static IR budget is 2.4% of 0.63 V at its measured
 power, from its bumps to its cells, so the chip's drop up to the bumps comes on
-top. The SRAMs draw an estimated 33.6 mW at full rate and 1.2 mW in shift. The
-block's total power comes from the workload run and is not yet measured.
+top. The SRAMs draw an estimated 33.6 mW at full rate and 1.2 mW in shift.
+Sign-off's power check on the workload gives 218.7 mW at the typical corner for
+the routed top of run top-eco-2. Of that, 168.7 mW is in the four partitions
+(28.48 mW each, from the partition's own run) and the eight banks, which it
+counts at their Liberty power plus 1.0 mW each, so the figure is an estimate
+and high by the banks' Liberty power (5.85 mW each). In shift the top draws
+58.5 mW at the typical corner, 34.2 mW of it in the banks and partitions
+(``scripts/ir_shift.py`` on the scan shift simulation's activity). The IR maps
+of both levels and both workloads are in the run record ir-maps-1.

@@ -769,7 +769,13 @@ shift hold by up to 161.7 ps at SS after the route. Only the nets that the ECO
 merges or cuts and those of the violations that detailed route left lose their
 wires. The first form of the ECO also routed again the nets of every cell
 beside a new cell, 4,912 of its 6,156 nets, which came back longer and cost
-128 ps of setup at SS (run top-route-18), so it was dropped (run top-eco-2).
+128 ps of setup at SS (run top-route-18), so it was dropped; the second form
+routed 1,244 nets and left TNS at -12.7 ns against -26.3 ns (run top-eco-2).
+Its hold repair, which reads both corners in one session, puts each delay cell
+at the driver, and for an input port that is the die's edge: on
+``part_data[273]`` an HB4 there drives the port's long wire, turns a 10.2 ps
+hold miss at FF into +156 ps, and costs 288 ps of setup at SS. Input-port
+endpoints need their delay cell at the register.
 One global route of every net through the flow's wrapper (partitions read as
 core cells, shadow layer open) gives the unrouted nets guides, since the
 incremental global route stopped on loading the routed top's stored guides

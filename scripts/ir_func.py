@@ -48,7 +48,7 @@ def main():
     reports = {level: report(level, args.signoff) for level in LEVELS}
     signed = {level: figure(reports[level], level, "ir_drop_pct") for level in LEVELS}
     partition_w = figure(reports["icf_partition"], "icf_partition", "power_mw") * 1e-3
-    power_tsv = args.signoff / "ibar_icf/power/instances.tsv"
+    power_tsv = args.signoff.absolute() / "ibar_icf/power/instances.tsv"
     if not power_tsv.is_file():
         sys.exit(f"ir_func: cannot read {power_tsv}")
 

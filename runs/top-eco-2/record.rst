@@ -161,7 +161,11 @@ the wire to the port (``hold_shift_fast_2``, 602 ps, 25.6 fF against
 Own scripts on this run's netlists: flat timing slow setup func -290.6 ps,
 shift -436.7 ps (into the partitions), hold func -12.8 ps, shift +10.2 ps; fast
 setup met, hold func -0.3 ps, shift -10.9 ps; scan shift simulation passes;
-targets pass (top SLVT 23.9%); shift IR VDD 0.77% summed.
+targets pass (top SLVT 23.9%); shift IR VDD 0.77% summed; workload IR
+(``scripts/ir_func.py``, 1.0 mW a bank) VDD 1.72% and VSS 1.68% summed, while
+sign-off's own IR figure stays VDD 2.42% (the tool item, a sixth time). The
+IR script stopped once on a relative report folder (a path outside the project
+root through the build link) and was fixed to keep the path as given.
 
 What was not run: the function checks of sign-off (bench, coverage, mutants,
 gate-level simulation); the routed ECO of the improvements named above.

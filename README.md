@@ -60,7 +60,7 @@ flow's, so they are not sign-off figures.
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
 | top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-eco-2 (targets script) |
 | SLVT share | 32% of cells at most | partition 17.4%, top 23.9% | top-eco-2 (targets script) |
-| static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its ECO, banks at 1.0 mW: VDD 1.72% (top 1.37%, partition 0.35%), VSS 1.68%, pass; sign-off's own top figure VDD 2.42% with each bank at its Liberty power plus 1.0 mW (tool item) | top-route-18 |
+| static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its second ECO, banks at 1.0 mW: VDD 1.72% (top 1.37%, partition 0.35%), VSS 1.68%, pass; sign-off's own top figure VDD 2.42% with each bank at its Liberty power plus 1.0 mW (tool item) | top-eco-2 |
 | static IR drop, shift at 1.25 times | 3% summed | VDD 0.77% (top 4.23 mV, partition 1.14 mV), VSS 0.71%, on the routed top after its second ECO | top-eco-2 |
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its second ECO (BIST on seeds 1, 2 and 3) | top-eco-2 |
 | flat timing, both levels | no negative slack | routed top after its second ECO, slow: setup func -290.6 ps, shift -436.7 ps (into the partitions), capture -290.8 ps, hold func -12.8 ps, shift +10.2 ps; fast: setup met, hold func -0.3 ps, shift -10.9 ps, capture -0.5 ps | top-eco-2 |
