@@ -155,8 +155,12 @@ and others take their input over the long scan nets from the north edge to the
 partitions' scan inputs (1.77 ns at SS on ``net5038``, about 490 um from
 ``wire5041``), and the cells that were placed at a scan output's driver drive
 the wire to the port (``hold_shift_fast_2``, 602 ps, 25.6 fF against
-23.04 fF). The shift hold script now places a scan output's cell at the port
-(after this run, not yet run); the long scan nets need repeaters.
+23.04 fF). The shift hold script now places a scan output's cell at the port:
+its session at SS on top-route-18's routed database, after this run, put the
+same 70 cells and those of scan_out[1] to [6] within 2 um of their ports
+(``hold_shift_slow_4`` at 125.0, 443.1 um for scan_out[6] at the north edge).
+That version has not been routed or signed off. The long scan nets need
+repeaters.
 
 Own scripts on this run's netlists: flat timing slow setup func -290.6 ps,
 shift -436.7 ps (into the partitions), hold func -12.8 ps, shift +10.2 ps; fast

@@ -146,7 +146,8 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   slew limit at SS: the worst are the inputs of the shift hold cells at the far
   end of the long scan nets from the north edge (1.77 ns), the shift hold cells
   that the first version of `flow/ibar_icf/eco_shift_hold.tcl` put at a scan
-  output's driver (now placed at the port, not yet run), and the first buffers
+  output's driver (now placed at the port, where a session at SS on the routed
+  database puts them within 2 um of it; not yet routed or signed off), and the first buffers
   under the survivor bank entries' clock gates (ICGx1). A shorter tree with a
   common trunk, stronger clock gates at their subtrees and repeaters on the
   long scan nets are the next work.
