@@ -178,11 +178,13 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2),
   and again on the routed top (VDD 2.42% at bank 5, run top-route-18), unchanged;
   there the stand-in sums VDD to 1.72% with 1.0 mW a bank, under 2.4%.
-- The hand-off files of both levels
-  and their manifest (38 files, MANIFEST PASS) were built from the routed top
-  after its ECO and the partition of part-rebuild-2 (run top-route-18); the
-  top's are not signed off. The IR maps as pictures and the release wait for a
-  signed-off top.
+- The hand-off files of both levels and their manifest (38 files, MANIFEST
+  PASS) were built from the routed top after its second ECO (run top-eco-2,
+  from c20caab with uncommitted edits to documents and to the shift hold
+  script, which the manifest marks '-dirty') and the partition of
+  part-rebuild-2; the top's are not signed off. The IR maps are drawn (run
+  ir-maps-1); release 1.0 waits for a signed-off top and a clean `make
+  signoff`, which takes longer than one working session on this machine.
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
