@@ -76,7 +76,7 @@ flow's, so they are not sign-off figures.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, the checks of every landing (about 35 minutes on this machine) |
+| `bash .ci/run` | the test command: `make ci`, the checks of every landing (about 45 minutes on this machine, 2,721 s at the last landing) |
 | `make bench` | the testbench on the RTL through `signoff`, both levels |
 | `make mutants` | the mutant check on the top |
 | `make four-state` | the four-state simulation in Icarus (`tb/four_state/run.sh`) |
