@@ -42,6 +42,11 @@ for mode in $modes; do
 done
 [ $failed -eq 0 ] || exit 1
 
+rows=()
+for mode in $modes; do
+  rows+=("$FLAT_OUT/$corner.$mode.row")
+done
+
 summary=$FLAT_OUT/flat_timing.$corner.txt
 {
   echo "# flat timing at the $corner corner, ps"
@@ -49,9 +54,15 @@ summary=$FLAT_OUT/flat_timing.$corner.txt
   echo "# parasitics: $FLAT_TOP_SPEF $FLAT_PART_SPEF"
   {
     echo "corner mode setup_wns setup_tns hold_wns hold_tns into_part_setup into_part_hold out_of_part_setup out_of_part_hold"
-    for mode in $modes; do
-      cat "$FLAT_OUT/$corner.$mode.row"
-    done
+    cat "${rows[@]}"
   } | column -t
 } > "$summary"
 cat "$summary"
+
+# verdict: every slack met
+if awk -f "$root/scripts/flat_timing_slack.awk" "${rows[@]}"; then
+  echo "flat_timing: $corner PASS"
+else
+  echo "flat_timing: $corner FAIL"
+  exit 1
+fi
