@@ -2,7 +2,7 @@
 # targets: utilization, keep-outs, pin sides, macro orientation, chain count and
 # balance, routing layers. Exits 1 on any miss, and when it cannot run.
 # Environment: the flow's variables (DESIGN_NAME, MAX_ROUTING_LAYER, SCAN_CHAINS,
-# SCAN_FIRST) and CHECK_ODB.
+# SCAN_FIRST, MACRO_ROWS_HALO_X and _Y) and CHECK_ODB.
 
 set failures 0
 proc fail {message} {
@@ -69,8 +69,10 @@ if {$level eq "icf_partition" && abs($utilization - 51.4) > 0.5} {
   pass [format "utilization %.1f%%" $utilization]
 }
 
-# keep-outs: no standard cell within 1.08 um of a macro other than a partition
-set keep_out [expr {round(1.0 * $dbu)}]
+# keep-outs: no standard cell within the flow's macro halo of a macro other than a partition
+# The macro scripts' placement blockages are as wide as this halo.
+set keep_out_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set keep_out_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set intruders 0
 foreach macro $macros {
   if {[[$macro getMaster] getName] eq "icf_partition"} {
@@ -79,8 +81,8 @@ foreach macro $macros {
   set box [$macro getBBox]
   foreach inst $cells {
     set cell_box [$inst getBBox]
-    if {[$cell_box xMax] > [$box xMin] - $keep_out && [$cell_box xMin] < [$box xMax] + $keep_out &&
-        [$cell_box yMax] > [$box yMin] - $keep_out && [$cell_box yMin] < [$box yMax] + $keep_out} {
+    if {[$cell_box xMax] > [$box xMin] - $keep_out_x && [$cell_box xMin] < [$box xMax] + $keep_out_x &&
+        [$cell_box yMax] > [$box yMin] - $keep_out_y && [$cell_box yMin] < [$box yMax] + $keep_out_y} {
       if {![string match TAPCELL* [[$inst getMaster] getName]]} {
         incr intruders
         if {$intruders <= 5} {
@@ -91,7 +93,7 @@ foreach macro $macros {
   }
 }
 if {$intruders == 0} {
-  pass "keep-outs clear"
+  pass "keep-outs of $::env(MACRO_ROWS_HALO_X) by $::env(MACRO_ROWS_HALO_Y) um clear"
 }
 
 # pin sides
