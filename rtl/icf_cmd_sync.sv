@@ -28,10 +28,11 @@ module icf_cmd_sync #(
 
   assign handshake_idle = !request && !acknowledge_sync;
 
+  // The APB reset drops the request but keeps held, because the core can still be
+  // taking held for up to two of its edges after the request falls.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       queued <= '0;
-      held <= '0;
       request <= 1'b0;
     end else if (handshake_idle && (queued != '0)) begin
       queued <= apb_command;
@@ -68,7 +69,7 @@ module icf_cmd_sync #(
     end
   end
 
-  // held is stable from before the request rises until the acknowledge returns
+  // held changes only on the edge at which the request rises
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_command <= '0;

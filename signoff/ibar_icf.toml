@@ -119,7 +119,7 @@ reason = "two-stage icf_sync on the receiving clock; each is a level or toggle h
 scheme = "qualified"
 from = ["u_apb_regs.u_cmd_sync.held"]
 to = ["u_apb_regs.u_cmd_sync.core_command"]
-reason = "held is stable from before request rises until the acknowledge returns, and is taken when the synchronized request rises"
+reason = "held changes only on the edge at which request rises, and no reset clears it, so it is stable whenever the synchronized request is high; the core loads it only then"
 
 [[crossing]]
 scheme = "qualified"
