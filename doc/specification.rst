@@ -316,22 +316,33 @@ a cycle and seven in eight candidates surviving, a batch fills in about
 batches closed by age at 28 to 30 entries and the rate fell to 7,833 candidates
 per 1,000 cycles in bench run workload.
 
-A survivor that finds neither an open batch of its instance nor a free slot is
-moved into the group's park register when that register is empty, and otherwise
-waits in its place. The survivors behind a parked one go on being placed, two a
-cycle. The parked survivor goes back in ahead of the buffer whenever the group
-holds a free slot, and it then joins or opens a batch like any new survivor. A
-parked survivor needs a slot in the sense of the eviction rule above.
+A survivor that finds neither an open batch of its instance with room nor a free
+slot is moved into the group's park queue (``PARK_DEPTH`` = 4 survivors, oldest
+first) while the queue has room, and otherwise waits in its place. While any
+survivor is parked, a survivor from the buffer never takes a free slot and is
+parked behind it instead, so a survivor waiting for a slot is never passed over by
+a younger one. The survivors behind a parked one go on joining open batches, two a
+cycle. The oldest parked survivor goes back in ahead of the buffer when an open
+batch of its instance has room, when the group holds a free slot, or when the
+readout frees one of the group's slots in that cycle. It then joins or opens a
+batch like any new survivor, and the free slot is kept for it. The next parked
+survivor can follow two cycles later. A survivor taken back from the queue that
+again finds no place keeps the first place of the survivor stage. Of the two
+survivors in that stage the first is always the older, so a waiting second
+survivor moves up when the first leaves. The oldest parked survivor needs a slot in
+the sense of the eviction rule above when no open batch of its instance has room.
 
 A closed slot becomes eligible for readout only after its last bank write. The
-readout frees the slot on the edge that reads its fourth row, and the group can
+readout frees the slot on the edge that reads its first row, and the group can
 hand the slot out on that same edge, since its state and counts clear there. The
 table update that opens a new batch in the slot follows one edge later and its
-first bank write one edge after that, so every write to a reused slot comes at
-least two edges after the last read of its rows. The free is gated by the same
-stall as that read, so a stopped readout never frees a slot early. The push of
-beat 1 still needs the fourth row from the bank's output register, which a write
-never changes.
+first bank write, to row 0, one edge after that. A new batch reaches row k of a
+bank only after 4k further writes to it, while rows 1 to 3 are read on the next
+three edges, so every write to a row of a reused slot comes after the read of that
+row. The free is gated by the same stall as the first read. While the read
+pipeline is stopped with a freed slot of a group still unread, that group places
+no survivor, so no write can overtake a read. The push of beat 1 still needs the
+fourth row from the bank's output register, which a write never changes.
 
 Readout
 ~~~~~~~
@@ -345,8 +356,9 @@ drains at a batch every four cycles, half the port's rate. Only groups that may
 start take part in the ranking below. Each readout keeps its own slot, group,
 key and counts from its start, so that beat 1 never sees the counts of a new
 batch in a slot that its fourth-row read has already freed. A group goes
-first when one of its survivors found no slot in the previous cycle or it holds a
-parked survivor, and a round robin chooses among the groups of equal rank. A
+first when one of its survivors found no slot in the previous cycle, which
+includes its oldest parked survivor, and a round robin chooses among the groups of
+equal rank. A
 readout reads rows 4s to 4s+3 of both banks of the slot's group on four
 consecutive cycles. Rows 0, 1 and 2 are each held in a register of their own as
 they arrive. Beat 0 is pushed into the output register from the row 0 and row 1
@@ -360,7 +372,7 @@ the banks keep their read data, because a bank's output changes only on a read.
 ``batch_ready`` therefore loads only the output register and the skid entry, and
 reaches no deeper logic within its 470 ps input delay. The two beats of
 a batch therefore leave in order with no beat of another batch between them. The
-slot is freed on the edge that reads its fourth row. Beat j, word k (``batch_data``
+slot is freed on the edge that reads its first row. Beat j, word k (``batch_data``
 bits 64k+63 to 64k) is:
 
 .. list-table:: Readout word order
@@ -535,7 +547,7 @@ survivor at its output and serves the partition's output again seven edges later
      - survivor return register
    * - 9
      - group input register or its bypass, and the survivor return's credit
-       register (a survivor moved to the park register has left the buffer, so
+       register (a survivor moved to the park queue has left the buffer, so
        its credit returns too)
    * - 10
      - top survivor credit register (channel)
@@ -579,11 +591,14 @@ an eighth of its intake to spare, and intake lost while a survivor waits (for a
 slot, or for the one bank that its batch still has room in) is made up only
 slowly. With 16 instances and 16 slots in a group, every batch that closes leaves
 its instance without a slot until the readout frees one. The table update that
-reuses the slot comes at the earliest seven cycles after the update that filled
-it (one to close the batch, one to start the readout, four to the read of the
-fourth row and one to hand the slot out), and a burst of closes adds the
-readout's queue. The park register keeps the other survivors moving meanwhile,
-and the readout's order serves the groups that are short of a slot first. Bench
+reuses the slot comes at the earliest four cycles after the update that filled it
+(one to close the batch, one to start the readout, one to the read of the first
+row and one to put a parked survivor back), and a burst of closes adds the
+readout's queue. Each survivor parked meanwhile takes a second place of the
+group's intake when it goes back, so with about one survivor parked in each of S
+cycles of waiting a group sustains at most 64 / (32 + S) survivors a cycle, 1.83 at S = 3 against the 1.75 that the full rate needs. The
+park queue keeps the other survivors moving while an instance waits, and the
+readout's order serves the groups that are short of a slot first. Bench
 run workload measures 8,000 candidates per 1,000 cycles with ``cand_ready`` high
 throughout its window.
 
@@ -999,6 +1014,7 @@ Traffic on the candidate, batch and L1 ports goes on unchanged.
 
 ``apb_rst_n`` must be low for at least 4 ``apb_clk`` cycles. Two cycles assert the
 synchronizer, the third clears the APB registers and drops a held command request,
+whose command word stays unchanged because the core may still be loading it,
 and in the fourth the core sees the request low and drops its acknowledge, which
 takes at most four ``clk`` cycles (3.8 ns). The APB side therefore leaves reset
 with the handshake idle. ``apb_pready`` is the synchronized APB reset itself. It is

@@ -198,6 +198,7 @@ module ibar_icf
   logic [P-1:0]                     offer_urgent;
   logic [P-1:0]                     free_valid;
   logic [SLOT_BITS-1:0]             free_slot;
+  logic [P-1:0]                     group_hold;
   logic [P-1:0]                     read_en;
   logic [P*6-1:0]                   read_addr;
   logic [BANKS*BANK_BITS-1:0]       bank_rdata;
@@ -479,6 +480,7 @@ module ibar_icf
       .offer_urgent (offer_urgent[g]),
       .free_valid   (free_valid[g]),
       .free_slot    (free_slot),
+      .hold         (group_hold[g]),
       .idle         (group_idle[g])
     );
   end
@@ -517,6 +519,7 @@ module ibar_icf
     .offer_urgent   (offer_urgent),
     .free_valid     (free_valid),
     .free_slot      (free_slot),
+    .hold           (group_hold),
     .read_en        (read_en),
     .read_addr      (read_addr),
     .bank_rdata     (bank_rdata),

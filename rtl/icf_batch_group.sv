@@ -27,11 +27,14 @@ module icf_batch_group
 
   input  logic                          free_valid,
   input  logic [SLOT_BITS-1:0]          free_slot,
+  input  logic                          hold,
 
   output logic                          idle
 );
 
   localparam int N = GROUP_SLOTS;
+  localparam int P = PARK_DEPTH;
+  localparam int PARK_BITS = $clog2(P + 1);
   localparam int ORDER_BITS = N * (N - 1) / 2;
 
   // bit of the age order for slots i < j: set when slot i was allocated before slot j
@@ -59,6 +62,7 @@ module icf_batch_group
   logic [KEY_BITS-1:0]           entry_key_q [2];
   logic [N-1:0]                  entry_match_q [2];
   logic                          entry_same_q;
+  logic                          entry_unparked_q;
 
   // bank write requests, kept by entry and steered to the banks after the register
   logic [1:0]                    write_en_q;
@@ -152,21 +156,44 @@ module icf_batch_group
   logic [KEY_BITS-1:0]           head_key_word [2];
   logic [1:0]                    next_valid;
 
-  // parked survivor
-  logic                          park_valid_q;
-  logic [RAY_BITS-1:0]           park_ray_q;
-  logic [KEY_BITS-1:0]           park_key_q;
+  // park queue, oldest first
+  logic [PARK_BITS-1:0]          park_count_q;
+  logic [RAY_BITS-1:0]           park_ray_q [P];
+  logic [KEY_BITS-1:0]           park_key_q [P];
+  logic [P-1:0]                  park_bound_q;
+  logic [SLOT_BITS-1:0]          park_slot_q [P];
+  logic [RAY_BITS-1:0]           park_ray_next [P];
+  logic [KEY_BITS-1:0]           park_key_next [P];
+  logic [P-1:0]                  park_bound_next;
+  logic [SLOT_BITS-1:0]          park_slot_next [P];
+  logic [PARK_BITS-1:0]          park_tail;
+  logic                          park_valid;
+  logic                          park_room0;
+  logic                          park_room1;
+  logic                          head_hit;
+  logic                          allow0;
+  logic                          allow1;
+  logic                          swap;
   logic                          park0;
   logic                          park1;
   logic                          unpark;
 
-  // a parked survivor goes ahead of the buffer once a slot is held for it
-  assign unpark = park_valid_q & free_valid_q[0];
+  // The oldest parked survivor goes ahead of the buffer when its instance has an open batch
+  // with room or a slot is free or being freed. Survivors from the buffer may not take a slot
+  // while any survivor is parked, so a waiting survivor is never passed over by a younger one.
+  // While the readout is stopped with a freed slot of this group still being read, the group
+  // places nothing, so no write reaches a row of that slot before its read.
+  assign park_valid = park_count_q != '0;
+  assign head_hit = park_bound_q[0] & matchable[park_slot_q[0]];
+  assign unpark = park_valid & !hold & !(entry_valid_q[0] & entry_unparked_q) &
+                  (head_hit | free_valid_q[0] | free_valid);
+  assign allow0 = !park_valid | entry_unparked_q;
+  assign allow1 = !park_valid;
 
   always_comb begin
     if (unpark) begin
-      head_ray_word[0] = park_ray_q;
-      head_key_word[0] = park_key_q;
+      head_ray_word[0] = park_ray_q[0];
+      head_key_word[0] = park_key_q[0];
       head_ray_word[1] = head_ray[0 +: RAY_BITS];
       head_key_word[1] = head_key[0 +: KEY_BITS];
       next_valid = {head_valid[0], 1'b1};
@@ -296,12 +323,12 @@ module icf_batch_group
 
   // entry 1 shares the slot of entry 0, needs a new slot, or hits its own slot
   assign same = entry_valid_q[0] & entry_valid_q[1] & entry_same_q;
-  assign place0 = entry_valid_q[0] & (hit[0] | any_free);
-  assign alloc0 = entry_valid_q[0] & !hit[0] & any_free;
+  assign place0 = entry_valid_q[0] & !hold & (hit[0] | (any_free & allow0));
+  assign alloc0 = entry_valid_q[0] & !hold & !hit[0] & any_free & allow0;
   assign join1 = same & place0 & !(hit[0] & at_last0);
   assign fresh1 = same ? (place0 & hit[0] & at_last0) : (entry_valid_q[1] & !hit[1]);
   assign hit1 = !same & entry_valid_q[1] & hit[1];
-  assign slot_ok1 = join1 | hit1 | (fresh1 & (alloc0 ? two_free : any_free));
+  assign slot_ok1 = !hold & (join1 | hit1 | (fresh1 & allow1 & (alloc0 ? two_free : any_free)));
 
   // bank options, a new slot has room in both banks
   // Entries of one instance see the same match, so a joining entry 1 reads its room from its own flags.
@@ -372,7 +399,8 @@ module icf_batch_group
       closing_q <= close;
       ready_q <= (ready_q & ~take_slot) | closing_q | (open_q & full);
       reading_q <= (reading_q & ~free_slot_hot) | take_slot;
-      starved_q <= (entry_valid_q[0] & !place0 & !hit[0]) | (fresh1 & !slot_ok1) | (park_valid_q & !unpark);
+      starved_q <= !hold & ((entry_valid_q[0] & !place0 & !hit[0]) | (fresh1 & !slot_ok1) |
+                            (park_valid & !head_hit & !unpark & !(entry_valid_q[0] & entry_unparked_q)));
       flush_q <= flush;
       limit_q <= age_limit;
       for (int s = 0; s < N; s++) begin
@@ -453,14 +481,20 @@ module icf_batch_group
   assign head1_is_entry1 = head_key_word[1] == entry_key_q[1];
   assign head0_is_head1 = head_key_word[0] == head_key_word[1];
 
-  // A survivor with no slot moves aside into the park register while it is empty, so the
-  // survivors behind it keep both banks busy.
-  assign park0 = entry_valid_q[0] & !place0 & !park_valid_q;
-  assign park1 = fresh1 & !slot_ok1 & !park0 & !park_valid_q;
+  // A survivor from the buffer with no slot moves aside into the park queue, so the survivors
+  // behind it keep both banks busy. An unparked survivor that finds no place keeps entry 0.
+  assign park_room0 = (park_count_q < PARK_BITS'(P)) | unpark;
+  assign park_room1 = park0 ? ((park_count_q < PARK_BITS'(P - 1)) | (unpark & (park_count_q < PARK_BITS'(P))))
+                            : park_room0;
+  assign park0 = entry_valid_q[0] & !entry_unparked_q & !hold & !place0 & park_room0;
+  assign park1 = fresh1 & !slot_ok1 & !hold & park_room1;
 
   // survivors that found no place and were not parked keep their position
   assign keep0 = entry_valid_q[0] & !place0 & !park0;
   assign keep1 = entry_valid_q[1] & !place1 & !park1;
+
+  // entry 0 holds the older survivor, so a waiting entry 1 moves up unless a parked one comes in
+  assign swap = !keep0 & keep1 & !unpark;
 
   always_comb begin
     if (!keep0 & !keep1) begin
@@ -476,21 +510,66 @@ module icf_batch_group
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_valid_q <= 1'b0;
+      park_count_q <= '0;
     end
     else begin
-      park_valid_q <= park0 | park1 | (park_valid_q & !unpark);
+      park_count_q <= park_count_q - PARK_BITS'(unpark) + PARK_BITS'(park0) + PARK_BITS'(park1);
+    end
+  end
+
+  // A parked survivor learns the slot that a survivor of its instance opens, and forgets it
+  // when that batch closes. A survivor that parks never has an open batch with room.
+  always_comb begin
+    for (int i = 0; i < P; i++) begin
+      park_ray_next[i] = park_ray_q[i];
+      park_key_next[i] = park_key_q[i];
+      park_slot_next[i] = park_slot_q[i];
+      park_bound_next[i] = park_bound_q[i] & open_q[park_slot_q[i]];
+      if (alloc0 & (park_key_q[i] == entry_key_q[0])) begin
+        park_bound_next[i] = 1'b1;
+        park_slot_next[i] = encode(first_free);
+      end
+      else if (alloc1 & (park_key_q[i] == entry_key_q[1])) begin
+        park_bound_next[i] = 1'b1;
+        park_slot_next[i] = encode(alloc_slot1);
+      end
+    end
+
+    if (unpark) begin
+      for (int i = 0; i < P - 1; i++) begin
+        park_ray_next[i] = park_ray_next[i + 1];
+        park_key_next[i] = park_key_next[i + 1];
+        park_slot_next[i] = park_slot_next[i + 1];
+        park_bound_next[i] = park_bound_next[i + 1];
+      end
+    end
+
+    park_tail = park_count_q - PARK_BITS'(unpark);
+    for (int i = 0; i < P; i++) begin
+      if (park0 & (park_tail == PARK_BITS'(i))) begin
+        park_ray_next[i] = entry_ray_q[0];
+        park_key_next[i] = entry_key_q[0];
+        park_bound_next[i] = 1'b0;
+      end
+      if (park1 & ((park_tail + PARK_BITS'(park0)) == PARK_BITS'(i))) begin
+        park_ray_next[i] = entry_ray_q[1];
+        park_key_next[i] = entry_key_q[1];
+        park_bound_next[i] = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (park0) begin
-      park_ray_q <= entry_ray_q[0];
-      park_key_q <= entry_key_q[0];
+    if (!rst_n) begin
+      park_bound_q <= '0;
     end
-    else if (park1) begin
-      park_ray_q <= entry_ray_q[1];
-      park_key_q <= entry_key_q[1];
+    else begin
+      park_bound_q <= park_bound_next;
+    end
+    for (int i = 0; i < P; i++) begin
+      park_ray_q[i] <= park_ray_next[i];
+      park_key_q[i] <= park_key_next[i];
+      park_slot_q[i] <= park_slot_next[i];
     end
   end
 
@@ -500,15 +579,19 @@ module icf_batch_group
       base_match[0] = entry_rematch[0];
       same_as[0] = {entry_same_q, 1'b1};
     end
+    else if (swap) begin
+      base_match[0] = entry_rematch[1];
+      same_as[0] = {1'b1, entry_same_q};
+    end
     else begin
       base_match[0] = head_match[0];
       same_as[0] = {head0_is_entry1, head0_is_entry0};
     end
-    if (keep1) begin
+    if (keep1 & !swap) begin
       base_match[1] = entry_rematch[1];
       same_as[1] = {1'b1, entry_same_q};
     end
-    else if (keep0) begin
+    else if (keep0 | swap) begin
       base_match[1] = head_match[0];
       same_as[1] = {head0_is_entry1, head0_is_entry0};
     end
@@ -530,10 +613,14 @@ module icf_batch_group
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
+      entry_unparked_q <= 1'b0;
     end
     else begin
-      entry_valid_q[0] <= keep0 | next_valid[0];
-      entry_valid_q[1] <= keep1 | (keep0 ? next_valid[0] : next_valid[1]);
+      entry_valid_q[0] <= keep0 | swap | next_valid[0];
+      entry_valid_q[1] <= (keep1 & !swap) | ((keep0 | swap) ? next_valid[0] : next_valid[1]);
+      if (!keep0) begin
+        entry_unparked_q <= unpark;
+      end
     end
   end
 
@@ -541,12 +628,16 @@ module icf_batch_group
     entry_match_q[0] <= base_match[0] | forward[0];
     entry_match_q[1] <= base_match[1] | forward[1];
 
-    if (!keep0) begin
+    if (swap) begin
+      entry_ray_q[0] <= entry_ray_q[1];
+      entry_key_q[0] <= entry_key_q[1];
+    end
+    else if (!keep0) begin
       entry_ray_q[0] <= head_ray_word[0];
       entry_key_q[0] <= head_key_word[0];
     end
 
-    if (!keep1 & keep0) begin
+    if ((keep0 & !keep1) | swap) begin
       entry_ray_q[1] <= head_ray_word[0];
       entry_key_q[1] <= head_key_word[0];
     end
@@ -642,6 +733,6 @@ module icf_batch_group
 
   assign offer_valid = |ready_q;
   assign offer_urgent = starved_q;
-  assign idle = !(|entry_valid_q) & !(|busy) & !park_valid_q;
+  assign idle = !(|entry_valid_q) & !(|busy) & !park_valid;
 
 endmodule

@@ -15,6 +15,7 @@ module icf_batch_readout
 
   output logic [PARTITIONS-1:0]             free_valid,
   output logic [SLOT_BITS-1:0]              free_slot,
+  output logic [PARTITIONS-1:0]             hold,
 
   output logic [PARTITIONS-1:0]             read_en,
   output logic [PARTITIONS*6-1:0]           read_addr,
@@ -192,16 +193,21 @@ module icf_batch_readout
     end
   end
 
-  // The slot is freed on the edge that reads its last row. The group hands it out on the same
-  // edge, so its first new bank write comes two edges later. Only the bank's output register
-  // still holds the row for the push of beat 1, and a write never changes it.
+  // The slot is freed on the edge that reads its first row, and the group hands it out on the
+  // same edge. A new batch writes row 0 first and reaches row k only after 4k more writes to a
+  // bank, while rows 1 to 3 are read on the next three edges. The group is held while the
+  // pipeline is stopped with such a batch, so no write overtakes a read.
   always_comb begin
     for (int g = 0; g < PARTITIONS; g++) begin
-      free_valid[g] = stage_valid_q[3] & (stage_group_q[3] == 2'(g)) & !stall;
+      free_valid[g] = stage_valid_q[0] & (stage_group_q[0] == 2'(g)) & !stall;
+      hold[g] = 1'b0;
+      for (int k = 1; k < 4; k++) begin
+        hold[g] = hold[g] | (stall & stage_valid_q[k] & (stage_group_q[k] == 2'(g)));
+      end
     end
   end
 
-  assign free_slot = stage_slot_q[3];
+  assign free_slot = stage_slot_q[0];
 
   // row k arrives in stage k+1; its bank pair is decoded a cycle ahead
   always_ff @(posedge clk) begin

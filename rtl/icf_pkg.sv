@@ -29,6 +29,7 @@ package icf_pkg;
 
   // batch table
   localparam int GROUP_SLOTS = 16;
+  localparam int PARK_DEPTH = 4;
   localparam int BATCH_ENTRIES = 32;
   localparam int BANKS = 8;
   localparam int AGE_BITS = 12;
