@@ -446,10 +446,13 @@ BIST tests all 24 macros with March C- in functional mode:
 3. Read STATUS until BIST_DONE is 1.
 4. Read BIST_FAIL. A set bit names a failing macro.
 
-Traffic resumes by itself when ``cand_ready`` rises. In bench run apb_bist, with
-little work to drain, a BIST took about 4,200 ``clk`` cycles (4.0 us) from the
-command. The partitions' part, with their drain and tag initialization, is about
-2,900 cycles, and the banks' march with two backgrounds 1,280.
+Traffic resumes by itself when ``cand_ready`` rises. With nothing to drain, a
+BIST takes 4,003 to 4,004 ``clk`` cycles (3.8 us) from the ``apb_clk`` edge that
+completes the CTRL write to the first ``clk`` edge at which ``cand_ready`` is
+high, and a testbench may hold it to 4,004. A command synchronizer that resolves
+late adds one cycle in silicon. The partitions' part, with their drain and tag
+initialization, is 2,690 cycles, and the banks' march with two backgrounds
+1,280.
 
 Power grid
 ----------

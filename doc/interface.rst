@@ -104,7 +104,7 @@ input or output delay to the named clock. ``LANES`` is 2.
      - 1
      - ``clk``
      - 423 ps
-     - a one-cycle pulse returns one request credit
+     - one request credit returned in this cycle
    * - ``l1_fill_valid``
      - in
      - 1
@@ -128,7 +128,7 @@ input or output delay to the named clock. ``LANES`` is 2.
      - 1
      - ``clk``
      - 423 ps
-     - a one-cycle pulse returns one fill credit
+     - one fill credit returned in this cycle
    * - ``apb_clk``
      - in
      - 1
@@ -339,6 +339,8 @@ The readout latency is R_OUT = 5. When the bank write that fills a batch's 32nd
 entry is at edge W, no other batch is offered or being read, the batch port is
 idle and ``batch_ready`` is high, ``batch_valid`` of the batch's first beat is
 high right after edge W + 5, and that of its second beat right after edge W + 6.
+A batch that closes for another reason (age, flush or eviction) at the table
+update of edge U leaves like a full batch whose last write is at edge U + 1.
 Readouts start at least two cycles apart, and those of one batch group at least
 four cycles apart, so a batch that closes together with others leaves later. A
 burst of closes spread over the groups leaves at one beat a cycle. The hit
@@ -353,12 +355,12 @@ L1 link
 -------
 
 Every cycle with ``l1_req_valid`` high is one request for ``l1_req_line``. The
-block sends a request only while it holds a request credit, and each pulse on
-``l1_req_credit`` returns one. Every cycle with ``l1_fill_valid`` high is one fill
-of ``l1_fill_line`` with its four records. The L1 sends a fill only while it holds
-a fill credit, and each pulse on ``l1_fill_credit`` returns one. The credit counts
-and the reset rule are given in the specification's section on the L1 unit and
-link.
+block sends a request only while it holds a request credit. Every cycle with
+``l1_fill_valid`` high is one fill of ``l1_fill_line`` with its four records. The
+L1 sends a fill only while it holds a fill credit. Each cycle in which
+``l1_req_credit`` or ``l1_fill_credit`` is high returns one credit. The credit
+counts and the reset rule are given in the specification's section on the L1
+unit and link.
 
 The L1 must send exactly one fill for each request, in any order. The block never
 has two requests for one line in flight. A line may be requested again after its
@@ -656,8 +658,10 @@ Where requests meet
      - Ready replays issue ahead of new candidates. The order between a replayed
        and a new candidate of one instance is free.
    * - a survivor for a batch that is closing
-     - A batch that closed in the previous cycle is never joined. The survivor
-       opens a new batch, and no ray is lost or repeated.
+     - A survivor placed at the update at which its batch closes by age, flush
+       or eviction joins that batch. A batch that closed in the previous cycle
+       is never joined, and the survivor opens a new batch. No ray is lost or
+       repeated.
    * - slot reuse against readout
      - A slot is reused only after its four rows have been read, so the entries
        of the new batch never appear in the old batch's beats or the reverse.

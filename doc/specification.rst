@@ -195,7 +195,10 @@ in the F2 cycle. It cannot replay before F2. The entry is released at F2 and its
 parked candidates become ready. A fill that matches no entry still takes F1 and F2,
 writes nothing and releases nothing. Every fill, written, present or unmatched,
 frees its buffer place and returns one ``fill_credit``, which takes the place of a
-ready signal for the same reason as on the miss port.
+ready signal for the same reason as on the miss port. For a fill that crosses the
+L1 port at edge E while the top holds a fill credit of its partition that no older
+fill needs, ``l1_fill_credit`` is high right after edge E+2, or up to three edges
+later when older fills go first.
 
 Survivor FIFO
 ~~~~~~~~~~~~~
@@ -215,8 +218,9 @@ partition then runs March C- (10N) on its four SRAMs, reruns the tag
 initialization, and raises ``bist_done`` with one fail bit for each SRAM.
 ``init_done`` is low from ``bist_start`` until the initialization ends, so no
 stale tag (such as 0x1FFF with valid set) survives a BIST. Without traffic a
-partition's BIST takes about 2,900 cycles, of which 2,560 are the march over 256
-rows and 128 the initialization.
+partition's BIST takes 2,690 cycles from the edge that registers ``bist_start`` to
+the rise of ``bist_done``, of which 2,560 are the march over 256 rows, 128 the
+initialization and two the start and the drain.
 
 Top
 ---
@@ -305,8 +309,9 @@ first update at which any of these holds:
 * it holds 32 entries,
 * its age is at least ``AGE_LIMIT`` (unless the limit is zero),
 * a flush command is carried out, or the BIST sequencer requests a flush,
-* its group needs a slot, none is free and none is closed awaiting readout, and
-  it is the oldest open batch of the group.
+* its group needs a slot, none is free and none is closed (awaiting its last
+  write, awaiting readout or being read), and it is the oldest open batch of the
+  group.
 
 The reset value of ``AGE_LIMIT`` is 1024 cycles. Aging is meant for instances
 that receive few rays, so the limit must be well above the time that a batch of
@@ -383,10 +388,11 @@ When the bank write that fills a batch's 32nd entry is at edge W and the port is
 idle, the batch is offered from edge W, the readout starts at edge W+1, rows 0 to
 3 are read at edges W+2 to W+5, and beat 0 is valid after edge W+5 and beat 1
 after edge W+6. This is the readout latency R_OUT = 5 given in the interface
-specification. Every batch leaves as two beats. At eight survivors a cycle and
-full batches, a batch leaves every four cycles and the port is half busy. The
-readout's rate of one batch every two cycles lets it drain a burst of closes at
-the port's full rate.
+specification. A batch that closes for another reason at the table update of
+edge U leaves like a full batch whose last write is at edge U+1. Every batch
+leaves as two beats. At eight survivors a cycle and full batches, a batch leaves
+every four cycles and the port is half busy. The readout's rate of one batch
+every two cycles lets it drain a burst of closes at the port's full rate.
 
 L1 unit and link
 ~~~~~~~~~~~~~~~~
@@ -395,9 +401,10 @@ Each partition's miss requests enter a four-entry buffer (``MISS_BUF_DEPTH``) in
 the top, which returns a ``miss_credit`` to the partition for each request that
 leaves it. A round-robin arbiter puts the four streams onto ``l1_req_*``. Fills
 enter four fill buffers and are routed by ``l1_fill_line`` bits 1:0 to the
-partitions' fill ports, against two fill credits for each partition. The block
-never has two requests for one line in flight, because a partition holds one entry
-for each line and lines of different partitions differ in bits 1:0.
+partitions' fill ports, against two fill credits for each partition. Each
+partition receives its fills in the order in which they crossed the L1 port. The
+block never has two requests for one line in flight, because a partition holds one
+entry for each line and lines of different partitions differ in bits 1:0.
 
 The link runs on credits in both directions:
 
@@ -550,7 +557,10 @@ Throughput and buffer sizes
 ---------------------------
 
 With two candidates of each partition in every cycle, all hits, and at most 16
-instances in a group, the block takes eight candidates a cycle. Each buffer that a
+instances in a group, the block takes eight candidates a cycle. A partition fed
+alone with hits takes ``LANES`` candidates a cycle, or as many as give two
+survivors a cycle where that is fewer. In the second case it takes about 3% less
+on 16 instances, since its group then has no intake to spare. Each buffer that a
 credit loop covers is sized for its round trip at full rate.
 
 .. list-table:: Credit loops
@@ -994,8 +1004,9 @@ APB reset
 An APB reset returns the APB registers to their reset values. A command that the
 core has not taken is dropped, and one it has taken runs to completion. After the
 reset the APB side sends the ``AGE_LIMIT`` toggle once, so the core uses 1024
-within one ``apb_clk`` cycle and four ``clk`` cycles of the end of the reset.
-Traffic on the candidate, batch and L1 ports goes on unchanged.
+within one ``apb_clk`` cycle and four ``clk`` cycles of the ``apb_clk`` edge at
+which ``apb_pready`` rises. Traffic on the candidate, batch and L1 ports goes on
+unchanged.
 
 ``apb_rst_n`` must be low for at least 4 ``apb_clk`` cycles. Two cycles assert the
 synchronizer, the third clears the APB registers and drops a held command request,
