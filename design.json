@@ -73,7 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,bypass",
+      "+test=latency,bypass,park_order",
       "+test=miss",
       "+test=fill_order",
       "+test=batch_stall",

@@ -2603,6 +2603,95 @@ module ibar_icf_tb;
     drain(5000);
   endtask
 
+  // A group holds 16 open batches of one entry when six new instances arrive. Each one needs
+  // the slot of an evicted batch, and each later new instance evicts the oldest open batch, so
+  // the port shows the batches in the order they opened.
+  task automatic test_park_order();
+    logic [21:0] lines[$];
+    logic [23:0] members[$];
+    logic [23:0] opened[$];
+    int position[logic [23:0]];
+    string labels[6];
+    string seen;
+    string what;
+    start_core();
+    link_defaults();
+    ready_mode = READY_ALWAYS;
+    set_age_limit(0);
+    /* verilator unroll_disable */
+    for (int count = 0; count < 10; count++)
+      lines.push_back(find_line(1, 50 + 7 * count, 0, 5100 + 23 * count));
+    warm_lines(lines);
+    foreach (lines[index])
+      for (int record_index = 0; record_index < 4; record_index++)
+        members.push_back({lines[index], 2'(record_index)});
+    labels = '{"X", "Y1", "Y2", "Y3", "Y4", "Y5"};
+
+    /* verilator unroll_disable */
+    for (int spacing = 1; spacing <= 9; spacing++) begin
+      what = $sformatf("park order, new instances %0d cycles apart", spacing);
+      clear_batches();
+
+      // sixteen open batches, no slot free
+      /* verilator unroll_disable */
+      for (int index = 0; index < 16; index++) begin
+        send_one(members[index], meeting_mask(members[index]), 8'h00, index % 8);
+        repeat (3)
+          push_word(8'd0, '0, 0);
+      end
+      wait_sent(500);
+      cycles(40);
+
+      // X, then Y1 to Y5
+      /* verilator unroll_disable */
+      for (int index = 16; index < 22; index++) begin
+        send_one(members[index], meeting_mask(members[index]), 8'h00, index % 8);
+        repeat (spacing - 1)
+          push_word(8'd0, '0, 0);
+      end
+
+      // each further instance evicts the oldest open batch
+      /* verilator unroll_disable */
+      for (int index = 22; index < 38; index++) begin
+        repeat (40)
+          push_word(8'd0, '0, 0);
+        send_one(members[index], meeting_mask(members[index]), 8'h00, index % 8);
+      end
+      wait_sent(2000);
+      cycles(100);
+      flush();
+      wait_empty(2000, what);
+
+      // batches leave in the order they opened
+      opened = batch_instances;
+      position.delete();
+      foreach (opened[index])
+        position[opened[index]] = index;
+      seen = "";
+      foreach (opened[index])
+        for (int label = 0; label < 6; label++)
+          if (opened[index] == members[16 + label])
+            seen = {seen, " ", labels[label]};
+      note($sformatf("%s: batches of X and Y1 to Y5 leave in order%s", what, seen));
+      if (opened.size() != 38)
+        fail($sformatf("%s: %0d batches leave, expected 38", what, opened.size()));
+      foreach (batch_sizes[index])
+        if (batch_sizes[index] != 1)
+          fail($sformatf("%s: batch of instance %06h holds %0d entries", what, opened[index], batch_sizes[index]));
+      if (seen != " X Y1 Y2 Y3 Y4 Y5")
+        fail($sformatf("%s: X and Y1 to Y5 open their batches in order%s, expected X Y1 Y2 Y3 Y4 Y5", what, seen));
+      /* verilator unroll_disable */
+      for (int index = 1; index < 38; index++)
+        if (position.exists(members[index - 1]) && position.exists(members[index])
+            && position[members[index]] < position[members[index - 1]]) begin
+          fail($sformatf("%s: instance %06h opens its batch before %06h, which was sent ahead of it", what,
+                         members[index], members[index - 1]));
+          break;
+        end
+    end
+    set_age_limit(AGE_LIMIT_RESET);
+  endtask
+
   task automatic test_l1_credit();
     logic [21:0] lines[$];
     start_core();
@@ -3583,6 +3672,7 @@ module ibar_icf_tb;
         "random": begin budget += 300000; watchdog_cycles = budget; test_random(); end
         "bypass": begin budget += 20000; watchdog_cycles = budget; test_bypass(); end
         "aging": begin budget += 20000; watchdog_cycles = budget; test_aging(); end
+        "park_order": begin budget += 30000; watchdog_cycles = budget; test_park_order(); end
         "readout": begin budget += 20000; watchdog_cycles = budget; test_readout(); end
         "readout_reuse": begin budget += 20000; watchdog_cycles = budget; test_readout_reuse(); end
         "readout_stall": begin budget += 20000; watchdog_cycles = budget; test_readout_stall(); end
