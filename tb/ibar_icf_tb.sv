@@ -42,6 +42,11 @@ module ibar_icf_tb;
   localparam int READY_SCRIPT = 3;
   localparam int READY_WINDOW = 4;
 
+  // sustained rate, counted in windows after the batch ages have spread
+  localparam int RATE_WARM_CYCLES = 2000;
+  localparam int RATE_WINDOWS = 6;
+  localparam int RATE_WINDOW_CYCLES = 1000;
+
   // clocks and ports
   real period_ns = 0.94118;
   logic clk = 1'b0;
@@ -213,6 +218,7 @@ module ibar_icf_tb;
 
   // measurement window
   bit window_on = 1'b0;
+  longint unsigned window_taken[$];
   longint unsigned window_cycles = 0;
   longint unsigned window_ready_low = 0;
   longint unsigned window_accepted = 0;
@@ -943,6 +949,7 @@ module ibar_icf_tb;
     int swap;
     int pick;
     int part;
+    int culled;
     logic [23:0] instance_id;
     valid = 8'd0;
     for (int part_index = 0; part_index < 14; part_index++)
@@ -957,9 +964,12 @@ module ibar_icf_tb;
           owner[slot] = owner[pick];
           owner[pick] = swap;
         end
+
+        // one slot a word is culled by a zero ray mask
+        culled = rand_below(8);
         for (int slot = 0; slot < 8; slot++) begin
           instance_id = workload_instance[16 * owner[slot] + rand_below(16)];
-          data[56 * slot +: 56] = make_candidate(instance_id, meeting_mask(instance_id),
+          data[56 * slot +: 56] = make_candidate(instance_id, slot == culled ? 8'h00 : meeting_mask(instance_id),
                                                  {2'(rand32()), 4'b0000, 2'(rand32())});
         end
         valid = 8'hFF;
@@ -1317,41 +1327,43 @@ module ibar_icf_tb;
   task automatic test_workload();
     logic [21:0] lines[$];
     logic [21:0] line;
-    logic [15:0] rec;
-    int hidden;
-    hidden = 0;
+    longint unsigned worst;
+    string counts;
     /* verilator unroll_disable */
     for (int group = 0; group < 4; group++)
       for (int count = 0; count < 4; count++) begin
-        line = find_line(group, 40 + 9 * count, count < 2 ? 1 : 0, 100 * count + 7 * group);
+        line = find_line(group, 40 + 9 * count, 0, 100 * count + 7 * group);
         lines.push_back(line);
         /* verilator unroll_disable */
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 0; index < 4; index++)
           workload_instance[16 * group + 4 * count + index] = {line, 2'(index)};
-          rec = record({line, 2'(index)});
-          hidden += int'(rec[8]);
-        end
       end
-    note($sformatf("workload: 16 instances a group, %0d of 64 records hidden", hidden));
     start_core();
     warm_lines(lines);
     clear_requests();
 
     gen_mode = MODE_WORKLOAD;
-    gen_left = 3200;
-    cycles(400);
-    window_on = 1'b1;
-    cycles(2400);
-    window_on = 1'b0;
+    gen_left = 100000;
+    run_windows(RATE_WARM_CYCLES, RATE_WINDOWS, RATE_WINDOW_CYCLES);
+    gen_left = 0;
     wait_sent(20000);
     if (phase_request_total != 0)
       fail($sformatf("workload: %0d l1 requests after warm-up, all candidates should hit", phase_request_total));
-    $display("FIGURE candidates_per_kcycle %0d", window_accepted * 1000 / window_cycles);
-    $display("workload window: %0d cycles, %0d accepted, survive fraction %0.3f (%0d of %0d), cand_ready low in %0d cycles",
+
+    // the worst window is the figure
+    worst = window_taken[0];
+    counts = "";
+    foreach (window_taken[index]) begin
+      worst = window_taken[index] < worst ? window_taken[index] : worst;
+      counts = {counts, $sformatf(" %0d", window_taken[index])};
+    end
+    $display("FIGURE candidates_per_kcycle %0d", worst * 1000 / RATE_WINDOW_CYCLES);
+    $display("workload windows of %0d cycles:%s candidates", RATE_WINDOW_CYCLES, counts);
+    $display("workload windows: %0d cycles, %0d accepted, survive fraction %0.3f (%0d of %0d), cand_ready low in %0d cycles",
              window_cycles, window_accepted, real'(window_survivors) / real'(window_accepted),
              window_survivors, window_accepted, window_ready_low);
     if (window_batches > 0)
-      $display("workload window: %0d batches closed, mean entries %0.2f", window_batches,
+      $display("workload windows: %0d batches closed, mean entries %0.2f", window_batches,
                real'(window_entries) / real'(window_batches));
     drain(20000);
   endtask
@@ -1403,6 +1415,22 @@ module ibar_icf_tb;
     window_batches = 0;
     window_entries = 0;
   endfunction
+
+  // windows back to back after a warm-up, each window's candidates in window_taken
+  task automatic run_windows(int warm_cycles, int count, int length);
+    longint unsigned taken_before;
+    window_taken.delete();
+    cycles(warm_cycles);
+    window_clear();
+    window_on = 1'b1;
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++) begin
+      taken_before = window_accepted;
+      cycles(length);
+      window_taken.push_back(window_accepted - taken_before);
+    end
+    window_on = 1'b0;
+  endtask
 
   function automatic void order_start();
     order_last.delete();
