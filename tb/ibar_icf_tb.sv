@@ -35,6 +35,7 @@ module ibar_icf_tb;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_NEW_INSTANCE = 3;
   localparam int MODE_STREAM = 4;
+  localparam int MODE_PAIRS = 5;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -46,6 +47,7 @@ module ibar_icf_tb;
   localparam int RATE_WARM_CYCLES = 2000;
   localparam int RATE_WINDOWS = 6;
   localparam int RATE_WINDOW_CYCLES = 1000;
+  localparam int RATE_SEEDS = 3;
 
   // clocks and ports
   real period_ns = 0.94118;
@@ -166,6 +168,8 @@ module ibar_icf_tb;
   logic [23:0] pool[$];
   int stream_cursor[4];
   logic [23:0] stream_instance[4][$];
+  longint unsigned stream_word = 0;
+  int pair_order[4][16];
 
   // scoreboard
   int expected[logic [39:0]];
@@ -283,6 +287,11 @@ module ibar_icf_tb;
   logic [21:0] step_misses[$];
 
   // pseudo-random numbers, the same in every simulator
+  function automatic void reseed(int unsigned value, string name);
+    prng_state = {32'h9E37_79B9, 32'(value)} ^ {name.len(), 32'h1CF0_0001};
+    void'(rand32());
+  endfunction
+
   function automatic logic [31:0] rand32();
     prng_state = prng_state ^ (prng_state << 13);
     prng_state = prng_state ^ (prng_state >> 7);
@@ -942,10 +951,28 @@ module ibar_icf_tb;
     push_word(8'hFF, data, 1);
   endfunction
 
+  // each partition's 16 instances in pairs, in a new order every 64 words
+  function automatic void draw_pair_order();
+    int pick;
+    int swap;
+    /* verilator unroll_disable */
+    for (int part = 0; part < 4; part++) begin
+      for (int index = 0; index < 16; index++)
+        pair_order[part][index] = index;
+      for (int index = 15; index > 0; index--) begin
+        pick = rand_below(index + 1);
+        swap = pair_order[part][index];
+        pair_order[part][index] = pair_order[part][pick];
+        pair_order[part][pick] = swap;
+      end
+    end
+  endfunction
+
   function automatic void make_word(int mode);
     logic [447:0] data;
     logic [7:0] valid;
     int owner[8];
+    int turn[4];
     int swap;
     int pick;
     int part;
@@ -955,7 +982,7 @@ module ibar_icf_tb;
     for (int part_index = 0; part_index < 14; part_index++)
       data[32 * part_index +: 32] = rand32();
     case (mode)
-      MODE_WORKLOAD: begin
+      MODE_WORKLOAD, MODE_PAIRS: begin
         for (int slot = 0; slot < 8; slot++)
           owner[slot] = slot / 2;
         for (int slot = 7; slot > 0; slot--) begin
@@ -964,14 +991,25 @@ module ibar_icf_tb;
           owner[slot] = owner[pick];
           owner[pick] = swap;
         end
+        if (mode == MODE_PAIRS && stream_word % 64 == 0)
+          draw_pair_order();
 
         // one slot a word is culled by a zero ray mask
         culled = rand_below(8);
+        turn = '{0, 0, 0, 0};
         for (int slot = 0; slot < 8; slot++) begin
-          instance_id = workload_instance[16 * owner[slot] + rand_below(16)];
+          part = owner[slot];
+          if (mode == MODE_PAIRS) begin
+            pick = pair_order[part][2 * int'(stream_word % 64 / 8) + turn[part]];
+            turn[part]++;
+          end else begin
+            pick = rand_below(16);
+          end
+          instance_id = workload_instance[16 * part + pick];
           data[56 * slot +: 56] = make_candidate(instance_id, slot == culled ? 8'h00 : meeting_mask(instance_id),
                                                  {2'(rand32()), 4'b0000, 2'(rand32())});
         end
+        stream_word++;
         valid = 8'hFF;
       end
       MODE_RANDOM: begin
@@ -2720,6 +2758,60 @@ module ibar_icf_tb;
     set_age_limit(AGE_LIMIT_RESET);
   endtask
 
+  // all 16 instances of every group survive at seven in eight, from lines of one instance each
+  task automatic test_rate(int mode, string what);
+    logic [21:0] lines[$];
+    logic [23:0] instance_id;
+    longint unsigned worst;
+    int worst_index;
+    string counts;
+    start_core();
+    link_defaults();
+    ready_mode = READY_ALWAYS;
+    set_age_limit(AGE_LIMIT_RESET);
+    /* verilator unroll_disable */
+    for (int group = 0; group < 4; group++)
+      for (int count = 0; count < 16; count++) begin
+        instance_id = find_instance(group, 64 + count, count % 4, 0, 5300 + 41 * count + 13 * group);
+        workload_instance[16 * group + count] = instance_id;
+        lines.push_back(instance_id[23:2]);
+      end
+    warm_lines(lines);
+    clear_requests();
+
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < RATE_SEEDS; trial++) begin
+      reseed(seed + trial, what);
+      stream_word = 0;
+      gen_mode = mode;
+      gen_left = 100000;
+      run_windows(RATE_WARM_CYCLES, RATE_WINDOWS, RATE_WINDOW_CYCLES);
+      gen_left = 0;
+      wait_sent(1000);
+
+      worst = window_taken[0];
+      worst_index = 0;
+      counts = "";
+      foreach (window_taken[index]) begin
+        if (window_taken[index] < worst) begin
+          worst = window_taken[index];
+          worst_index = index;
+        end
+        counts = {counts, $sformatf(" %0d", window_taken[index])};
+      end
+      note($sformatf("%s, seed %0d: windows of %0d cycles take%s candidates, cand_ready low in %0d cycles", what,
+                     seed + trial, RATE_WINDOW_CYCLES, counts, window_ready_low));
+      if (worst < 8 * RATE_WINDOW_CYCLES)
+        fail($sformatf("%s, seed %0d: window %0d takes %0d candidates in %0d cycles, fewer than %0d", what, seed + trial,
+                       worst_index, worst, RATE_WINDOW_CYCLES, 8 * RATE_WINDOW_CYCLES));
+      flush();
+      drain(5000);
+    end
+    if (phase_request_total != 0)
+      fail($sformatf("%s: %0d l1 requests after warm-up, all candidates should hit", what, phase_request_total));
+    set_age_limit(AGE_LIMIT_RESET);
+  endtask
+
   task automatic test_l1_credit();
     logic [21:0] lines[$];
     start_core();
@@ -3658,8 +3750,7 @@ module ibar_icf_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    prng_state = {32'h9E37_79B9, 32'(seed)} ^ {test_name.len(), 32'h1CF0_0001};
-    void'(rand32());
+    reseed(seed, test_name);
     mirror_clear();
     /* verilator unroll_disable */
     for (int part = 0; part < 4; part++)
@@ -3701,6 +3792,8 @@ module ibar_icf_tb;
         "bypass": begin budget += 20000; watchdog_cycles = budget; test_bypass(); end
         "aging": begin budget += 20000; watchdog_cycles = budget; test_aging(); end
         "park_order": begin budget += 30000; watchdog_cycles = budget; test_park_order(); end
+        "rate_stream_a": begin budget += 40000; watchdog_cycles = budget; test_rate(MODE_WORKLOAD, "rate stream A"); end
+        "rate_stream_b": begin budget += 40000; watchdog_cycles = budget; test_rate(MODE_PAIRS, "rate stream B"); end
         "readout": begin budget += 20000; watchdog_cycles = budget; test_readout(); end
         "readout_reuse": begin budget += 20000; watchdog_cycles = budget; test_readout_reuse(); end
         "readout_stall": begin budget += 20000; watchdog_cycles = budget; test_readout_stall(); end
