@@ -22,6 +22,9 @@ mutants:
 four-state:
 	bash tb/four_state/run.sh
 
+rtl-hierarchy:
+	bash tests/rtl_hierarchy/run.sh
+
 cases:
 	python3 -m model.gen_cases
 

@@ -32,6 +32,7 @@ step cases_current python3 -m model.gen_cases --check
 step bench_top signoff run signoff/ibar_icf.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/top
 step bench_partition signoff run signoff/icf_partition.toml --only lock,design,bench --out build/ci/part
 step four_state bash tb/four_state/run.sh
+step rtl_hierarchy bash tests/rtl_hierarchy/run.sh
 step lanes3 bash tests/lanes3/run.sh
 step part_gpl make part-gpl
 step floorplan_check make part-check

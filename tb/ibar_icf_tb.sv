@@ -278,6 +278,11 @@ module ibar_icf_tb;
   logic [23:0] age_instance = 24'h0;
   longint unsigned age_write_edge = 0;
 
+  // clock phases for the reset sweeps
+  realtime last_clk_rise_ns = 0.0;
+  realtime clk_step_ns = 0.0;
+  realtime apb_shift_ns = 0.0;
+
   // test mode: each partition's memories as one tag row and one data word, the last ones written
   bit bank_bypass = 1'b0;
   logic [63:0] model_tags[4];
@@ -1037,6 +1042,36 @@ module ibar_icf_tb;
     push_word(valid, data, 0);
   endfunction
 
+  always @(posedge clk) begin
+    clk_step_ns = $realtime - last_clk_rise_ns;
+    last_clk_rise_ns = $realtime;
+  end
+
+  // command word against the core's handshake, from the RTL's own names
+  bit command_watch = 1'b0;
+  string command_step = "";
+  bit hierarchy_known = 1'b0;
+  realtime word_change_ns = 0.0;
+  realtime core_release_ns = 0.0;
+
+`ifdef RTL_HIERARCHY
+  // RTL_HIERARCHY is set by tests/rtl_hierarchy/run.sh alone, since a netlist keeps none of these names.
+  initial hierarchy_known = 1'b1;
+
+  // the core loads core_command from held at any edge where it sees the request and has not
+  // acknowledged it, so held must stay still for that whole time
+  always @(dut.u_apb_regs.u_cmd_sync.held) begin
+    word_change_ns = $realtime;
+    if (command_watch)
+      assert (!dut.u_apb_regs.u_cmd_sync.request_sync || dut.u_apb_regs.u_cmd_sync.acknowledge)
+      else fail($sformatf("%s: held changes to %0d while the core's request_sync is high and its acknowledge low",
+                          command_step == "" ? "apb command word" : command_step, dut.u_apb_regs.u_cmd_sync.held));
+  end
+
+  always @(posedge dut.core_rst_n)
+    core_release_ns = $realtime;
+`endif
+
   // apb
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -1227,6 +1262,7 @@ module ibar_icf_tb;
     while (!started || rst_hold > 0)
       @(posedge clk);
     wait_ready(1000);
+    command_watch = 1'b1;
   endtask
 
   task automatic core_reset(int length);
@@ -3348,6 +3384,89 @@ module ibar_icf_tb;
     drain(20000);
   endtask
 
+  // CTRL is written 3 while the core is in reset, so its acknowledge stays low while its request
+  // synchronizer follows the apb side. An apb reset then clears held and request, and the core's
+  // first edge out of reset is swept in sixteenths of a clk period from an eighth of a period
+  // before the apb edge that clears them to one period after it.
+  task automatic test_command_reset();
+    logic [31:0] status;
+    realtime clear_ns;
+    realtime first_edge_ns;
+    realtime measured;
+    real offset;
+    int taken;
+    int dropped;
+    int waited;
+    longint unsigned command_cycle;
+    string what;
+    start_core();
+    link_defaults();
+    taken = 0;
+    dropped = 0;
+    /* verilator unroll_disable */
+    for (int step = -2; step <= 16; step++) begin
+      offset = period_ns * real'(step) / 16.0;
+      what = $sformatf("command reset, first core edge %0.3f ns after the apb edge", offset);
+      command_step = what;
+      bist_after_reset = 1'b1;
+      rst_hold = 1000000;
+      cycles(RESET_CYCLES + 4);
+      apb_write(ADDR_CTRL, 32'h3);
+      command_cycle = cycle;
+      repeat (2) @(posedge apb_clk);
+
+      // the second apb edge of the reset clears held
+      // The stretch is set 1 ns after the falling edge, where the clock process has already read
+      // its delay, so it moves that second edge and not the first.
+      @(negedge apb_clk);
+      #1.0;
+      apb_rst_n = 1'b0;
+      clear_ns = $realtime + 14.0;
+      first_edge_ns = last_clk_rise_ns + clk_step_ns * $ceil((clear_ns + offset - last_clk_rise_ns) / clk_step_ns);
+      apb_shift_ns = first_edge_ns - offset - clear_ns;
+
+      // rst_n rises at the falling clk edge before the two synchronizer edges
+      fork
+        begin
+          repeat (APB_RESET_CYCLES) @(negedge apb_clk);
+          apb_rst_n = 1'b1;
+          age_limit_written = AGE_LIMIT_RESET;
+        end
+        begin
+          #(first_edge_ns - 2.75 * clk_step_ns - $realtime);
+          rst_hold = 0;
+        end
+      join
+      if (hierarchy_known) begin
+        measured = core_release_ns + clk_step_ns - word_change_ns;
+        if (measured < offset - 0.002 || measured > offset + 0.002)
+          fail($sformatf("%s: the core's first edge comes %0.3f ns after held changes", what, measured));
+      end
+
+      // the command is either run in full or dropped
+      cycles(READY_AFTER_RESET + 20);
+      if (s_cand_ready) begin
+        repeat (4) @(posedge apb_clk);
+        apb_expect(ADDR_STATUS, 32'h1, 32'h17);
+        dropped++;
+      end else begin
+        wait_bist(command_cycle, status);
+        taken++;
+      end
+      bist_after_reset = 1'b0;
+      wait_ready(400);
+      waited = 0;
+      do begin
+        apb_status(status);
+        waited++;
+      end while (status[4] && waited < 20);
+      if (status[4])
+        fail($sformatf("%s: CMD_PENDING stays set", what));
+    end
+    command_step = "";
+    note($sformatf("command against an apb reset as the core leaves its own: %0d run, %0d dropped", taken, dropped));
+  endtask
+
   task automatic test_reset_both();
     logic [31:0] status;
     build_pool(16, 8, 7900);
@@ -3736,8 +3855,11 @@ module ibar_icf_tb;
   end
 
   initial begin
+    realtime stretch;
     forever begin
-      #5.0;
+      stretch = apb_shift_ns;
+      apb_shift_ns = 0.0;
+      #(5.0 + stretch);
       apb_clk = ~apb_clk;
     end
   end
@@ -3788,6 +3910,7 @@ module ibar_icf_tb;
         "reset_core": begin budget += 200000; watchdog_cycles = budget; test_reset_core(); end
         "reset_apb": begin budget += 200000; watchdog_cycles = budget; test_reset_apb(); end
         "reset_both": begin budget += 200000; watchdog_cycles = budget; test_reset_both(); end
+        "command_reset": begin budget += 100000; watchdog_cycles = budget; test_command_reset(); end
         "random": begin budget += 300000; watchdog_cycles = budget; test_random(); end
         "bypass": begin budget += 20000; watchdog_cycles = budget; test_bypass(); end
         "aging": begin budget += 20000; watchdog_cycles = budget; test_aging(); end

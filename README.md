@@ -80,6 +80,7 @@ flow's, so they are not sign-off figures.
 | `make bench` | the testbench on the RTL through `signoff`, both levels |
 | `make mutants` | the mutant check on the top |
 | `make four-state` | the four-state simulation in Icarus (`tb/four_state/run.sh`) |
+| `make rtl-hierarchy` | the bench built with `RTL_HIERARCHY`, whose checks also watch RTL signals that a netlist does not keep (the APB command word against the core's handshake), runs `command_reset`, `reset_apb` and `reset_both` |
 | `make model` | the Murphi protocol models (needs the Debian package `rumur`; outside CI) |
 | `make part-place`, `make top-place` | the flow through placement, partition then top |
 | `make lanes3` | the bench on a copy of the RTL built with `LANES` = 3 |
