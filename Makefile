@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci bench mutants four-state cases model-selftest model early signoff views clean
+.PHONY: ci bench mutants four-state rtl-hierarchy cases model-selftest model early signoff views clean
 
 include flow/flow.mk
 include flow/handoff.mk
