@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci bench mutants four-state cases model-selftest model early signoff views clean
+.PHONY: ci bench mutants four-state rtl-hierarchy cases model-selftest model early signoff views clean
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -21,6 +21,9 @@ mutants:
 
 four-state:
 	bash tb/four_state/run.sh
+
+rtl-hierarchy:
+	bash tests/rtl_hierarchy/run.sh
 
 cases:
 	python3 -m model.gen_cases

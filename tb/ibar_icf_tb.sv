@@ -35,12 +35,19 @@ module ibar_icf_tb;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_NEW_INSTANCE = 3;
   localparam int MODE_STREAM = 4;
+  localparam int MODE_PAIRS = 5;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_SCRIPT = 3;
   localparam int READY_WINDOW = 4;
+
+  // sustained rate, counted in windows after the batch ages have spread
+  localparam int RATE_WARM_CYCLES = 2000;
+  localparam int RATE_WINDOWS = 6;
+  localparam int RATE_WINDOW_CYCLES = 1000;
+  localparam int RATE_SEEDS = 3;
 
   // clocks and ports
   real period_ns = 0.94118;
@@ -161,6 +168,8 @@ module ibar_icf_tb;
   logic [23:0] pool[$];
   int stream_cursor[4];
   logic [23:0] stream_instance[4][$];
+  longint unsigned stream_word = 0;
+  int pair_order[4][16];
 
   // scoreboard
   int expected[logic [39:0]];
@@ -213,6 +222,7 @@ module ibar_icf_tb;
 
   // measurement window
   bit window_on = 1'b0;
+  longint unsigned window_taken[$];
   longint unsigned window_cycles = 0;
   longint unsigned window_ready_low = 0;
   longint unsigned window_accepted = 0;
@@ -268,6 +278,11 @@ module ibar_icf_tb;
   logic [23:0] age_instance = 24'h0;
   longint unsigned age_write_edge = 0;
 
+  // clock phases for the reset sweeps
+  realtime last_clk_rise_ns = 0.0;
+  realtime clk_step_ns = 0.0;
+  realtime apb_shift_ns = 0.0;
+
   // test mode: each partition's memories as one tag row and one data word, the last ones written
   bit bank_bypass = 1'b0;
   logic [63:0] model_tags[4];
@@ -277,6 +292,11 @@ module ibar_icf_tb;
   logic [21:0] step_misses[$];
 
   // pseudo-random numbers, the same in every simulator
+  function automatic void reseed(int unsigned value, string name);
+    prng_state = {32'h9E37_79B9, 32'(value)} ^ {name.len(), 32'h1CF0_0001};
+    void'(rand32());
+  endfunction
+
   function automatic logic [31:0] rand32();
     prng_state = prng_state ^ (prng_state << 13);
     prng_state = prng_state ^ (prng_state >> 7);
@@ -936,19 +956,38 @@ module ibar_icf_tb;
     push_word(8'hFF, data, 1);
   endfunction
 
+  // each partition's 16 instances in pairs, in a new order every 64 words
+  function automatic void draw_pair_order();
+    int pick;
+    int swap;
+    /* verilator unroll_disable */
+    for (int part = 0; part < 4; part++) begin
+      for (int index = 0; index < 16; index++)
+        pair_order[part][index] = index;
+      for (int index = 15; index > 0; index--) begin
+        pick = rand_below(index + 1);
+        swap = pair_order[part][index];
+        pair_order[part][index] = pair_order[part][pick];
+        pair_order[part][pick] = swap;
+      end
+    end
+  endfunction
+
   function automatic void make_word(int mode);
     logic [447:0] data;
     logic [7:0] valid;
     int owner[8];
+    int turn[4];
     int swap;
     int pick;
     int part;
+    int culled;
     logic [23:0] instance_id;
     valid = 8'd0;
     for (int part_index = 0; part_index < 14; part_index++)
       data[32 * part_index +: 32] = rand32();
     case (mode)
-      MODE_WORKLOAD: begin
+      MODE_WORKLOAD, MODE_PAIRS: begin
         for (int slot = 0; slot < 8; slot++)
           owner[slot] = slot / 2;
         for (int slot = 7; slot > 0; slot--) begin
@@ -957,11 +996,25 @@ module ibar_icf_tb;
           owner[slot] = owner[pick];
           owner[pick] = swap;
         end
+        if (mode == MODE_PAIRS && stream_word % 64 == 0)
+          draw_pair_order();
+
+        // one slot a word is culled by a zero ray mask
+        culled = rand_below(8);
+        turn = '{0, 0, 0, 0};
         for (int slot = 0; slot < 8; slot++) begin
-          instance_id = workload_instance[16 * owner[slot] + rand_below(16)];
-          data[56 * slot +: 56] = make_candidate(instance_id, meeting_mask(instance_id),
+          part = owner[slot];
+          if (mode == MODE_PAIRS) begin
+            pick = pair_order[part][2 * int'(stream_word % 64 / 8) + turn[part]];
+            turn[part]++;
+          end else begin
+            pick = rand_below(16);
+          end
+          instance_id = workload_instance[16 * part + pick];
+          data[56 * slot +: 56] = make_candidate(instance_id, slot == culled ? 8'h00 : meeting_mask(instance_id),
                                                  {2'(rand32()), 4'b0000, 2'(rand32())});
         end
+        stream_word++;
         valid = 8'hFF;
       end
       MODE_RANDOM: begin
@@ -988,6 +1041,36 @@ module ibar_icf_tb;
     endcase
     push_word(valid, data, 0);
   endfunction
+
+  always @(posedge clk) begin
+    clk_step_ns = $realtime - last_clk_rise_ns;
+    last_clk_rise_ns = $realtime;
+  end
+
+  // command word against the core's handshake, from the RTL's own names
+  bit command_watch = 1'b0;
+  string command_step = "";
+  bit hierarchy_known = 1'b0;
+  realtime word_change_ns = 0.0;
+  realtime core_release_ns = 0.0;
+
+`ifdef RTL_HIERARCHY
+  // RTL_HIERARCHY is set by tests/rtl_hierarchy/run.sh alone, since a netlist keeps none of these names.
+  initial hierarchy_known = 1'b1;
+
+  // the core loads core_command from held at any edge where it sees the request and has not
+  // acknowledged it, so held must stay still for that whole time
+  always @(dut.u_apb_regs.u_cmd_sync.held) begin
+    word_change_ns = $realtime;
+    if (command_watch)
+      assert (!dut.u_apb_regs.u_cmd_sync.request_sync || dut.u_apb_regs.u_cmd_sync.acknowledge)
+      else fail($sformatf("%s: held changes to %0d while the core's request_sync is high and its acknowledge low",
+                          command_step == "" ? "apb command word" : command_step, dut.u_apb_regs.u_cmd_sync.held));
+  end
+
+  always @(posedge dut.core_rst_n)
+    core_release_ns = $realtime;
+`endif
 
   // apb
   always @(posedge apb_clk) begin
@@ -1179,6 +1262,7 @@ module ibar_icf_tb;
     while (!started || rst_hold > 0)
       @(posedge clk);
     wait_ready(1000);
+    command_watch = 1'b1;
   endtask
 
   task automatic core_reset(int length);
@@ -1317,41 +1401,43 @@ module ibar_icf_tb;
   task automatic test_workload();
     logic [21:0] lines[$];
     logic [21:0] line;
-    logic [15:0] rec;
-    int hidden;
-    hidden = 0;
+    longint unsigned worst;
+    string counts;
     /* verilator unroll_disable */
     for (int group = 0; group < 4; group++)
       for (int count = 0; count < 4; count++) begin
-        line = find_line(group, 40 + 9 * count, count < 2 ? 1 : 0, 100 * count + 7 * group);
+        line = find_line(group, 40 + 9 * count, 0, 100 * count + 7 * group);
         lines.push_back(line);
         /* verilator unroll_disable */
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 0; index < 4; index++)
           workload_instance[16 * group + 4 * count + index] = {line, 2'(index)};
-          rec = record({line, 2'(index)});
-          hidden += int'(rec[8]);
-        end
       end
-    note($sformatf("workload: 16 instances a group, %0d of 64 records hidden", hidden));
     start_core();
     warm_lines(lines);
     clear_requests();
 
     gen_mode = MODE_WORKLOAD;
-    gen_left = 3200;
-    cycles(400);
-    window_on = 1'b1;
-    cycles(2400);
-    window_on = 1'b0;
+    gen_left = 100000;
+    run_windows(RATE_WARM_CYCLES, RATE_WINDOWS, RATE_WINDOW_CYCLES);
+    gen_left = 0;
     wait_sent(20000);
     if (phase_request_total != 0)
       fail($sformatf("workload: %0d l1 requests after warm-up, all candidates should hit", phase_request_total));
-    $display("FIGURE candidates_per_kcycle %0d", window_accepted * 1000 / window_cycles);
-    $display("workload window: %0d cycles, %0d accepted, survive fraction %0.3f (%0d of %0d), cand_ready low in %0d cycles",
+
+    // the worst window is the figure
+    worst = window_taken[0];
+    counts = "";
+    foreach (window_taken[index]) begin
+      worst = window_taken[index] < worst ? window_taken[index] : worst;
+      counts = {counts, $sformatf(" %0d", window_taken[index])};
+    end
+    $display("FIGURE candidates_per_kcycle %0d", worst * 1000 / RATE_WINDOW_CYCLES);
+    $display("workload windows of %0d cycles:%s candidates", RATE_WINDOW_CYCLES, counts);
+    $display("workload windows: %0d cycles, %0d accepted, survive fraction %0.3f (%0d of %0d), cand_ready low in %0d cycles",
              window_cycles, window_accepted, real'(window_survivors) / real'(window_accepted),
              window_survivors, window_accepted, window_ready_low);
     if (window_batches > 0)
-      $display("workload window: %0d batches closed, mean entries %0.2f", window_batches,
+      $display("workload windows: %0d batches closed, mean entries %0.2f", window_batches,
                real'(window_entries) / real'(window_batches));
     drain(20000);
   endtask
@@ -1403,6 +1489,22 @@ module ibar_icf_tb;
     window_batches = 0;
     window_entries = 0;
   endfunction
+
+  // windows back to back after a warm-up, each window's candidates in window_taken
+  task automatic run_windows(int warm_cycles, int count, int length);
+    longint unsigned taken_before;
+    window_taken.delete();
+    cycles(warm_cycles);
+    window_clear();
+    window_on = 1'b1;
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++) begin
+      taken_before = window_accepted;
+      cycles(length);
+      window_taken.push_back(window_accepted - taken_before);
+    end
+    window_on = 1'b0;
+  endtask
 
   function automatic void order_start();
     order_last.delete();
@@ -2603,6 +2705,149 @@ module ibar_icf_tb;
     drain(5000);
   endtask
 
+  // A group holds 16 open batches of one entry when six new instances arrive. Each one needs
+  // the slot of an evicted batch, and each later new instance evicts the oldest open batch, so
+  // the port shows the batches in the order they opened.
+  task automatic test_park_order();
+    logic [21:0] lines[$];
+    logic [23:0] members[$];
+    logic [23:0] opened[$];
+    int position[logic [23:0]];
+    string labels[6];
+    string seen;
+    string what;
+    start_core();
+    link_defaults();
+    ready_mode = READY_ALWAYS;
+    set_age_limit(0);
+    /* verilator unroll_disable */
+    for (int count = 0; count < 10; count++)
+      lines.push_back(find_line(1, 50 + 7 * count, 0, 5100 + 23 * count));
+    warm_lines(lines);
+    foreach (lines[index])
+      for (int record_index = 0; record_index < 4; record_index++)
+        members.push_back({lines[index], 2'(record_index)});
+    labels = '{"X", "Y1", "Y2", "Y3", "Y4", "Y5"};
+
+    /* verilator unroll_disable */
+    for (int spacing = 1; spacing <= 9; spacing++) begin
+      what = $sformatf("park order, new instances %0d cycles apart", spacing);
+      clear_batches();
+
+      // sixteen open batches, no slot free
+      /* verilator unroll_disable */
+      for (int index = 0; index < 16; index++) begin
+        send_one(members[index], meeting_mask(members[index]), 8'h00, index % 8);
+        repeat (3)
+          push_word(8'd0, '0, 0);
+      end
+      wait_sent(500);
+      cycles(40);
+
+      // X, then Y1 to Y5
+      /* verilator unroll_disable */
+      for (int index = 16; index < 22; index++) begin
+        send_one(members[index], meeting_mask(members[index]), 8'h00, index % 8);
+        repeat (spacing - 1)
+          push_word(8'd0, '0, 0);
+      end
+
+      // each further instance evicts the oldest open batch
+      /* verilator unroll_disable */
+      for (int index = 22; index < 38; index++) begin
+        repeat (40)
+          push_word(8'd0, '0, 0);
+        send_one(members[index], meeting_mask(members[index]), 8'h00, index % 8);
+      end
+      wait_sent(2000);
+      cycles(100);
+      flush();
+      wait_empty(2000, what);
+
+      // batches leave in the order they opened
+      opened = batch_instances;
+      position.delete();
+      foreach (opened[index])
+        position[opened[index]] = index;
+      seen = "";
+      foreach (opened[index])
+        for (int label = 0; label < 6; label++)
+          if (opened[index] == members[16 + label])
+            seen = {seen, " ", labels[label]};
+      note($sformatf("%s: batches of X and Y1 to Y5 leave in order%s", what, seen));
+      if (opened.size() != 38)
+        fail($sformatf("%s: %0d batches leave, expected 38", what, opened.size()));
+      foreach (batch_sizes[index])
+        if (batch_sizes[index] != 1)
+          fail($sformatf("%s: batch of instance %06h holds %0d entries", what, opened[index], batch_sizes[index]));
+      if (seen != " X Y1 Y2 Y3 Y4 Y5")
+        fail($sformatf("%s: X and Y1 to Y5 open their batches in order%s, expected X Y1 Y2 Y3 Y4 Y5", what, seen));
+      /* verilator unroll_disable */
+      for (int index = 1; index < 38; index++)
+        if (position.exists(members[index - 1]) && position.exists(members[index])
+            && position[members[index]] < position[members[index - 1]]) begin
+          fail($sformatf("%s: instance %06h opens its batch before %06h, which was sent ahead of it", what,
+                         members[index], members[index - 1]));
+          break;
+        end
+    end
+    set_age_limit(AGE_LIMIT_RESET);
+  endtask
+
+  // all 16 instances of every group survive at seven in eight, from lines of one instance each
+  task automatic test_rate(int mode, string what);
+    logic [21:0] lines[$];
+    logic [23:0] instance_id;
+    longint unsigned worst;
+    int worst_index;
+    string counts;
+    start_core();
+    link_defaults();
+    ready_mode = READY_ALWAYS;
+    set_age_limit(AGE_LIMIT_RESET);
+    /* verilator unroll_disable */
+    for (int group = 0; group < 4; group++)
+      for (int count = 0; count < 16; count++) begin
+        instance_id = find_instance(group, 64 + count, count % 4, 0, 5300 + 41 * count + 13 * group);
+        workload_instance[16 * group + count] = instance_id;
+        lines.push_back(instance_id[23:2]);
+      end
+    warm_lines(lines);
+    clear_requests();
+
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < RATE_SEEDS; trial++) begin
+      reseed(seed + trial, what);
+      stream_word = 0;
+      gen_mode = mode;
+      gen_left = 100000;
+      run_windows(RATE_WARM_CYCLES, RATE_WINDOWS, RATE_WINDOW_CYCLES);
+      gen_left = 0;
+      wait_sent(1000);
+
+      worst = window_taken[0];
+      worst_index = 0;
+      counts = "";
+      foreach (window_taken[index]) begin
+        if (window_taken[index] < worst) begin
+          worst = window_taken[index];
+          worst_index = index;
+        end
+        counts = {counts, $sformatf(" %0d", window_taken[index])};
+      end
+      note($sformatf("%s, seed %0d: windows of %0d cycles take%s candidates, cand_ready low in %0d cycles", what,
+                     seed + trial, RATE_WINDOW_CYCLES, counts, window_ready_low));
+      if (worst < 8 * RATE_WINDOW_CYCLES)
+        fail($sformatf("%s, seed %0d: window %0d takes %0d candidates in %0d cycles, fewer than %0d", what, seed + trial,
+                       worst_index, worst, RATE_WINDOW_CYCLES, 8 * RATE_WINDOW_CYCLES));
+      flush();
+      drain(5000);
+    end
+    if (phase_request_total != 0)
+      fail($sformatf("%s: %0d l1 requests after warm-up, all candidates should hit", what, phase_request_total));
+    set_age_limit(AGE_LIMIT_RESET);
+  endtask
+
   task automatic test_l1_credit();
     logic [21:0] lines[$];
     start_core();
@@ -3139,6 +3384,89 @@ module ibar_icf_tb;
     drain(20000);
   endtask
 
+  // CTRL is written 3 while the core is in reset, so its acknowledge stays low while its request
+  // synchronizer follows the apb side. An apb reset then clears held and request, and the core's
+  // first edge out of reset is swept in sixteenths of a clk period from an eighth of a period
+  // before the apb edge that clears them to one period after it.
+  task automatic test_command_reset();
+    logic [31:0] status;
+    realtime clear_ns;
+    realtime first_edge_ns;
+    realtime measured;
+    real offset;
+    int taken;
+    int dropped;
+    int waited;
+    longint unsigned command_cycle;
+    string what;
+    start_core();
+    link_defaults();
+    taken = 0;
+    dropped = 0;
+    /* verilator unroll_disable */
+    for (int step = -2; step <= 16; step++) begin
+      offset = period_ns * real'(step) / 16.0;
+      what = $sformatf("command reset, first core edge %0.3f ns after the apb edge", offset);
+      command_step = what;
+      bist_after_reset = 1'b1;
+      rst_hold = 1000000;
+      cycles(RESET_CYCLES + 4);
+      apb_write(ADDR_CTRL, 32'h3);
+      command_cycle = cycle;
+      repeat (2) @(posedge apb_clk);
+
+      // the second apb edge of the reset clears held
+      // The stretch is set 1 ns after the falling edge, where the clock process has already read
+      // its delay, so it moves that second edge and not the first.
+      @(negedge apb_clk);
+      #1.0;
+      apb_rst_n = 1'b0;
+      clear_ns = $realtime + 14.0;
+      first_edge_ns = last_clk_rise_ns + clk_step_ns * $ceil((clear_ns + offset - last_clk_rise_ns) / clk_step_ns);
+      apb_shift_ns = first_edge_ns - offset - clear_ns;
+
+      // rst_n rises at the falling clk edge before the two synchronizer edges
+      fork
+        begin
+          repeat (APB_RESET_CYCLES) @(negedge apb_clk);
+          apb_rst_n = 1'b1;
+          age_limit_written = AGE_LIMIT_RESET;
+        end
+        begin
+          #(first_edge_ns - 2.75 * clk_step_ns - $realtime);
+          rst_hold = 0;
+        end
+      join
+      if (hierarchy_known) begin
+        measured = core_release_ns + clk_step_ns - word_change_ns;
+        if (measured < offset - 0.002 || measured > offset + 0.002)
+          fail($sformatf("%s: the core's first edge comes %0.3f ns after held changes", what, measured));
+      end
+
+      // the command is either run in full or dropped
+      cycles(READY_AFTER_RESET + 20);
+      if (s_cand_ready) begin
+        repeat (4) @(posedge apb_clk);
+        apb_expect(ADDR_STATUS, 32'h1, 32'h17);
+        dropped++;
+      end else begin
+        wait_bist(command_cycle, status);
+        taken++;
+      end
+      bist_after_reset = 1'b0;
+      wait_ready(400);
+      waited = 0;
+      do begin
+        apb_status(status);
+        waited++;
+      end while (status[4] && waited < 20);
+      if (status[4])
+        fail($sformatf("%s: CMD_PENDING stays set", what));
+    end
+    command_step = "";
+    note($sformatf("command against an apb reset as the core leaves its own: %0d run, %0d dropped", taken, dropped));
+  endtask
+
   task automatic test_reset_both();
     logic [31:0] status;
     build_pool(16, 8, 7900);
@@ -3527,8 +3855,11 @@ module ibar_icf_tb;
   end
 
   initial begin
+    realtime stretch;
     forever begin
-      #5.0;
+      stretch = apb_shift_ns;
+      apb_shift_ns = 0.0;
+      #(5.0 + stretch);
       apb_clk = ~apb_clk;
     end
   end
@@ -3541,8 +3872,7 @@ module ibar_icf_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    prng_state = {32'h9E37_79B9, 32'(seed)} ^ {test_name.len(), 32'h1CF0_0001};
-    void'(rand32());
+    reseed(seed, test_name);
     mirror_clear();
     /* verilator unroll_disable */
     for (int part = 0; part < 4; part++)
@@ -3580,9 +3910,13 @@ module ibar_icf_tb;
         "reset_core": begin budget += 200000; watchdog_cycles = budget; test_reset_core(); end
         "reset_apb": begin budget += 200000; watchdog_cycles = budget; test_reset_apb(); end
         "reset_both": begin budget += 200000; watchdog_cycles = budget; test_reset_both(); end
+        "command_reset": begin budget += 100000; watchdog_cycles = budget; test_command_reset(); end
         "random": begin budget += 300000; watchdog_cycles = budget; test_random(); end
         "bypass": begin budget += 20000; watchdog_cycles = budget; test_bypass(); end
         "aging": begin budget += 20000; watchdog_cycles = budget; test_aging(); end
+        "park_order": begin budget += 30000; watchdog_cycles = budget; test_park_order(); end
+        "rate_stream_a": begin budget += 40000; watchdog_cycles = budget; test_rate(MODE_WORKLOAD, "rate stream A"); end
+        "rate_stream_b": begin budget += 40000; watchdog_cycles = budget; test_rate(MODE_PAIRS, "rate stream B"); end
         "readout": begin budget += 20000; watchdog_cycles = budget; test_readout(); end
         "readout_reuse": begin budget += 20000; watchdog_cycles = budget; test_readout_reuse(); end
         "readout_stall": begin budget += 20000; watchdog_cycles = budget; test_readout_stall(); end
