@@ -349,10 +349,10 @@ are 0.032 um wide and 0.069 um deep.
 Batch port
 ----------
 
-The readout latency R_OUT is 5: with the port idle, beat 0 of a batch that fills
-at the bank write of edge W is valid after edge W + 5 and beat 1 after W + 6. It
-was 4 in earlier versions of the interface specification, so a testbench or
-model of transform fetch that measures hit latency must use 5. A burst of closes
+The readout latency R_OUT is 4: with the port idle, beat 0 of a batch that fills
+at the bank write of edge W is valid after edge W + 4 and beat 1 after W + 5. It
+was 5 in the previous version of the interface specification, so a testbench or
+model of transform fetch that measures hit latency must use 4. A burst of closes
 spread over the batch groups leaves at one beat a cycle, and the two beats of a
 batch are always adjacent.
 

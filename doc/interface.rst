@@ -335,12 +335,12 @@ is high exactly when its column entry is below the column's count. A beat 1 with
 no valid entry is still sent. Positions whose mask bit is low carry no defined
 value.
 
-The readout latency is R_OUT = 5. When the bank write that fills a batch's 32nd
+The readout latency is R_OUT = 4. When the bank write that fills a batch's 32nd
 entry is at edge W, no other batch is offered or being read, the batch port is
 idle and ``batch_ready`` is high, ``batch_valid`` of the batch's first beat is
-high right after edge W + 5, and that of its second beat right after edge W + 6.
+high right after edge W + 4, and that of its second beat right after edge W + 5.
 A batch that closes for another reason (age, flush or eviction) at the table
-update of edge U leaves like a full batch whose last write is at edge U + 1.
+update of edge U leaves like a full batch whose last write is at edge U + 2.
 Readouts start at least two cycles apart, and those of one batch group at least
 four cycles apart, so a batch that closes together with others leaves later. A
 burst of closes spread over the groups leaves at one beat a cycle. The hit

@@ -337,7 +337,12 @@ survivors in that stage the first is always the older, so a waiting second
 survivor moves up when the first leaves. The oldest parked survivor needs a slot in
 the sense of the eviction rule above when no open batch of its instance has room.
 
-A closed slot becomes eligible for readout only after its last bank write. The
+A batch that closes full is offered for readout from the table update that places
+its 32nd entry, one edge before that entry's bank write. The last entry of each
+column lies in the slot's fourth row, which is read four edges after the readout
+starts, and the first row is read two edges after the offer. A batch that closes
+for another reason is offered only after the bank write of a survivor placed at
+its closing update. The
 readout frees the slot on the edge that reads its first row, and the group can
 hand the slot out on that same edge, since its state and counts clear there. The
 table update that opens a new batch in the slot follows one edge later and its
@@ -352,7 +357,7 @@ fourth row from the bank's output register, which a write never changes.
 Readout
 ~~~~~~~
 
-Each group offers its oldest closed batch whose last bank write is done.
+Each group offers its oldest batch that is ready for readout.
 Readouts start at most once every two cycles, and at most once every four cycles
 for the same group, so that the port can carry one beat every cycle. Both
 spacings count only the cycles in which the read pipeline moves, and no readout
@@ -397,11 +402,11 @@ bits 64k+63 to 64k) is:
 
 ``batch_mask`` follows from c0 and c1, because each column fills from entry 0.
 When the bank write that fills a batch's 32nd entry is at edge W and the port is
-idle, the batch is offered from edge W, the readout starts at edge W+1, rows 0 to
-3 are read at edges W+2 to W+5, and beat 0 is valid after edge W+5 and beat 1
-after edge W+6. This is the readout latency R_OUT = 5 given in the interface
+idle, the batch is offered from edge W-1, the readout starts at edge W, rows 0 to
+3 are read at edges W+1 to W+4, and beat 0 is valid after edge W+4 and beat 1
+after edge W+5. This is the readout latency R_OUT = 4 given in the interface
 specification. A batch that closes for another reason at the table update of
-edge U leaves like a full batch whose last write is at edge U+1. Every batch
+edge U leaves like a full batch whose last write is at edge U+2. Every batch
 leaves as two beats. At eight survivors a cycle and full batches, a batch leaves
 every four cycles and the port is half busy. The readout's rate of one batch
 every two cycles lets it drain a burst of closes at the port's full rate.
@@ -601,16 +606,14 @@ an eighth of its intake to spare, and intake lost while a survivor waits (for a
 slot, or for the one bank that its batch still has room in) is made up only
 slowly. With 16 instances and 16 slots in a group, every batch that closes leaves
 its instance without a slot until the readout frees one. The table update that
-reuses the slot comes at the earliest four cycles after the update that filled it
-(one to close the batch, one to start the readout, one to the read of the first
-row and one to put a parked survivor back), and a burst of closes adds the
-readout's queue. Each survivor parked meanwhile takes a second place of the
-group's intake when it goes back, so with about one survivor parked in each of S
-cycles of waiting a group sustains at most 64 / (32 + S) survivors a cycle, 1.83 at S = 3 against the 1.75 that the full rate needs. The
-park queue keeps the other survivors moving while an instance waits, and the
-readout's order serves the groups that are short of a slot first. Bench
-run workload measures 8,000 candidates per 1,000 cycles with ``cand_ready`` high
-throughout its window.
+reuses the slot comes at the earliest three cycles after the update that filled
+it (one to start the readout, one to the read of the first row and one to put a
+parked survivor back). Readouts of one group start at least four cycles apart,
+because each reads the group's banks on four consecutive cycles, so the second
+of two batches that fill together waits four cycles more. Each survivor parked
+meanwhile takes a second place of the group's intake when it goes back. The park
+queue keeps the other survivors moving while an instance waits, and the
+readout's order serves the groups that are short of a slot first.
 
 Memories
 --------

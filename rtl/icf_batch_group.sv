@@ -132,6 +132,7 @@ module icf_batch_group
   logic [N-1:0]                  inc1;
   logic [N-1:0]                  alloc;
   logic [N-1:0]                  full;
+  logic [N-1:0]                  fill;
   logic [N-1:0]                  matchable;
   logic [N-1:0]                  close;
   logic [N-1:0]                  take_slot;
@@ -141,6 +142,12 @@ module icf_batch_group
   logic                          keep0;
   logic                          keep1;
   logic [N-1:0]                  head_match [2];
+  logic [N-1:0]                  buffer_match [2];
+  logic [N-1:0]                  park_match;
+  logic                          buffer0_is_entry0;
+  logic                          buffer0_is_entry1;
+  logic                          park_is_entry0;
+  logic                          park_is_entry1;
   logic [N-1:0]                  entry_rematch [2];
   logic                          head0_is_entry0;
   logic                          head0_is_entry1;
@@ -185,7 +192,7 @@ module icf_batch_group
   // places nothing, so no write reaches a row of that slot before its read.
   assign park_valid = park_count_q != '0;
   assign head_hit = park_bound_q[0] & matchable[park_slot_q[0]];
-  assign unpark = park_valid & !hold & !(entry_valid_q[0] & entry_unparked_q) &
+  assign unpark = park_valid & !hold & (!(entry_valid_q[0] & entry_unparked_q) | hit[0]) &
                   (head_hit | free_valid_q[0] | free_valid);
   assign allow0 = !park_valid | entry_unparked_q;
   assign allow1 = !park_valid;
@@ -375,7 +382,8 @@ module icf_batch_group
       inc0[s] = (place0 & !bank0 & slot0[s]) | (place1 & !bank1 & slot1[s]);
       inc1[s] = (place0 & bank0 & slot0[s]) | (place1 & bank1 & slot1[s]);
       alloc[s] = (alloc0 & first_free[s]) | (alloc1 & alloc_slot1[s]);
-      close[s] = open_q[s] & !full[s] & (aged[s] | flush_q | evict[s]);
+      fill[s] = open_q[s] & (count0_q[s][4] | (inc0[s] & is15_0[s])) & (count1_q[s][4] | (inc1[s] & is15_1[s]));
+      close[s] = open_q[s] & !fill[s] & (aged[s] | flush_q | evict[s]);
     end
   end
 
@@ -395,9 +403,9 @@ module icf_batch_group
       end
     end
     else begin
-      open_q <= (open_q & ~close & ~full) | alloc;
+      open_q <= (open_q & ~close & ~fill) | alloc;
       closing_q <= close;
-      ready_q <= (ready_q & ~take_slot) | closing_q | (open_q & full);
+      ready_q <= (ready_q & ~take_slot) | closing_q | fill;
       reading_q <= (reading_q & ~free_slot_hot) | take_slot;
       starved_q <= !hold & ((entry_valid_q[0] & !place0 & !hit[0]) | (fresh1 & !slot_ok1) |
                             (park_valid & !head_hit & !unpark & !(entry_valid_q[0] & entry_unparked_q)));
@@ -470,16 +478,42 @@ module icf_batch_group
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int s = 0; s < N; s++) begin
-        head_match[k][s] = open_q[s] & (head_key_word[k] == key_q[s]);
+        buffer_match[k][s] = open_q[s] & (head_key[k*KEY_BITS +: KEY_BITS] == key_q[s]);
       end
+    end
+    for (int s = 0; s < N; s++) begin
+      park_match[s] = open_q[s] & park_bound_q[0] & (park_slot_q[0] == SLOT_BITS'(s));
     end
   end
 
-  assign head0_is_entry0 = head_key_word[0] == entry_key_q[0];
-  assign head0_is_entry1 = head_key_word[0] == entry_key_q[1];
-  assign head1_is_entry0 = head_key_word[1] == entry_key_q[0];
-  assign head1_is_entry1 = head_key_word[1] == entry_key_q[1];
-  assign head0_is_head1 = head_key_word[0] == head_key_word[1];
+  // Both sources of head word 0 are compared in parallel and the result is chosen by the
+  // unpark. A parked survivor's open batch is the slot that it learnt, since every batch
+  // opens by an allocation in the survivor stage.
+  assign buffer0_is_entry0 = head_key[0 +: KEY_BITS] == entry_key_q[0];
+  assign buffer0_is_entry1 = head_key[0 +: KEY_BITS] == entry_key_q[1];
+  assign park_is_entry0 = park_key_q[0] == entry_key_q[0];
+  assign park_is_entry1 = park_key_q[0] == entry_key_q[1];
+
+  always_comb begin
+    if (unpark) begin
+      head_match[0] = park_match;
+      head_match[1] = buffer_match[0];
+      head0_is_entry0 = park_is_entry0;
+      head0_is_entry1 = park_is_entry1;
+      head1_is_entry0 = buffer0_is_entry0;
+      head1_is_entry1 = buffer0_is_entry1;
+      head0_is_head1 = park_key_q[0] == head_key[0 +: KEY_BITS];
+    end
+    else begin
+      head_match[0] = buffer_match[0];
+      head_match[1] = buffer_match[1];
+      head0_is_entry0 = buffer0_is_entry0;
+      head0_is_entry1 = buffer0_is_entry1;
+      head1_is_entry0 = head_key[KEY_BITS +: KEY_BITS] == entry_key_q[0];
+      head1_is_entry1 = head_key[KEY_BITS +: KEY_BITS] == entry_key_q[1];
+      head0_is_head1 = head_key[0 +: KEY_BITS] == head_key[KEY_BITS +: KEY_BITS];
+    end
+  end
 
   // A survivor from the buffer with no slot moves aside into the park queue, so the survivors
   // behind it keep both banks busy. An unparked survivor that finds no place keeps entry 0.
