@@ -207,16 +207,20 @@ instead of two until the nine batches have closed.
        in bursts, and the readout's queue then added up to 20 cycles. A survivor
        with no slot held one of the group's two places, so the group took one
        survivor a cycle or none.
-     - Reduced. The slot is now freed on the read of its fourth row and handed
-       out on the same edge (7 cycles at best), groups with a survivor short of
-       a slot are read out first, and one survivor with no slot moves to a park
-       register so that the survivors behind it go on. Every write to a reused
-       slot comes at least two edges after the last read of its rows (see the
-       specification's batch table). Bench run workload measures 8,000
-       candidates per 1,000 cycles with ``cand_ready`` never low in its window,
-       against 7,990 before. Over seeds 1 to 160 of the same run, 9 windows
-       still show ``cand_ready`` low, for at most 13 cycles (7,956 candidates
-       per 1,000 cycles), against 76 windows before the change.
+     - Reduced, still open for paired streams. A full batch is offered from the
+       table update of its last entry, its slot is freed on the read of its
+       first row and handed out on the same edge (3 cycles at best), groups with
+       a survivor short of a slot are read out first, and survivors with no slot
+       wait in a four-entry park queue so that the survivors behind them go on
+       (see the specification's batch table). With all 16 instances of every
+       group surviving at seven in eight, bench run workload reads 8,000
+       candidates per 1,000 cycles in its worst window on seeds 1 to 50, and
+       bench test rate_stream_a reads 8,000 on seeds 1 to 51. Bench test
+       rate_stream_b, in which the two instances of a pair fill their batches
+       together, reads 7,880 to 8,000 (8,000 on 4 of 51 seeds), because the
+       second of the two readouts of a group waits four cycles for the group's
+       banks and the survivors parked meanwhile each take a second place of the
+       group's intake (run workload-sweep-4).
 
 Review of the readout, broadcast copy and floorplan changes
 -----------------------------------------------------------

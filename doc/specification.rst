@@ -1561,3 +1561,20 @@ Every RTL change after the freeze has a failing check or review as its reason.
        top-route-13, with the clock units balanced, at group 3's slot compare.
        On the routed layout of top-route-12 the same path of group 1 spent
        360 ps of the cycle in the survivor buffer's read multiplexers.
+   * - 44efad3
+     - An APB reset clears the command request and the queued commands but keeps
+       the command word.
+     - Read from the RTL: an APB reset cleared the word while the core's
+       synchronized request could still be high, so the core could load part of
+       it. Bench test command_reset, in the build with the hierarchy assertion,
+       saw the word change under a high request at 16 of 19 offsets of the two
+       resets' release.
+   * - c9f2e95, 594ae72
+     - Park queue of four survivors, no slot taken from the buffer while a
+       survivor is parked, the older of two waiting survivors first, a slot freed
+       on the read of its first row, and a full batch offered from its last table
+       update (R_OUT 4).
+     - Bench test park_order saw a parked survivor passed over by every younger
+       survivor that needed a slot. Bench tests rate_stream_a and rate_stream_b,
+       with all 16 instances of each group surviving, read 7,976 and 7,168
+       candidates per 1,000 cycles at worst, against 8,000.
