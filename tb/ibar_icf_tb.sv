@@ -5,7 +5,7 @@ module ibar_icf_tb;
   localparam int APB_RESET_CYCLES = 4;
   localparam int INIT_CYCLES = 128;
   localparam int READY_AFTER_RESET = 150;
-  localparam int R_OUT = 5;
+  localparam int R_OUT = 4;
   localparam int HIT_WRITE_EDGES = 11;
   localparam int HIT_LATENCY_LIMIT = 13;
   localparam int REQ_CREDITS = 4;
@@ -2188,7 +2188,7 @@ module ibar_icf_tb;
   endtask
 
   // a full batch is read out while a seventeenth instance of its group waits for a slot. The
-  // fourth-row read frees the slot and hands it to that instance, whose batch then fills while
+  // first-row read frees the slot and hands it to that instance, whose batch then fills while
   // beat 1 is still to leave.
   task automatic test_readout_reuse();
     logic [21:0] lines[$];
