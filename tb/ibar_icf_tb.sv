@@ -2396,9 +2396,10 @@ module ibar_icf_tb;
     end
   endtask
 
-  // group 0 holds three closed batches and a parked survivor, group 1 and group 2 one closed
-  // batch each, all behind a stall. Group 0 ranks first but may start only every four cycles, so
-  // the others fill the cycles between its starts.
+  // group 0 holds three closed batches and three parked survivors, group 1 and group 2 one closed
+  // batch each, all behind a stall. Each readout of group 0 frees a slot for one parked survivor
+  // and leaves the next short of a slot, so group 0 ranks first at each of its starts. It may
+  // start only every four cycles, so the others fill the cycles between its starts.
   task automatic test_readout_rank();
     logic [21:0] lines[$];
     logic [23:0] members[$];
@@ -2476,8 +2477,11 @@ module ibar_icf_tb;
     wait_sent(2000);
     cycles(30);
 
-    // a seventeenth instance of group 0 finds every slot taken and parks
-    send_one(members[16], meeting_mask(members[16]), 8'h00, 0);
+    // three more instances of group 0 find every slot taken and park
+    data = '0;
+    for (int index = 16; index < 19; index++)
+      data[56 * (index - 16) +: 56] = make_candidate(members[index], meeting_mask(members[index]), 8'h00);
+    push_word(8'h07, data, 0);
     wait_sent(100);
     cycles(20);
     ready_mode = READY_ALWAYS;
