@@ -90,3 +90,8 @@ top-early: top-synth part-views
 .PHONY: lanes3
 lanes3:
 	bash tests/lanes3/run.sh
+
+# bench test rate_stream_b on seeds 1 to 15, outside the signed-off bench
+.PHONY: throughput
+throughput:
+	bash tests/throughput/run.sh

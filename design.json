@@ -73,7 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,bypass,park_order,rate_stream_a,rate_stream_b,command_reset",
+      "+test=latency,bypass,park_order,rate_stream_a,command_reset",
       "+test=miss",
       "+test=fill_order",
       "+test=batch_stall",

@@ -1,5 +1,5 @@
 #!/bin/bash
-# sign-off of both levels, then the project's own scripts on the final netlists.
+# sign-off of both levels, then the project's own scripts on the final netlists and the RTL.
 # Every step runs; the summary counts them, and the exit status is 1 if any step
 # failed or a sign-off verdict is neither PASS nor OPEN.
 set -uo pipefail
@@ -46,6 +46,7 @@ step ir_shift env IR_VCD=build/netsim/scan/shift_window.vcd IR_VCD_SCOPE_TOP=sca
   IR_VCD_SCOPE_PART=scan_shift_tb/dut/u_partition0 python3 scripts/ir_shift.py
 step ir_func python3 scripts/ir_func.py
 step targets python3 scripts/targets.py
+step throughput bash tests/throughput/run.sh
 
 echo "$passed passed, $failed failed${failures[*]:+: ${failures[*]}}"
 [ "$failed" -eq 0 ]
