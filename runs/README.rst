@@ -461,6 +461,16 @@ Flow runs
      - 1 router marker (M2 short of a shift hold cell at u_partition2's edge); DRC and LVS pass
      - 153 slew pins at SS; port skew 60.0 ps at SS; clock slew 289 ps at TT
      - shift hold and output hold mended; TNS halved; sdc, constrained and exceptions pass; the ECO's hold repair puts its cell at an input port's edge and costs the candidate port up to 288 ps
+   * - top-place-11
+     - ibar_icf
+     - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads
+     - -245.7 (302 endpoints, group 0's survivor buffer)
+     - -7.4 ns
+     -
+     -
+     -
+     - 82,405 synthesized cells; band 8,742 um2, under the notch 2,040 um2
+     - the larger batch groups overfill the band and whole survivor buffers spill under the notch; the floorplan's region budget must be redone before the top is routed again
    * - ir-maps-1
      - both
      - IR drop maps drawn by scripts/ir_map.py from the voltage files of top-route-18 after its ECO (sign-off, scripts/ir_func.py, scripts/ir_shift.py) and part-rebuild-2 (sign-off)
@@ -762,3 +772,7 @@ Function runs
      - 777964e
      - passes; the four groups took one survivor in 34 cycles and two in 11; fails with +take_check_reversed
      - H7 closed in the four-state simulation
+   * - workload-sweep-4
+     - 594ae72
+     - all 16 instances of each group surviving: workload 8,000 in the worst window on seeds 1 to 50, rate_stream_a 8,000 on seeds 1 to 51, rate_stream_b 7,880 to 8,000 (8,000 on 4 of 51 seeds); before c9f2e95 rate_stream_b read 7,168 to 7,208
+     - the park queue and the early slot free mend the parked survivor's bounce and stream A; stream B stays a listed miss

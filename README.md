@@ -12,7 +12,15 @@ copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM mac
 ![partition routed after its ECO: SRAMs orange with their keep-outs, cells blue](runs/part-route-5/layout.png)
 ![top routed after its second ECO (run top-eco-2): partitions grey, banks orange, cells blue, the notch hatched](runs/top-eco-2/routed.png)
 
-The design is **not signed off**. The partition `icf_partition`, resized to 54%,
+The design is **not signed off**. The top's RTL changed after its last routed
+layout: the batch groups keep survivors short of a slot in a park queue and get
+slots back sooner, and an APB reset no longer clears the command word that the
+core may be loading (44efad3, c9f2e95, 594ae72; specification, section RTL
+freeze). The top is being laid out again from synthesis. Its first placement
+on the new RTL ends placement repair at -245.7 ps, because the larger batch
+groups overfill the band and two survivor buffers spill under the notch (run
+top-place-11), so it was not routed. The routed top figures below are of run
+top-eco-2, on the RTL before those commits. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
 twice with the same result, the second time on a new machine (runs
@@ -65,8 +73,8 @@ flow's, so they are not sign-off figures.
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its second ECO (BIST on seeds 1, 2 and 3) | top-eco-2 |
 | flat timing, both levels | no negative slack | routed top after its second ECO, slow: setup func -290.6 ps, shift -436.7 ps (into the partitions), capture -290.8 ps, hold func -12.8 ps, shift +10.2 ps; fast: setup met, hold func -0.3 ps, shift -10.9 ps, capture -0.5 ps | top-eco-2 |
 | scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,588 or 1,589 (0.06%) | part-eco-3; top-route-18 |
-| sustained throughput | 8,000 candidates per 1,000 cycles | 8,000 on each of seeds 1 to 50 with the registered survivor heads (8,000 on seeds 1 to 100 with the survivor return register, 1 to 160 before it) | workload-sweep-3, ccaee06; workload-sweep-2, 45d28ee; workload-sweep-1, 5cbe94d |
-| hit latency, port to bank write | 13 cycles at most | 11 | bench at ccaee06 |
+| sustained throughput | 8,000 candidates per 1,000 cycles | with all 16 instances of every group surviving at seven in eight: bench run workload 8,000 in the worst of six windows on each of seeds 1 to 50, bench test rate_stream_a 8,000 on seeds 1 to 51; bench test rate_stream_b, whose pairs of instances fill their batches together, 7,880 to 8,000 (8,000 on 4 of 51 seeds), a listed miss | workload-sweep-4, 594ae72 |
+| hit latency, port to bank write | 13 cycles at most | 11 (readout latency R_OUT 4) | bench at 91089db |
 | size | 60,000 planned cells at the top, at most 1.5 times | top 62,124 without buffers and ties; partition 32,668 | size check at abbe293, part-eco-3 |
 | mutants | 85% of 30, 70% of 20 control | top: 29 of 30 and 18 of 20 (survivors 11, 90 and 101, argued equivalent below); partition: 93.3% and 90% | mutant check at ccaee06, part-eco-3 |
 | coverage | 90% of lines and branches | top 99.5% and 99.4%; partition 99.3% and 98.7% at the last count | coverage check at ccaee06; part-eco-3 |
@@ -84,6 +92,7 @@ flow's, so they are not sign-off figures.
 | `make model` | the Murphi protocol models (needs the Debian package `rumur`; outside CI) |
 | `make part-place`, `make top-place` | the flow through placement, partition then top |
 | `make lanes3` | the bench on a copy of the RTL built with `LANES` = 3 |
+| `make throughput` | bench test rate_stream_b (paired instances, all 16 of a group surviving) on seeds 1 to 15, outside CI because it is a listed miss; fails on any 1,000-cycle window below 8,000 |
 | `make part-gpl`, `make part-check`, `make part-early`, `make top-early` | the CI's flow steps |
 | `make part-final`, `make top-final` | each level through its clock tree, routing, fill and GDS; the top's stages also one at a time: `make top-cts` (tree and the shift hold sessions), `make top-grt` (global route and its repair) |
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
@@ -120,6 +129,22 @@ stage when its inputs change.
 ## Open items
 
 The list that the sign-off command reads is `signoff/pending`; the main items are:
+
+- Top layout of the present RTL. The batch groups grew to 10,684 cells each
+  with the park queue, the band holds about 5,400 um2 of batch group cells
+  against the region budget's 4,745, and the global placer put whole survivor
+  buffers under the notch, 150 um from their groups (run top-place-11,
+  placement repair -245.7 ps). The region budget and the floorplan need
+  redoing before the top is routed, repaired by ECO and signed off again; the
+  top's pending rows stand on run top-eco-2 until then.
+- Sustained rate with paired instances. Bench test rate_stream_b reads 7,880 to
+  8,000 candidates in its worst window (8,000 on 4 of 51 seeds). The two
+  instances of a pair fill their batches together, and the second readout of a
+  group waits four cycles for the group's banks, while each survivor parked
+  meanwhile takes a second place of the group's intake. A deeper park queue
+  alone does not close it (run workload-sweep-4). The test runs in `make
+  throughput`, outside the signed-off bench, since a failing run there would
+  also fail the coverage and mutant checks.
 
 - Top routing. The first closed detailed route of this RTL ends its stock
   passes with one M6 short against u_partition3's west edge (run
