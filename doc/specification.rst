@@ -337,6 +337,14 @@ survivors in that stage the first is always the older, so a waiting second
 survivor moves up when the first leaves. The oldest parked survivor needs a slot in
 the sense of the eviction rule above when no open batch of its instance has room.
 
+While ``batch_ready`` stays high, a survivor that finds no slot is given one within
+70 cycles. At most five survivors of its group wait for a slot ahead of it (four
+parked and one in the survivor stage), and each is given one within eleven cycles
+of the one before it: one to mark the group short of a slot, one to close its
+oldest open batch, one to offer it, at most six for the starts of three other
+groups that are short of a slot, and two to free the slot and put the parked
+survivor back. Bench runs with ``batch_ready`` high saw at most 24 cycles.
+
 A batch that closes full is offered for readout from the table update that places
 its 32nd entry, one edge before that entry's bank write. The last entry of each
 column lies in the slot's fourth row, which is read four edges after the readout
