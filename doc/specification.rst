@@ -584,8 +584,9 @@ Throughput and buffer sizes
 With two candidates of each partition in every cycle, all hits, and at most 16
 instances in a group, the block takes eight candidates a cycle. A partition fed
 alone with hits takes ``LANES`` candidates a cycle, or as many as give two
-survivors a cycle where that is fewer. In the second case it takes about 3% less
-on 16 instances, since its group then has no intake to spare. Each buffer that a
+survivors a cycle where that is fewer. In the second case it takes about 1% less
+on 16 instances (run workload-sweep-4), since its group then has no intake to
+spare. Each buffer that a
 credit loop covers is sized for its round trip at full rate.
 
 .. list-table:: Credit loops

@@ -77,3 +77,10 @@ does not close it and the design keeps four. The same builds showed that
 offering a full batch from its last table update, rather than from its last
 bank write, cut the cycles with ``cand_ready`` low over those seeds from about
 270 to about 100.
+
+One partition fed alone, at ``LANES`` = 2 with every candidate a hit and every
+one surviving, was driven by a directed test in a scratch copy of the bench
+(not committed), three seeds of six 1,000-cycle windows each. On 16 instances it
+took 1,981 to 1,983 candidates per 1,000 cycles on average (worst window 1,970),
+about 1% below its two a cycle, and 1,986 to 1,990 with both candidates of a
+cycle on one instance; on 8 or 4 instances 1,996 to 2,000.

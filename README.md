@@ -76,8 +76,8 @@ flow's, so they are not sign-off figures.
 | sustained throughput | 8,000 candidates per 1,000 cycles | with all 16 instances of every group surviving at seven in eight: bench run workload 8,000 in the worst of six windows on each of seeds 1 to 50, bench test rate_stream_a 8,000 on seeds 1 to 51; bench test rate_stream_b, whose pairs of instances fill their batches together, 7,880 to 8,000 (8,000 on 4 of 51 seeds), a listed miss | workload-sweep-4, 594ae72 |
 | hit latency, port to bank write | 13 cycles at most | 11 (readout latency R_OUT 4) | bench at 91089db |
 | size | 60,000 planned cells at the top, at most 1.5 times | top 62,124 without buffers and ties; partition 32,668 | size check at abbe293, part-eco-3 |
-| mutants | 85% of 30, 70% of 20 control | top: 29 of 30 and 18 of 20 (survivors 11, 90 and 101, argued equivalent below); partition: 93.3% and 90% | mutant check at ccaee06, part-eco-3 |
-| coverage | 90% of lines and branches | top 99.5% and 99.4%; partition 99.3% and 98.7% at the last count | coverage check at ccaee06; part-eco-3 |
+| mutants | 85% of 30, 70% of 20 control | top: 29 of 30 and 19 of 20 (survivors 11 and 90, argued equivalent below), and 27 of 30 and 17 of 20 on a second draw (`--seed 2`), whose six survivors lie in partition logic; partition: 93.3% and 90% | mutant check at 18120fe, part-eco-3 |
+| coverage | 90% of lines and branches | top 99.53% and 99.4%; partition 99.3% and 98.7% at the last count | coverage check at 18120fe; part-eco-3 |
 | die outline | at most 114,933 um2 (bounding box) | 258.12 x 444.96 um = 114,853 um2, notch x > 129.06 um and y > 222.48 um | top-place-8 |
 
 ## Using the repository
@@ -214,16 +214,19 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
   broadcast copy and floorplan review are open, each with the test or run that
   answers it (doc/design_review.rst).
-- Mutants 11, 90 and 101 survive, and each changes logic only in a state that
+- Mutants 11 and 90 survive, and each changes logic only in a state that
   the design does not reach. Mutant 11 drops the reset of a lane's replay flag,
   which is read only with its valid bit, and the valid bit keeps its reset.
   Mutant 90 lets a batch slot's age count in the cycle of its allocation, but a
-  slot is allocated only from the two held free slots, which are never open.
-  Mutant 101 lets a hit write its spare replay place, and the issue stage
-  admits a candidate only while two places are free, so that place is always
-  free. Bench runs with the exact mutations applied everywhere, and with
-  assertions on those three conditions, passed and never fired; no formal proof
-  was run, so the three stand as argued equivalent.
+  slot is allocated only from the two held free slots, which are never open,
+  and the slot freed on its first-row read is handed out the same way. Bench
+  runs with the exact mutations applied everywhere, and with assertions on
+  those conditions, passed and never fired (at ccaee06); no formal proof was
+  run, so the two stand as argued equivalent. A second draw (`--seed 2`)
+  leaves six survivors in partition logic: two that need a faulty memory (5,
+  26), a data SRAM chip enable that only adds reads (21), and one in the fill
+  unit (92) and two in the replay queue (93, 107), which have no better test
+  yet.
 - The BIST netlist simulation starts every flop from a seeded random state, on
   three seeds, because a synthesized reset of the BIST sequencer loops through
   its own flop and four-state simulation cannot clear it (specification,
