@@ -1247,7 +1247,10 @@ near 55% to end below 70%.
      - 17%
 
 The band's 55% sets its height. A lower band would put its density above 60% at
-synthesis. The band's power density also sets the grid below.
+synthesis. The band's power density also sets the grid below. On the RTL of
+594ae72 the batch groups and survivor returns synthesize to 7,671 um2 against
+6,157 in this budget, which puts the band near 61% at synthesis, and the global
+placer moves whole survivor buffers under the notch (run top-place-11).
 
 M7 is vertical and belongs to the top over the partitions. The wires of
 ``u_partition1`` leave its pins in ch12 and run down to the band on M7 over
