@@ -1051,7 +1051,7 @@ module ibar_icf_tb;
   bit command_watch = 1'b0;
   string command_step = "";
   bit hierarchy_known = 1'b0;
-  realtime word_change_ns = 0.0;
+  realtime request_fall_ns = 0.0;
   realtime core_release_ns = 0.0;
 
 `ifdef RTL_HIERARCHY
@@ -1061,12 +1061,14 @@ module ibar_icf_tb;
   // the core loads core_command from held at any edge where it sees the request and has not
   // acknowledged it, so held must stay still for that whole time
   always @(dut.u_apb_regs.u_cmd_sync.held) begin
-    word_change_ns = $realtime;
     if (command_watch)
       assert (!dut.u_apb_regs.u_cmd_sync.request_sync || dut.u_apb_regs.u_cmd_sync.acknowledge)
       else fail($sformatf("%s: held changes to %0d while the core's request_sync is high and its acknowledge low",
                           command_step == "" ? "apb command word" : command_step, dut.u_apb_regs.u_cmd_sync.held));
   end
+
+  always @(negedge dut.u_apb_regs.u_cmd_sync.request)
+    request_fall_ns = $realtime;
 
   always @(posedge dut.core_rst_n)
     core_release_ns = $realtime;
@@ -3389,12 +3391,13 @@ module ibar_icf_tb;
   endtask
 
   // CTRL is written 3 while the core is in reset, so its acknowledge stays low while its request
-  // synchronizer follows the apb side. An apb reset then clears held and request, and the core's
+  // synchronizer follows the apb side. An apb reset then clears the request, and the core's
   // first edge out of reset is swept in sixteenths of a clk period from an eighth of a period
-  // before the apb edge that clears them to one period after it.
+  // before the apb edge that clears it to one period after it.
   task automatic test_command_reset();
     logic [31:0] status;
     realtime clear_ns;
+    realtime assert_ns;
     realtime first_edge_ns;
     realtime measured;
     real offset;
@@ -3419,12 +3422,13 @@ module ibar_icf_tb;
       command_cycle = cycle;
       repeat (2) @(posedge apb_clk);
 
-      // the second apb edge of the reset clears held
+      // the second apb edge of the reset clears the request
       // The stretch is set 1 ns after the falling edge, where the clock process has already read
       // its delay, so it moves that second edge and not the first.
       @(negedge apb_clk);
       #1.0;
       apb_rst_n = 1'b0;
+      assert_ns = $realtime;
       clear_ns = $realtime + 14.0;
       first_edge_ns = last_clk_rise_ns + clk_step_ns * $ceil((clear_ns + offset - last_clk_rise_ns) / clk_step_ns);
       apb_shift_ns = first_edge_ns - offset - clear_ns;
@@ -3442,9 +3446,11 @@ module ibar_icf_tb;
         end
       join
       if (hierarchy_known) begin
-        measured = core_release_ns + clk_step_ns - word_change_ns;
-        if (measured < offset - 0.002 || measured > offset + 0.002)
-          fail($sformatf("%s: the core's first edge comes %0.3f ns after held changes", what, measured));
+        measured = core_release_ns + clk_step_ns - request_fall_ns;
+        if (request_fall_ns < assert_ns)
+          fail($sformatf("%s: the apb reset finds no command request to clear", what));
+        else if (measured < offset - 0.002 || measured > offset + 0.002)
+          fail($sformatf("%s: the core's first edge comes %0.3f ns after the request falls", what, measured));
       end
 
       // the command is either run in full or dropped
