@@ -66,7 +66,10 @@ export PLACE_PINS_ARGS = -min_distance 0.096 -exclude top:129.06-258.12 -exclude
 # the floorplan step removes the synthesis buffers rather than repairing timing,
 # which at this size takes longer than the placement
 export REMOVE_ABC_BUFFERS = 1
-export PLACE_DENSITY = 0.65
+# The band's units synthesize to about 61% of its free area (specification,
+# Floorplan), and at 0.65 the global placer moved whole survivor buffers under
+# the notch (run top-place-11).
+export PLACE_DENSITY = 0.70
 # The placer's congestion estimate spreads each net over its bounding box, and
 # the nets of u_partition0 and u_partition1 span partitions that leave only M7
 # free, so it finds 69% of the tiles overflowed, inflates cells without end and
