@@ -461,6 +461,26 @@ Flow runs
      - 1 router marker (M2 short of a shift hold cell at u_partition2's edge); DRC and LVS pass
      - 153 slew pins at SS; port skew 60.0 ps at SS; clock slew 289 ps at TT
      - shift hold and output hold mended; TNS halved; sdc, constrained and exceptions pass; the ECO's hold repair puts its cell at an input port's edge and costs the candidate port up to 288 ps
+   * - part-rebuild-3
+     - icf_partition
+     - rebuilt from an empty build folder on a new machine through route, ECO, views and the whole sign-off (8 threads)
+     - +10.36
+     - 0
+     - +5.06
+     - 0
+     - 0 router violations (15,101 to 0 in 8 passes)
+     - as part-eco-3
+     - SIGNOFF PASS, 27 checks; power 29.14 mW from the new workload, recorded
+   * - top-place-12
+     - ibar_icf
+     - placement and its repair again with PLACE_DENSITY 0.70 (8 threads)
+     - -24.9 (10 endpoints)
+     - -0.1 ns
+     -
+     -
+     -
+     - band 8,947 um2, under the notch 1,723 um2
+     - the band holds its units at 0.70; two survivor buffers still partly under the notch; goes on to the clock tree
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads

@@ -23,7 +23,7 @@ icf_partition,excepted_endpoints,0
 icf_partition,exceptions,6
 icf_partition,hold_slack_ns,0.0032
 icf_partition,period_ns,0.94118
-icf_partition,power_mw,28.4803
+icf_partition,power_mw,29.1421
 icf_partition,setup_slack_ns,0.010364
 icf_partition,synth_cells,32668
 icf_partition,timed_endpoints,37718
