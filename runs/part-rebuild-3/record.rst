@@ -7,9 +7,11 @@ route, its ECO and its final views (``make part-final-views FLOW_CORES=8``, then
 ``make part-views``), with the flow of 2fdf0d7's partition steps, which are
 those of part-eco-3.
 
-Detailed route repeated part-rebuild-2's first passes and closed one pass sooner
-(15,101, 4,331, 3,595, 246, 17, 1, 1 and 0 violations, 64 minutes, 16 GB peak).
-The ECO's final slack equals part-eco-3's: setup +10.36 ps, hold +5.06 ps.
+Detailed route closed in eight passes (15,101, 4,331, 3,595, 246, 17, 1, 1 and 0
+violations, 64 minutes, 16 GB peak), against part-rebuild-2's 19,361, 4,607,
+3,782, 253, 17, 1, 1 and 0 at the same eight threads, so the router did not
+repeat its passes on this machine. The ECO's final slack equals part-eco-3's:
+setup +10.36 ps, hold +5.06 ps.
 
 The first whole sign-off (signoff 1.6d, ``-j 4``) passed 27 checks and failed
 the record::
