@@ -3,9 +3,15 @@ icf_partition rebuilt on a new machine, third time
 
 The machine was replaced between sessions and the build folder was empty. The
 partition, whose RTL has not changed, was taken again from synthesis through
-route, its ECO and its final views (``make part-final-views FLOW_CORES=8``, then
-``make part-views``), with the flow of 2fdf0d7's partition steps, which are
-those of part-eco-3.
+route, its ECO and its final views (``make part-final-views FLOW_CORES=8``), with
+the flow of 2fdf0d7's partition steps, which are those of part-eco-3. A
+``make part-views FLOW_CORES=4`` started beside it while its detailed route ran
+found the synthesis out of date and rebuilt synthesis, placement and the clock
+tree at four threads, which gave the early views. The route, the ECO and the
+final views and GDS come from the first chain, whose global route had already
+been written, so the final database is of one chain. The flow now counts the
+partition's route as older than that second clock tree, so the top's stages are
+run with ``make -o part-final-views`` until the partition is built again.
 
 Detailed route closed in eight passes (15,101, 4,331, 3,595, 246, 17, 1, 1 and 0
 violations, 64 minutes, 16 GB peak), against part-rebuild-2's 19,361, 4,607,

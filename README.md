@@ -17,10 +17,12 @@ layout: the batch groups keep survivors short of a slot in a park queue and get
 slots back sooner, and an APB reset no longer clears the command word that the
 core may be loading (44efad3, c9f2e95, 594ae72; specification, section RTL
 freeze). The top is being laid out again from synthesis. Its first placement
-on the new RTL ends placement repair at -245.7 ps, because the larger batch
-groups overfill the band and two survivor buffers spill under the notch (run
-top-place-11), so it was not routed. The routed top figures below are of run
-top-eco-2, on the RTL before those commits. The partition `icf_partition`, resized to 54%,
+on the new RTL ended placement repair at -245.7 ps, because the larger batch
+groups overfilled the band at a placement density of 0.65 and survivor buffers
+spilled under the notch (run top-place-11); at 0.70 it ends at -24.9 ps on 10
+endpoints (run top-place-12), and its clock tree and global route follow. The
+routed top figures below are of run top-eco-2, on the RTL before those
+commits. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
 twice with the same result, the second time on a new machine (runs
@@ -51,11 +53,11 @@ flow's, so they are not sign-off figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| partition sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks; rebuilt from an empty build folder, SIGNOFF PASS, 28 checks (signoff 1.6d), twice; again with the views written without the port driver, SIGNOFF PASS, 28 checks | part-eco-3, 3069959; part-rebuild-1, 15c185b; part-rebuild-2, 6da1c45; part-views-fix-1, 017fec4 |
+| partition sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks; rebuilt from an empty build folder, SIGNOFF PASS, 28 checks (signoff 1.6d), twice; again with the views written without the port driver, SIGNOFF PASS, 28 checks; rebuilt on a new machine with the bench of the present RTL, SIGNOFF PASS, 27 checks (power 29.14 mW from the new workload) | part-eco-3, 3069959; part-rebuild-1, 15c185b; part-rebuild-2, 6da1c45; part-views-fix-1, 017fec4; part-rebuild-3, 3458a69 |
 | partition setup, SS / TT / FF | no negative slack | func +10.4 / +180.9 / +229.5 ps, shift +1,320 / +1,405 / +1,452 ps | part-eco-3 |
 | partition hold, SS / TT / FF | no negative slack | func +21.5 / +11.6 / +4.9 ps, capture and shift +21.5 / +11.6 / +3.2 ps | part-eco-3 |
 | partition routing | no violation | 0 router violations, DRC 0 beyond the stock markers, LVS clean | part-eco-3 |
-| partition IR drop, workload | 0.6% (its share of 2.4%) | 0.35% (2.42 mV), 28.48 mW | part-eco-3 |
+| partition IR drop, workload | 0.6% (its share of 2.4%) | 0.34% (2.39 mV), 29.14 mW on the workload with all 16 instances surviving (0.35% at 28.48 mW before) | part-rebuild-3; part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
 | top sign-off, three modes | SIGNOFF PASS | not signed off: on the routed top after its second ECO, run without the function checks (SIGNOFF PARTIAL), lock, placement, size, structure, crossings, grid, equiv, power, macros, parasitics, corners, LVS, DRC (on the 234 windows it draws), sdc, constrained, exceptions and levels pass; slack, clocks, electrical, IR and routing are open under their pending rows | top-eco-2 at c20caab (build/check/top19) |
@@ -84,7 +86,7 @@ flow's, so they are not sign-off figures.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, the checks of every landing (about 45 minutes on this machine, 2,721 s at the last landing) |
+| `bash .ci/run` | the test command: `make ci`, the checks of every landing (about 30 to 45 minutes on this machine; 30 minutes in a run at 3458a69) |
 | `make bench` | the testbench on the RTL through `signoff`, both levels |
 | `make mutants` | the mutant check on the top |
 | `make four-state` | the four-state simulation in Icarus (`tb/four_state/run.sh`) |
@@ -131,12 +133,17 @@ stage when its inputs change.
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
 - Top layout of the present RTL. The batch groups grew to 10,684 cells each
-  with the park queue, the band holds about 5,400 um2 of batch group cells
-  against the region budget's 4,745, and the global placer put whole survivor
-  buffers under the notch, 150 um from their groups (run top-place-11,
-  placement repair -245.7 ps). The region budget and the floorplan need
-  redoing before the top is routed, repaired by ECO and signed off again; the
-  top's pending rows stand on run top-eco-2 until then.
+  with the park queue, and the band's units synthesize to about 61% of its
+  free area against the region budget's 55%. At a placement density of 0.65
+  the global placer put whole survivor buffers under the notch, 150 um from
+  their groups (run top-place-11, placement repair -245.7 ps); at 0.70
+  placement repair ends at -24.9 ps (run top-place-12), with the survivor
+  buffers of groups 0 and 3 still partly under the notch. The top is still to
+  be routed, repaired by ECO and signed off again; its pending rows stand on
+  run top-eco-2 until then. The partition's route counts as older than its
+  clock tree in the build folder of this machine (run part-rebuild-3), so the
+  top's stages run with `make -o part-final-views` until the partition is
+  built again.
 - Sustained rate with paired instances. Bench test rate_stream_b reads 7,880 to
   8,000 candidates in its worst window (8,000 on 4 of 51 seeds). The two
   instances of a pair fill their batches together, and the second readout of a
