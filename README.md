@@ -86,7 +86,7 @@ flow's, so they are not sign-off figures.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, the checks of every landing (about 30 to 45 minutes on this machine; 30 minutes in a run at 3458a69) |
+| `bash .ci/run` | the test command: `make ci`, the checks of every landing (about 30 to 45 minutes on this machine; 30 minutes in a run at c5570ad) |
 | `make bench` | the testbench on the RTL through `signoff`, both levels |
 | `make mutants` | the mutant check on the top |
 | `make four-state` | the four-state simulation in Icarus (`tb/four_state/run.sh`) |
