@@ -481,6 +481,16 @@ Flow runs
      -
      - band 8,947 um2, under the notch 1,723 um2
      - the band holds its units at 0.70; two survivor buffers still partly under the notch; goes on to the clock tree
+   * - top-route-19
+     - ibar_icf
+     - clock tree, shift hold sessions and global route with its repair from top-place-12 (8 threads)
+     - -58.7 after the setup repair (589 endpoints)
+     - -6.6 ns
+     - +8.0 after 295 hold buffers
+     - 0
+     -
+     - 1,725 tree delay cells; port registers 982.5 to 1060.6 ps, 2 over 47 ps
+     - no overflow; setup 6% of the period, so not routed in detail until the survivor buffers stand with their groups
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads

@@ -20,9 +20,10 @@ freeze). The top is being laid out again from synthesis. Its first placement
 on the new RTL ended placement repair at -245.7 ps, because the larger batch
 groups overfilled the band at a placement density of 0.65 and survivor buffers
 spilled under the notch (run top-place-11); at 0.70 it ends at -24.9 ps on 10
-endpoints (run top-place-12), and its clock tree and global route follow. The
-routed top figures below are of run top-eco-2, on the RTL before those
-commits. The partition `icf_partition`, resized to 54%,
+endpoints (run top-place-12). Its clock tree and global route end with no
+overflow, setup -58.7 ps at SS on 589 endpoints after the repair and hold met
+(run top-route-19), so it was not yet routed in detail. The routed top figures
+below are of run top-eco-2, on the RTL before those commits. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
 twice with the same result, the second time on a new machine (runs
@@ -138,8 +139,11 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   the global placer put whole survivor buffers under the notch, 150 um from
   their groups (run top-place-11, placement repair -245.7 ps); at 0.70
   placement repair ends at -24.9 ps (run top-place-12), with the survivor
-  buffers of groups 0 and 3 still partly under the notch. The top is still to
-  be routed, repaired by ECO and signed off again; its pending rows stand on
+  buffers of groups 0 and 3 still partly under the notch. Global route ends
+  with no overflow and setup -58.7 ps on 589 endpoints after its repair, the
+  worst at those buffers' stored heads (run top-route-19). Keeping each
+  survivor buffer with its group is the next step; the top is still to be
+  routed in detail, repaired by ECO and signed off again; its pending rows stand on
   run top-eco-2 until then. The partition's route counts as older than its
   clock tree in the build folder of this machine (run part-rebuild-3), so the
   top's stages run with `make -o part-final-views` until the partition is
