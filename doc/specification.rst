@@ -1592,7 +1592,7 @@ Every RTL change after the freeze has a failing check or review as its reason.
        survivor that needed a slot. Bench tests rate_stream_a and rate_stream_b,
        with all 16 instances of each group surviving, read 7,976 and 7,168
        candidates per 1,000 cycles at worst, against 8,000.
-   * - 8d5ef0c
+   * - 22d5901
      - A slot is freed on the edge that starts its readout, and a survivor that
        finds no slot in that cycle waits in place for it while nothing is parked.
      - Bench test rate_stream_b read 7,880 to 8,000 candidates per 1,000 cycles

@@ -35,7 +35,8 @@ CTS_INPUTS = $(ICF_ROOT)/flow/pre_cts.tcl $(ICF_ROOT)/flow/post_cts.tcl $(ICF_RO
 CTS_ON = 4_*.odb 4_*.sdc 5_*.odb 5_*.sdc 6_*
 TOP_FLOORPLAN_INPUTS = $(ICF_ROOT)/flow/ibar_icf/config.mk $(ICF_ROOT)/flow/ibar_icf/pdn.tcl $(PART_VIEWS)/icf_partition.lef \
 	$(ICF_ROOT)/flow/ibar_icf/macros.tcl $(ICF_ROOT)/flow/ibar_icf/channels.tcl $(ICF_ROOT)/flow/ibar_icf/outline.tcl $(ICF_ROOT)/flow/scan_replace.tcl
-TOP_PLACE_INPUTS = $(PART_PLACE_INPUTS) $(ICF_ROOT)/flow/ibar_icf/fences.tcl $(ICF_ROOT)/flow/ibar_icf/evict_obstructed.tcl
+TOP_PLACE_INPUTS = $(PART_PLACE_INPUTS) $(ICF_ROOT)/flow/ibar_icf/fences.tcl $(ICF_ROOT)/flow/ibar_icf/evict_obstructed.tcl \
+	$(ICF_ROOT)/flow/ibar_icf/pre_global_place.tcl
 
 define orfs
 env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -24,6 +24,20 @@ foreach {upper lower} {0 1 1 2} {
 [odb::dbBlockage_create $block [$part_box(2) xMax] [$part_box(2) yMin] [$part_box(3) xMin] [$core yMax]] setSoft
 [odb::dbBlockage_create $block [$part_box(3) xMax] [$part_box(3) yMin] [$core xMax] [$part_box(3) yMax]] setSoft
 
+# the region under the notch except a strip along the notch's edge for the L1
+# unit, the APB slave, the BIST sequencer and the shift clock generator: left
+# open, it took the overflow of the band's east end, and group 3's survivor
+# buffer and slot state stood there, 150 um from their banks (run top-place-13)
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch_y [$box yMin]
+  }
+}
+set strip [expr {round($::env(ICF_NOTCH_STRIP) * $dbu / $row) * $row}]
+[odb::dbBlockage_create $block [$part_box(3) xMin] [$part_box(3) yMax] [$core xMax] [expr {$notch_y - $strip}]] setSoft
+
 # routing keep-out ring around each partition on the top's layers below M7, so
 # that top wires neither hug nor enter its obstructions. On the pin edge M5 is
 # left open, since the pins are on M5 and are reached straight from the south.

@@ -50,6 +50,8 @@ export FOOTPRINT_TCL = $(ICF_ROOT)/flow/ibar_icf/outline.tcl
 export POST_FLOORPLAN_TCL = $(ICF_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ICF_ROOT)/flow/ibar_icf/macros.tcl
 export POST_MACRO_PLACE_TCL = $(ICF_ROOT)/flow/ibar_icf/channels.tcl
+# rows of the region under the notch that stay open in global placement
+export ICF_NOTCH_STRIP = 13.5
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(ICF_ROOT)/flow/ibar_icf/pdn.tcl
@@ -66,10 +68,20 @@ export PLACE_PINS_ARGS = -min_distance 0.096 -exclude top:129.06-258.12 -exclude
 # the floorplan step removes the synthesis buffers rather than repairing timing,
 # which at this size takes longer than the placement
 export REMOVE_ABC_BUFFERS = 1
-# The band's units synthesize to about 61% of its free area (specification,
-# Floorplan), and at 0.65 the global placer moved whole survivor buffers under
-# the notch (run top-place-11).
-export PLACE_DENSITY = 0.70
+# The band's units synthesize to about 64% of its free area (specification,
+# Floorplan). At 0.65 the global placer moved whole survivor buffers under the
+# notch (run top-place-11), and at 0.70 it still pushed the slot state and part
+# of a survivor buffer at the band's east end into the notch (run top-place-13).
+export PLACE_DENSITY = 0.78
+# With the stock step coefficient of 1.05 the placer diverged near an overflow
+# of 0.2 in eight of ten trials at densities of 0.70 to 0.86, and went back to
+# that snapshot or blew up. At 1.02 it reached 0.1 in four of five, the one
+# miss at 0.82 (run top-place-13).
+export MAX_PLACE_STEP_COEF = 1.02
+# survivor return and age limit registers fixed during global placement
+export PRE_GLOBAL_PLACE_TCL = $(ICF_ROOT)/flow/ibar_icf/pre_global_place.tcl
+export ICF_ANCHOR_Y = 40
+export ICF_AGE_ANCHOR_Y = 60
 # The placer's congestion estimate spreads each net over its bounding box, and
 # the nets of u_partition0 and u_partition1 span partitions that leave only M7
 # free, so it finds 69% of the tiles overflowed, inflates cells without end and

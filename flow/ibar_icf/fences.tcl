@@ -266,3 +266,119 @@ proc icf_channel_fence {block name x0 y0 x1 y1 height members target_x} {
 icf_channel_fence $block ch01 [$part_box(0) xMin] [$part_box(1) yMax] [$part_box(0) xMax] [$part_box(0) yMin] [expr {16 * $row}] $members(ch01) $target_x
 icf_channel_fence $block ch12 [$part_box(1) xMin] [$part_box(2) yMax] [$part_box(1) xMax] [$part_box(1) yMin] [expr {20 * $row}] $members(ch12) $target_x
 
+
+# anchors from pre_global_place.tcl are placed again
+set released 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[$inst getPlacementStatus] eq "FIRM"
+      && [regexp {^(return_(valid|ray|instance)_q\[|u_apb_regs/(age_limit|age_toggle_seen|age_loaded|u_age_sync/))} $name]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 955 "anchors: $released registers released"
+
+# Cells that global placement leaves inside a blockage, a partition or the notch,
+# and cells of the band's units above the band, go to the middle of the cells
+# that they connect to, or of their own unit. Left
+# there, the legaliser moved them up to 114 um, to the nearest free row, and a
+# slot's age counter with its bits split between the band and the east channel
+# missed setup by 616 ps (run top-place-13).
+proc icf_in_boxes {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc icf_median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach index {0 1 2 3} {
+  lappend boxes [list [$part_box($index) xMin] [$part_box($index) yMin] [$part_box($index) xMax] [$part_box($index) yMax]]
+}
+
+# the band's own units count as strays above the band as well
+set band_top [$part_box(2) yMin]
+set strays {}
+set stray_names [dict create]
+set unit_xs [dict create]
+set unit_ys [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set centre_y [expr {$y + [$master getHeight] / 2}]
+  if {[icf_in_boxes [expr {$x + [$master getWidth] / 2}] $centre_y $boxes]
+      || ([regexp {^(g_group|g_bank|u_batch_readout|u_input_stage|u_broadcast_lower)} $name] && $centre_y > $band_top)} {
+    lappend strays $inst
+    dict set stray_names $name 1
+  } else {
+    while {[set cut [string last / $name]] > 0} {
+      set name [string range $name 0 [expr {$cut - 1}]]
+      dict lappend unit_xs $name $x
+      dict lappend unit_ys $name $y
+    }
+  }
+}
+
+# chains of placer buffers inside a blockage need a second pass
+set moved 0
+set pending $strays
+for {set pass 0} {$pass < 3 && [llength $pending] > 0} {incr pass} {
+  set waiting {}
+  foreach inst $pending {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst && ![dict exists $stray_names [$cell getName]] && ![[$cell getMaster] isBlock]} {
+          lassign [$cell getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    # else the nearest enclosing unit with cells outside the blockages
+    set unit [$inst getName]
+    while {[llength $xs] == 0 && [set cut [string last / $unit]] > 0} {
+      set unit [string range $unit 0 [expr {$cut - 1}]]
+      if {[dict exists $unit_xs $unit]} {
+        set xs [dict get $unit_xs $unit]
+        set ys [dict get $unit_ys $unit]
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend waiting $inst
+      continue
+    }
+    # a small spread, so that the legaliser does not stack them
+    set offset_x [expr {(($moved * 7) % 21 - 10) * $row}]
+    set offset_y [expr {(($moved * 3) % 11 - 5) * $row}]
+    $inst setLocation [expr {[icf_median $xs] + $offset_x}] [expr {[icf_median $ys] + $offset_y}]
+    dict unset stray_names [$inst getName]
+    incr moved
+  }
+  set pending $waiting
+}
+set left [llength $pending]
+utl::info FLW 956 "regions: $moved cells moved out of blockages, partitions and the notch, $left left"
