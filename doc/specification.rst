@@ -269,7 +269,7 @@ Batch table and banks
 
 Each of the 64 slots (four groups of 16) holds the instance ID, two column counts
 c0 and c1 (0 to 16), an age counter and its state (free, open, closed awaiting its
-last write, closed). Group g owns banks 2g and 2g+1
+last write, closed, being read). Group g owns banks 2g and 2g+1
 (``fakeregfile_64x64``, one write port with a bit mask and one read port).
 
 .. list-table:: Bank organisation
@@ -310,7 +310,8 @@ first update at which any of these holds:
 * its age is at least ``AGE_LIMIT`` (unless the limit is zero),
 * a flush command is carried out, or the BIST sequencer requests a flush,
 * its group needs a slot, none is free and none is closed (awaiting its last
-  write or awaiting readout), and it is the oldest open batch of the group.
+  write, awaiting readout or being read), and it is the oldest open batch of the
+  group.
 
 The reset value of ``AGE_LIMIT`` is 1024 cycles. Aging is meant for instances
 that receive few rays, so the limit must be well above the time that a batch of
@@ -322,11 +323,8 @@ per 1,000 cycles in bench run workload.
 
 A survivor that finds neither an open batch of its instance with room nor a free
 slot is moved into the group's park queue (``PARK_DEPTH`` = 4 survivors, oldest
-first) while the queue has room, and otherwise waits in its place. While no
-survivor is parked, a survivor that finds no slot in a cycle in which the readout
-frees one of the group's slots also waits in its place, since it takes that slot on
-the next cycle, where parking would cost it a second place of the group's intake.
-While any survivor is parked, a survivor from the buffer never takes a free slot and is
+first) while the queue has room, and otherwise waits in its place. While any
+survivor is parked, a survivor from the buffer never takes a free slot and is
 parked behind it instead, so a survivor waiting for a slot is never passed over by
 a younger one. The survivors behind a parked one go on joining open batches, two a
 cycle. The oldest parked survivor goes back in ahead of the buffer when an open
@@ -341,10 +339,10 @@ the sense of the eviction rule above when no open batch of its instance has room
 
 While ``batch_ready`` stays high, a survivor that finds no slot is given one within
 70 cycles. At most five survivors of its group wait for a slot ahead of it (four
-parked and one in the survivor stage), and each is given one within ten cycles
+parked and one in the survivor stage), and each is given one within eleven cycles
 of the one before it: one to mark the group short of a slot, one to close its
 oldest open batch, one to offer it, at most six for the starts of three other
-groups that are short of a slot, and one to free the slot and put the parked
+groups that are short of a slot, and two to free the slot and put the parked
 survivor back. Bench runs with ``batch_ready`` high saw at most 24 cycles.
 
 A batch that closes full is offered for readout from the table update that places
@@ -353,16 +351,16 @@ column lies in the slot's fourth row, which is read four edges after the readout
 starts, and the first row is read two edges after the offer. A batch that closes
 for another reason is offered only after the bank write of a survivor placed at
 its closing update. The
-readout frees the slot on the edge that starts it, and the group can hand the slot
-out on that same edge, since its state and counts clear there. The table update
-that opens a new batch in the slot follows one edge later, on the edge that reads
-row 0, and its first bank write, to row 0, one edge after that. A new batch reaches
-row k of a bank only after 4k further writes to it, while rows 1 to 3 are read on
-the next three edges, so every write to a row of a reused slot comes after the read
-of that row. While the read pipeline is stopped with a freed slot of a group still
-unread, that group places no survivor, so no write can overtake a read. The push
-of beat 1 still needs the fourth row from the bank's output register, which a
-write never changes.
+readout frees the slot on the edge that reads its first row, and the group can
+hand the slot out on that same edge, since its state and counts clear there. The
+table update that opens a new batch in the slot follows one edge later and its
+first bank write, to row 0, one edge after that. A new batch reaches row k of a
+bank only after 4k further writes to it, while rows 1 to 3 are read on the next
+three edges, so every write to a row of a reused slot comes after the read of that
+row. The free is gated by the same stall as the first read. While the read
+pipeline is stopped with a freed slot of a group still unread, that group places
+no survivor, so no write can overtake a read. The push of beat 1 still needs the
+fourth row from the bank's output register, which a write never changes.
 
 Readout
 ~~~~~~~
@@ -392,7 +390,7 @@ the banks keep their read data, because a bank's output changes only on a read.
 ``batch_ready`` therefore loads only the output register and the skid entry, and
 reaches no deeper logic within its 470 ps input delay. The two beats of
 a batch therefore leave in order with no beat of another batch between them. The
-slot is freed on the edge that starts the readout. Beat j, word k (``batch_data``
+slot is freed on the edge that reads its first row. Beat j, word k (``batch_data``
 bits 64k+63 to 64k) is:
 
 .. list-table:: Readout word order
@@ -617,9 +615,9 @@ an eighth of its intake to spare, and intake lost while a survivor waits (for a
 slot, or for the one bank that its batch still has room in) is made up only
 slowly. With 16 instances and 16 slots in a group, every batch that closes leaves
 its instance without a slot until the readout frees one. The table update that
-reuses the slot comes at the earliest two cycles after the update that filled it
-(one to start the readout, which frees the slot, and one to place the survivor
-that waited for it). Readouts of one group start at least four cycles apart,
+reuses the slot comes at the earliest three cycles after the update that filled
+it (one to start the readout, one to the read of the first row and one to put a
+parked survivor back). Readouts of one group start at least four cycles apart,
 because each reads the group's banks on four consecutive cycles, so the second
 of two batches that fill together waits four cycles more. Each survivor parked
 meanwhile takes a second place of the group's intake when it goes back. The park
@@ -1592,9 +1590,3 @@ Every RTL change after the freeze has a failing check or review as its reason.
        survivor that needed a slot. Bench tests rate_stream_a and rate_stream_b,
        with all 16 instances of each group surviving, read 7,976 and 7,168
        candidates per 1,000 cycles at worst, against 8,000.
-   * - 22d5901
-     - A slot is freed on the edge that starts its readout, and a survivor that
-       finds no slot in that cycle waits in place for it while nothing is parked.
-     - Bench test rate_stream_b read 7,880 to 8,000 candidates per 1,000 cycles
-       at worst. Each fill parked about 1.2 survivors, most of them in the cycle
-       in which their slot was being freed.

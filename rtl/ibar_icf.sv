@@ -196,6 +196,8 @@ module ibar_icf
   logic [P*COUNT_BITS-1:0]          offer_count1;
   logic [P-1:0]                     offer_take;
   logic [P-1:0]                     offer_urgent;
+  logic [P-1:0]                     free_valid;
+  logic [SLOT_BITS-1:0]             free_slot;
   logic [P-1:0]                     group_hold;
   logic [P-1:0]                     read_en;
   logic [P*6-1:0]                   read_addr;
@@ -476,6 +478,8 @@ module ibar_icf
       .offer_count1 (offer_count1[g*COUNT_BITS +: COUNT_BITS]),
       .offer_take   (offer_take[g]),
       .offer_urgent (offer_urgent[g]),
+      .free_valid   (free_valid[g]),
+      .free_slot    (free_slot),
       .hold         (group_hold[g]),
       .idle         (group_idle[g])
     );
@@ -513,6 +517,8 @@ module ibar_icf
     .offer_count1   (offer_count1),
     .offer_take     (offer_take),
     .offer_urgent   (offer_urgent),
+    .free_valid     (free_valid),
+    .free_slot      (free_slot),
     .hold           (group_hold),
     .read_en        (read_en),
     .read_addr      (read_addr),

@@ -25,6 +25,8 @@ module icf_batch_group
   input  logic                          offer_take,
   output logic                          offer_urgent,
 
+  input  logic                          free_valid,
+  input  logic [SLOT_BITS-1:0]          free_slot,
   input  logic                          hold,
 
   output logic                          idle
@@ -44,6 +46,7 @@ module icf_batch_group
   logic [N-1:0]                  open_q;
   logic [N-1:0]                  closing_q;
   logic [N-1:0]                  ready_q;
+  logic [N-1:0]                  reading_q;
   logic [KEY_BITS-1:0]           key_q [N];
   logic [COUNT_BITS-1:0]         count0_q [N];
   logic [COUNT_BITS-1:0]         count1_q [N];
@@ -133,6 +136,7 @@ module icf_batch_group
   logic [N-1:0]                  matchable;
   logic [N-1:0]                  close;
   logic [N-1:0]                  take_slot;
+  logic [N-1:0]                  free_slot_hot;
 
   // next survivor stage
   logic                          keep0;
@@ -179,19 +183,17 @@ module icf_batch_group
   logic                          swap;
   logic                          park0;
   logic                          park1;
-  logic                          park_wait;
   logic                          unpark;
 
   // The oldest parked survivor goes ahead of the buffer when its instance has an open batch
   // with room or a slot is free or being freed. Survivors from the buffer may not take a slot
   // while any survivor is parked, so a waiting survivor is never passed over by a younger one.
-  // The readout frees a slot as it starts, one edge before it reads the first row. While the
-  // readout is stopped with a freed slot of this group still unread, the group places nothing,
-  // so no write reaches a row of that slot before its read.
+  // While the readout is stopped with a freed slot of this group still being read, the group
+  // places nothing, so no write reaches a row of that slot before its read.
   assign park_valid = park_count_q != '0;
   assign head_hit = park_bound_q[0] & matchable[park_slot_q[0]];
   assign unpark = park_valid & !hold & (!(entry_valid_q[0] & entry_unparked_q) | hit[0]) &
-                  (head_hit | free_valid_q[0] | offer_take);
+                  (head_hit | free_valid_q[0] | free_valid);
   assign allow0 = !park_valid | entry_unparked_q;
   assign allow1 = !park_valid;
 
@@ -215,7 +217,7 @@ module icf_batch_group
   // per slot state
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      busy[s] = open_q[s] | closing_q[s] | ready_q[s];
+      busy[s] = open_q[s] | closing_q[s] | ready_q[s] | reading_q[s];
       room0[s] = !count0_q[s][4];
       room1[s] = !count1_q[s][4];
       prefer1[s] = count1_q[s] < count0_q[s];
@@ -227,15 +229,16 @@ module icf_batch_group
       count1_up[s] = count1_q[s] + COUNT_BITS'(1);
       aged[s] = (limit_q != '0) & (age_q[s] >= limit_q);
       take_slot[s] = offer_take & (offer_slot == SLOT_BITS'(s));
+      free_slot_hot[s] = free_valid & (free_slot == SLOT_BITS'(s));
     end
   end
 
   assign free = ~busy;
   assign matchable = open_q & ~full;
   // Two free slots are picked a cycle ahead and held in registers, so the search over the
-  // table stays out of the allocation loop. A slot that the readout takes in this cycle can be
+  // table stays out of the allocation loop. A slot that the readout frees in this cycle can be
   // picked at once, because its flags and counts clear on the same edge.
-  assign any_closed = |(closing_q | ready_q);
+  assign any_closed = |(closing_q | ready_q | reading_q);
   assign first_free = free_slot_q[0];
   assign second_free = free_slot_q[1];
   assign any_free = free_valid_q[0];
@@ -245,7 +248,7 @@ module icf_batch_group
     spare[0] = '0;
     spare[1] = '0;
     for (int s = N - 1; s >= 0; s--) begin
-      if ((free[s] | take_slot[s]) & !free_slot_q[0][s] & !free_slot_q[1][s]) begin
+      if ((free[s] | free_slot_hot[s]) & !free_slot_q[0][s] & !free_slot_q[1][s]) begin
         spare[1] = spare[0];
         spare[0] = '0;
         spare[0][s] = 1'b1;
@@ -389,6 +392,7 @@ module icf_batch_group
       open_q <= '0;
       closing_q <= '0;
       ready_q <= '0;
+      reading_q <= '0;
       order_q <= '1;
       starved_q <= 1'b0;
       flush_q <= 1'b0;
@@ -402,12 +406,13 @@ module icf_batch_group
       open_q <= (open_q & ~close & ~fill) | alloc;
       closing_q <= close;
       ready_q <= (ready_q & ~take_slot) | closing_q | fill;
+      reading_q <= (reading_q & ~free_slot_hot) | take_slot;
       starved_q <= !hold & ((entry_valid_q[0] & !place0 & !hit[0]) | (fresh1 & !slot_ok1) |
                             (park_valid & !head_hit & !unpark & !(entry_valid_q[0] & entry_unparked_q)));
       flush_q <= flush;
       limit_q <= age_limit;
       for (int s = 0; s < N; s++) begin
-        if (take_slot[s]) begin
+        if (free_slot_hot[s]) begin
           count0_q[s] <= '0;
           count1_q[s] <= '0;
         end
@@ -512,14 +517,11 @@ module icf_batch_group
 
   // A survivor from the buffer with no slot moves aside into the park queue, so the survivors
   // behind it keep both banks busy. An unparked survivor that finds no place keeps entry 0.
-  // While nothing is parked, a survivor with no slot waits in place in a cycle that frees one,
-  // since it can take that slot on the next cycle, where parking would cost a second place.
-  assign park_wait = offer_take & !park_valid;
   assign park_room0 = (park_count_q < PARK_BITS'(P)) | unpark;
   assign park_room1 = park0 ? ((park_count_q < PARK_BITS'(P - 1)) | (unpark & (park_count_q < PARK_BITS'(P))))
                             : park_room0;
-  assign park0 = entry_valid_q[0] & !entry_unparked_q & !hold & !place0 & park_room0 & !park_wait;
-  assign park1 = fresh1 & !slot_ok1 & !hold & park_room1 & !park_wait;
+  assign park0 = entry_valid_q[0] & !entry_unparked_q & !hold & !place0 & park_room0;
+  assign park1 = fresh1 & !slot_ok1 & !hold & park_room1;
 
   // survivors that found no place and were not parked keep their position
   assign keep0 = entry_valid_q[0] & !place0 & !park0;

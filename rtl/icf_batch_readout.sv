@@ -13,6 +13,8 @@ module icf_batch_readout
   output logic [PARTITIONS-1:0]             offer_take,
   input  logic [PARTITIONS-1:0]             offer_urgent,
 
+  output logic [PARTITIONS-1:0]             free_valid,
+  output logic [SLOT_BITS-1:0]              free_slot,
   output logic [PARTITIONS-1:0]             hold,
 
   output logic [PARTITIONS-1:0]             read_en,
@@ -191,19 +193,21 @@ module icf_batch_readout
     end
   end
 
-  // The group frees the slot on the edge that starts its readout and hands it out on the same
-  // edge. A new batch writes row 0 two edges later, after the read of row 0, and reaches row k
-  // only after 4k more writes to a bank, while rows 1 to 3 are read on the next three edges.
-  // The group is held while the pipeline is stopped with such a batch, so no write overtakes
-  // a read.
+  // The slot is freed on the edge that reads its first row, and the group hands it out on the
+  // same edge. A new batch writes row 0 first and reaches row k only after 4k more writes to a
+  // bank, while rows 1 to 3 are read on the next three edges. The group is held while the
+  // pipeline is stopped with such a batch, so no write overtakes a read.
   always_comb begin
     for (int g = 0; g < PARTITIONS; g++) begin
+      free_valid[g] = stage_valid_q[0] & (stage_group_q[0] == 2'(g)) & !stall;
       hold[g] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 1; k < 4; k++) begin
         hold[g] = hold[g] | (stall & stage_valid_q[k] & (stage_group_q[k] == 2'(g)));
       end
     end
   end
+
+  assign free_slot = stage_slot_q[0];
 
   // row k arrives in stage k+1; its bank pair is decoded a cycle ahead
   always_ff @(posedge clk) begin

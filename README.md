@@ -148,13 +148,12 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   clock tree in the build folder of this machine (run part-rebuild-3), so the
   top's stages run with `make -o part-final-views` until the partition is
   built again.
-- Sustained rate with paired instances. Bench test rate_stream_b reads 7,952 to
-  8,000 candidates in its worst window on seeds 1 to 15 (8,000 on 9 of them).
-  The batches of a group's 16 instances fill within a few tens of cycles of each
-  other, and each fill costs about one place of the group's intake for a
-  survivor that waits for the slot, more when the readout waits for the group's
-  banks or another group's start. A deeper park queue alone does not close it
-  (run workload-sweep-4). The test runs in `make
+- Sustained rate with paired instances. Bench test rate_stream_b reads 7,880 to
+  8,000 candidates in its worst window (8,000 on 4 of 51 seeds). The two
+  instances of a pair fill their batches together, and the second readout of a
+  group waits four cycles for the group's banks, while each survivor parked
+  meanwhile takes a second place of the group's intake. A deeper park queue
+  alone does not close it (run workload-sweep-4). The test runs in `make
   throughput`, outside the signed-off bench, since a failing run there would
   also fail the coverage and mutant checks.
 
