@@ -1199,23 +1199,31 @@ notch, and the path from its read index through its read multiplexer to the slot
 compare missed setup by 176 ps after repair at global route (run top-route-11).
 Moving the buffer whole in either direction only shifted the long wire to its
 other side (runs top-route-8 and top-place-9). With the return stage, the long
-wire runs from register to register in a whole cycle, and after global placement
-the cells of the survivor buffers and return registers of groups 0 and 1 are
-mapped onto the box of their batch group's cells, which detailed placement then
-spreads. The rest of every channel, the east
-channel and the strip east of ``u_partition3`` are kept free of logic in global
-placement, so that only repeaters, clock buffers and hold buffers stand there.
+wire runs from register to register in a whole cycle. During global placement
+the return registers of each group stand fixed over the middle of the group's
+two banks, and the core-side age limit registers over the middle of the band,
+so that each survivor buffer lies between its return registers and its batch
+group and the slot state stays with its group. Left free, the placer put the
+survivor buffers of groups 1 and 3 whole under the notch and that of group 2
+under ``u_partition2``, 90 um from its batch group (run top-place-13). The rest
+of every channel, the east channel, the strip east of ``u_partition3`` and the
+region under the notch, but for a strip of 13.5 um along the notch's edge, are
+kept free of logic in global placement, so that only repeaters, clock buffers
+and hold buffers stand there.
 
 Only the channel registers are fenced. The global placer fails on fences (run
 top-place-8), so the fences are made after global placement and detailed
-placement moves their members in. The units are placed by their connections, with
-the channels closed to them, and the run records show where they land.
+placement moves their members in. Global placement also leaves cells inside
+the blockages, the partitions and the notch, where its density force no longer
+moves them, and the legaliser took such cells up to 126 um away. After global
+placement each of them, and each cell of the band's units above the band, goes
+to the middle of the cells in the band that it connects to, or of its own unit
+(run top-place-13).
 
-The budget below takes each unit's cell area from the top's synthesis (flow run
-top-place-8) and the free area of its region after the macros and their
-keep-outs. Placement repair, the clock tree and hold repair added about 20% to the
-synthesized area in earlier runs, so a region's density at synthesis must stay
-near 55% to end below 70%.
+The budget below takes each unit's cell area from the top's synthesis (RTL
+08e24c1, flow run top-place-14) and the free area of its region after the
+macros and their keep-outs. Placement repair, the clock tree and hold repair
+added about 20% to the synthesized area in earlier runs.
 
 .. list-table:: Region budget
    :header-rows: 1
@@ -1226,15 +1234,15 @@ near 55% to end below 70%.
      - Cells (um2)
      - Density at synthesis
    * - band, 14,743 um2 free
-     - batch groups 4,745, survivor returns 1,412, readout 716, bank wrappers
-       636, input stage 213, lower broadcast copy 163, channel registers and
-       clock and reset logic about 150
-     - about 8,035
-     - 55%
-   * - under the notch, 4,370 um2
-     - L1 unit 579, BIST sequencer 92, APB slave 58, shift clock generator 3
-     - about 732
-     - 17%
+     - batch groups 5,498, survivor returns 2,156, readout 719, bank wrappers
+       593, input stage 213, lower broadcast copy 163, survivor return
+       registers, channel registers and clock and reset logic about 300
+     - about 9,640
+     - 65%
+   * - strip under the notch, 1,701 um2
+     - L1 unit 585, BIST sequencer 92, APB slave 28, shift clock generator 2
+     - about 710
+     - 42%
    * - ch12 fence, 630 um2
      - upper broadcast copy 163, channel registers of ``u_partition1`` about 60,
        its survivor channel registers about 25
@@ -1246,11 +1254,12 @@ near 55% to end below 70%.
      - about 85
      - 17%
 
-The band's 55% sets its height. A lower band would put its density above 60% at
-synthesis. The band's power density also sets the grid below. On the RTL of
-594ae72 the batch groups and survivor returns synthesize to 7,671 um2 against
-6,157 in this budget, which puts the band near 61% at synthesis, and the global
-placer moves whole survivor buffers under the notch (run top-place-11).
+The band's height is the largest that the outline's area allows, and its
+density at synthesis is 65%, above the 55% that the floorplan was sized for,
+because the park queues and the registered survivor heads added 1,500 um2 to
+the batch groups and survivor returns after it was sized. Global placement
+therefore runs at a density of 0.78. The band's power density also sets the
+grid below.
 
 M7 is vertical and belongs to the top over the partitions. The wires of
 ``u_partition1`` leave its pins in ch12 and run down to the band on M7 over

@@ -74,7 +74,7 @@ export REMOVE_ABC_BUFFERS = 1
 # of a survivor buffer at the band's east end into the notch (run top-place-13).
 export PLACE_DENSITY = 0.78
 # With the stock step coefficient of 1.05 the placer diverged near an overflow
-# of 0.2 in eight of ten trials at densities of 0.70 to 0.86, and went back to
+# of 0.2 in nine of eleven trials at densities of 0.70 to 0.86, and went back to
 # that snapshot or blew up. At 1.02 it reached 0.1 in four of five, the one
 # miss at 0.82 (run top-place-13).
 export MAX_PLACE_STEP_COEF = 1.02

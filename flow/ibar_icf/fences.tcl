@@ -309,7 +309,43 @@ foreach index {0 1 2 3} {
   lappend boxes [list [$part_box($index) xMin] [$part_box($index) yMin] [$part_box($index) xMax] [$part_box($index) yMax]]
 }
 
-# the band's own units count as strays above the band as well
+# The band's own units count as strays above the band as well, and so do the
+# placer's buffers there that serve only them. Such buffers in the open strip
+# under the notch drew a survivor buffer's read index back to it (run
+# top-place-14).
+proc icf_band_unit {name} {
+  return [regexp {^(g_group|g_bank|u_batch_readout|u_input_stage|u_broadcast_lower)} $name]
+}
+
+proc icf_band_buffer {inst} {
+  if {[string first / [$inst getName]] >= 0 || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set band 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      set name [$cell getName]
+      if {[icf_band_unit $name]} {
+        set band 1
+      } elseif {[string first / $name] >= 0 || ![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return $band
+}
+
 set band_top [$part_box(2) yMin]
 set strays {}
 set stray_names [dict create]
@@ -324,7 +360,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set centre_y [expr {$y + [$master getHeight] / 2}]
   if {[icf_in_boxes [expr {$x + [$master getWidth] / 2}] $centre_y $boxes]
-      || ([regexp {^(g_group|g_bank|u_batch_readout|u_input_stage|u_broadcast_lower)} $name] && $centre_y > $band_top)} {
+      || ($centre_y > $band_top && ([icf_band_unit $name] || [icf_band_buffer $inst]))} {
     lappend strays $inst
     dict set stray_names $name 1
   } else {
@@ -344,6 +380,7 @@ for {set pass 0} {$pass < 3 && [llength $pending] > 0} {incr pass} {
   foreach inst $pending {
     set xs {}
     set ys {}
+    set in_band [expr {[icf_band_unit [$inst getName]] || [icf_band_buffer $inst]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} {
@@ -353,8 +390,10 @@ for {set pass 0} {$pass < 3 && [llength $pending] > 0} {incr pass} {
         set cell [$other getInst]
         if {$cell ne $inst && ![dict exists $stray_names [$cell getName]] && ![[$cell getMaster] isBlock]} {
           lassign [$cell getLocation] x y
-          lappend xs $x
-          lappend ys $y
+          if {!$in_band || $y < $band_top} {
+            lappend xs $x
+            lappend ys $y
+          }
         }
       }
     }
