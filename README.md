@@ -153,7 +153,11 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   instances of a pair fill their batches together, and the second readout of a
   group waits four cycles for the group's banks, while each survivor parked
   meanwhile takes a second place of the group's intake. A deeper park queue
-  alone does not close it (run workload-sweep-4). The test runs in `make
+  alone does not close it (run workload-sweep-4). Freeing the slot at the
+  readout's start, with a survivor waiting in place for it, read 7,952 to 8,000
+  on seeds 1 to 15, but made the readout's choice a combinational input of
+  every group's survivor stage, and placement repair started at -465 ps on
+  1,565 endpoints; it was reverted (run stream-b-1). The test runs in `make
   throughput`, outside the signed-off bench, since a failing run there would
   also fail the coverage and mutant checks.
 
