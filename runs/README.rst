@@ -491,6 +491,16 @@ Flow runs
      -
      - 1,725 tree delay cells; port registers 982.5 to 1060.6 ps, 2 over 47 ps
      - no overflow; setup 6% of the period, so not routed in detail until the survivor buffers stand with their groups
+   * - top-place-13
+     - ibar_icf
+     - global placement trials from top-place-12's pins (4 to 6 threads), three taken through placement repair
+     - -2.0 (2 endpoints) for the chosen settings
+     - -3.9 ps
+     -
+     -
+     -
+     - 465 cells left in the notch and partitions by global placement, then moved
+     - step coefficient 1.02, density 0.78, return and age limit registers anchored, the region under the notch closed but for a strip, stray cells moved to what they connect to
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads
@@ -806,3 +816,7 @@ Function runs
      - 594ae72
      - all 16 instances of each group surviving: workload 8,000 in the worst window on seeds 1 to 50, rate_stream_a 8,000 on seeds 1 to 51, rate_stream_b 7,880 to 8,000 (8,000 on 4 of 51 seeds); before c9f2e95 rate_stream_b read 7,168 to 7,208
      - the park queue and the early slot free mend the parked survivor's bounce and stream A; stream B stays a listed miss
+   * - stream-b-1
+     - 22d5901
+     - rate_stream_b 7,952 to 8,000 on seeds 1 to 15 (8,000 on 9), against 7,880 to 8,000; placement repair of the top started at -465 ps on 1,565 endpoints
+     - the readout's choice became a combinational input of every group's survivor stage, so the change was reverted (08e24c1)
