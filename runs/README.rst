@@ -501,6 +501,16 @@ Flow runs
      -
      - 465 cells left in the notch and partitions by global placement, then moved
      - step coefficient 1.02, density 0.78, return and age limit registers anchored, the region under the notch closed but for a strip, stray cells moved to what they connect to
+   * - top-place-14
+     - ibar_icf
+     - synthesis, floorplan, placement and its repair with the settings of top-place-13 (8 threads)
+     - +2.9
+     - 0
+     -
+     -
+     -
+     - 82,405 cells at synthesis (RTL 08e24c1); band 10,595 um2 (72%), under the notch 871 um2
+     - every survivor buffer beside its batch group; goes on to the clock tree
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads
