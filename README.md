@@ -16,14 +16,18 @@ The design is **not signed off**. The top's RTL changed after its last routed
 layout: the batch groups keep survivors short of a slot in a park queue and get
 slots back sooner, and an APB reset no longer clears the command word that the
 core may be loading (44efad3, c9f2e95, 594ae72; specification, section RTL
-freeze). The top is being laid out again from synthesis. Its first placement
-on the new RTL ended placement repair at -245.7 ps, because the larger batch
-groups overfilled the band at a placement density of 0.65 and survivor buffers
-spilled under the notch (run top-place-11); at 0.70 it ends at -24.9 ps on 10
-endpoints (run top-place-12). Its clock tree and global route end with no
-overflow, setup -58.7 ps at SS on 589 endpoints after the repair and hold met
-(run top-route-19), so it was not yet routed in detail. The routed top figures
-below are of run top-eco-2, on the RTL before those commits. The partition `icf_partition`, resized to 54%,
+freeze). The top is being laid out again from synthesis. With the survivor
+return registers anchored over each group's banks during global placement and
+the region under the notch closed to it, every survivor buffer stands beside
+its batch group and placement repair ends at +2.9 ps (runs top-place-13 and
+top-place-14; -24.9 ps on 10 endpoints before, run top-place-12). Its clock tree
+and global route end with no overflow, setup -14.3 ps at SS on 72 endpoints
+(TNS -0.12 ns) after the repair and hold met (run top-route-20). Its detailed
+route stalled near 10,000 violations after six passes, nearly all in one
+corner at the band's west end, where group 0's survivor buffer, the candidate
+port's hold cells and its 459 pins share rows filled to 96%, and it was
+stopped (run top-route-20). The routed top figures below are of run
+top-eco-2, on the RTL before those commits. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
 twice with the same result, the second time on a new machine (runs
@@ -134,16 +138,15 @@ stage when its inputs change.
 The list that the sign-off command reads is `signoff/pending`; the main items are:
 
 - Top layout of the present RTL. The batch groups grew to 10,684 cells each
-  with the park queue, and the band's units synthesize to about 61% of its
-  free area against the region budget's 55%. At a placement density of 0.65
-  the global placer put whole survivor buffers under the notch, 150 um from
-  their groups (run top-place-11, placement repair -245.7 ps); at 0.70
-  placement repair ends at -24.9 ps (run top-place-12), with the survivor
-  buffers of groups 0 and 3 still partly under the notch. Global route ends
-  with no overflow and setup -58.7 ps on 589 endpoints after its repair, the
-  worst at those buffers' stored heads (run top-route-19). Keeping each
-  survivor buffer with its group is the next step; the top is still to be
-  routed in detail, repaired by ECO and signed off again; its pending rows stand on
+  with the park queue, and the band's units synthesize to 65% of its free area
+  against the 55% that the floorplan was sized for (specification, Floorplan).
+  Placement now keeps every survivor buffer beside its batch group (run
+  top-place-14), and global route ends with setup -14.3 ps on 72 endpoints (run
+  top-route-20). Detailed route stalled near 10,000 violations in the corner
+  by the candidate pins, where group 0's survivor buffer and the port's hold
+  cells fill the rows to 96%, so that corner is to be kept for the port in
+  the next placement. The top is still to be routed, repaired by ECO and
+  signed off again; its pending rows stand on
   run top-eco-2 until then. The partition's route counts as older than its
   clock tree in the build folder of this machine (run part-rebuild-3), so the
   top's stages run with `make -o part-final-views` until the partition is
