@@ -511,6 +511,16 @@ Flow runs
      -
      - 82,405 cells at synthesis (RTL 08e24c1); band 10,595 um2 (72%), under the notch 871 um2
      - every survivor buffer beside its batch group; goes on to the clock tree
+   * - top-route-20
+     - ibar_icf
+     - clock tree, shift hold sessions and global route with its repair from top-place-14 (8 threads); detailed route at 12 threads stopped in its seventh pass
+     - -14.3 after the setup repair (72 endpoints)
+     - -0.12 ns
+     - +7.4 after 200 hold buffers
+     - 0
+     - 10,026 router markers after pass 5, 9,138 of them in two tiles at the band's west end
+     - 1,016 tree delay cells, 2,043 hold cells after the tree; 1,158,678 um of global route
+     - the corner by the candidate pins fills to 96% with group 0's survivor buffer and the port's hold cells; keep it for the port in the next placement
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads
