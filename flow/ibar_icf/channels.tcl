@@ -38,6 +38,20 @@ foreach blockage [$block getBlockages] {
 set strip [expr {round($::env(ICF_NOTCH_STRIP) * $dbu / $row) * $row}]
 [odb::dbBlockage_create $block [$part_box(3) xMin] [$part_box(3) yMax] [$core xMax] [expr {$notch_y - $strip}]] setSoft
 
+# the rows by the cand_* pins of the west edge, above the banks' keep-out, for
+# the port's buffers and hold cells: group 0's survivor buffer stood there, the
+# hold repair after the tree filled the corner to 96%, and detailed route
+# stalled at 10,000 violations in it (run top-route-20)
+set bank_top 0
+foreach inst [$block getInsts] {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
+  }
+}
+set keepout_bottom [expr {$bank_top + round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set keepout_right [expr {[$core xMin] + round($::env(ICF_WEST_KEEPOUT) * $dbu)}]
+[odb::dbBlockage_create $block [$core xMin] $keepout_bottom $keepout_right [$part_box(2) yMin]] setSoft
+
 # routing keep-out ring around each partition on the top's layers below M7, so
 # that top wires neither hug nor enter its obstructions. On the pin edge M5 is
 # left open, since the pins are on M5 and are reached straight from the south.

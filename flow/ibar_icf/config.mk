@@ -52,6 +52,8 @@ export MACRO_PLACEMENT_TCL = $(ICF_ROOT)/flow/ibar_icf/macros.tcl
 export POST_MACRO_PLACE_TCL = $(ICF_ROOT)/flow/ibar_icf/channels.tcl
 # rows of the region under the notch that stay open in global placement
 export ICF_NOTCH_STRIP = 13.5
+# width of the rows kept for the candidate port at the band's west end
+export ICF_WEST_KEEPOUT = 10.8
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(ICF_ROOT)/flow/ibar_icf/pdn.tcl
