@@ -1209,7 +1209,11 @@ under ``u_partition2``, 90 um from its batch group (run top-place-13). The rest
 of every channel, the east channel, the strip east of ``u_partition3`` and the
 region under the notch, but for a strip of 13.5 um along the notch's edge, are
 kept free of logic in global placement, so that only repeaters, clock buffers
-and hold buffers stand there.
+and hold buffers stand there. So are the rows by the ``cand_*`` pins, 10.8 um
+wide at the band's west end above the banks' keep-out, which are left to the
+port's buffers and hold cells. With group 0's survivor buffer there, the rows
+filled to 96% and detailed route stalled in them (runs top-route-20 and
+top-place-15).
 
 Only the channel registers are fenced. The global placer fails on fences (run
 top-place-8), so the fences are made after global placement and detailed
