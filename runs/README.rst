@@ -521,6 +521,16 @@ Flow runs
      - 10,026 router markers after pass 5, 9,138 of them in two tiles at the band's west end
      - 1,016 tree delay cells, 2,043 hold cells after the tree; 1,158,678 um of global route
      - the corner by the candidate pins fills to 96% with group 0's survivor buffer and the port's hold cells; keep it for the port in the next placement
+   * - top-place-15
+     - ibar_icf
+     - floorplan, placement and its repair with the rows by the candidate pins closed to global placement (12 threads), after trials f1 and f2 at 6 threads
+     - +0.4
+     - 0
+     -
+     -
+     -
+     - corner tiles 73.7 and 74.2 um2 of 247 (173.5 and 194.8 at global placement before); band 10,592 um2
+     - the corner stays free for the port; goes on to the clock tree
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads
