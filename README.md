@@ -26,7 +26,9 @@ and global route end with no overflow, setup -14.3 ps at SS on 72 endpoints
 route stalled near 10,000 violations after six passes, nearly all in one
 corner at the band's west end, where group 0's survivor buffer, the candidate
 port's hold cells and its 459 pins share rows filled to 96%, and it was
-stopped (run top-route-20). The routed top figures below are of run
+stopped (run top-route-20). With those rows closed to global placement the
+corner holds 74 um2 of cells in 247 um2 and placement repair ends at +0.4 ps
+(run top-place-15); the clock tree and routes of that placement come next. The routed top figures below are of run
 top-eco-2, on the RTL before those commits. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
@@ -144,8 +146,8 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   top-place-14), and global route ends with setup -14.3 ps on 72 endpoints (run
   top-route-20). Detailed route stalled near 10,000 violations in the corner
   by the candidate pins, where group 0's survivor buffer and the port's hold
-  cells fill the rows to 96%, so that corner is to be kept for the port in
-  the next placement. The top is still to be routed, repaired by ECO and
+  cells fill the rows to 96%. Those rows are now closed to global placement
+  (run top-place-15). The top is still to be routed, repaired by ECO and
   signed off again; its pending rows stand on
   run top-eco-2 until then. The partition's route counts as older than its
   clock tree in the build folder of this machine (run part-rebuild-3), so the
