@@ -531,6 +531,16 @@ Flow runs
      -
      - corner tiles 73.7 and 74.2 um2 of 247 (173.5 and 194.8 at global placement before); band 10,592 um2
      - the corner stays free for the port; goes on to the clock tree
+   * - top-route-21
+     - ibar_icf
+     - clock tree, shift hold sessions and global route with its repair from top-place-15 (14 threads)
+     - +10.6 after the setup repair
+     - 0
+     - +5.5 after 381 hold buffers
+     - 0
+     -
+     - 1,039 tree delay cells, 20 hold cells after the tree; 1,147,502 um of global route; west corner tiles 88.7 and 134.1 um2 of 247 after the tree
+     - setup met at global route; detailed route next
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads

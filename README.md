@@ -28,7 +28,9 @@ corner at the band's west end, where group 0's survivor buffer, the candidate
 port's hold cells and its 459 pins share rows filled to 96%, and it was
 stopped (run top-route-20). With those rows closed to global placement the
 corner holds 74 um2 of cells in 247 um2 and placement repair ends at +0.4 ps
-(run top-place-15); the clock tree and routes of that placement come next. The routed top figures below are of run
+(run top-place-15). Its clock tree and global route end with no overflow,
+setup +10.6 ps at SS after the repair and hold +5.5 ps (run top-route-21); its
+detailed route comes next. The routed top figures below are of run
 top-eco-2, on the RTL before those commits. The partition `icf_partition`, resized to 54%,
 is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
 gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
@@ -147,7 +149,8 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   top-route-20). Detailed route stalled near 10,000 violations in the corner
   by the candidate pins, where group 0's survivor buffer and the port's hold
   cells fill the rows to 96%. Those rows are now closed to global placement
-  (run top-place-15). The top is still to be routed, repaired by ECO and
+  (run top-place-15), and global route then ends with setup met (run
+  top-route-21). The top is still to be routed in detail, repaired by ECO and
   signed off again; its pending rows stand on
   run top-eco-2 until then. The partition's route counts as older than its
   clock tree in the build folder of this machine (run part-rebuild-3), so the
