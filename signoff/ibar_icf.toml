@@ -5,11 +5,13 @@ patience = 4
 # the partition's final views; the early check reads those from its clock tree
 [vars]
 views = "build/flow/icf_partition/views"
+# the routed top after its ECO; -D layout=base reads the route before it
+layout = "eco"
 
 [files]
 synth = "build/flow/ibar_icf/results/asap7/ibar_icf/base/1_2_yosys.v"
-odb = "build/flow/ibar_icf/results/asap7/ibar_icf/eco/6_final.odb"
-gds = "build/flow/ibar_icf/results/asap7/ibar_icf/eco/6_final.gds"
+odb = "build/flow/ibar_icf/results/asap7/ibar_icf/$layout/6_final.odb"
+gds = "build/flow/ibar_icf/results/asap7/ibar_icf/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -85,17 +87,6 @@ reason = "no register defines these bits, and ID (32'h1CF0_0001) has them at 0"
 what = "unread_input"
 names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the widest writable field is AGE_LIMIT bits 11:0"
-
-# An APB register ends a scan chain, and the port is read only in shift: on the
-# layout of run top-route-18 the command synchronizer's request ends chain 3 of
-# the top (scan_out[35]); on earlier layouts the APB reset synchronizer did. It
-# comes before the synchronizer entries, which take every other path of the
-# register.
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.u_cmd_sync.request"]
-to = ["scan_out"]
-reason = "scan_out carries chain data only in shift mode, where every register runs on the shift clock"
 
 # With scan_en low, as in func and capture, every scan flop and every
 # partition's scan input takes its functional data, so nothing that enters at
