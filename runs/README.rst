@@ -533,14 +533,24 @@ Flow runs
      - the corner stays free for the port; goes on to the clock tree
    * - top-route-21
      - ibar_icf
-     - clock tree, shift hold sessions and global route with its repair from top-place-15 (14 threads)
-     - +10.6 after the setup repair
+     - clock tree, shift hold sessions and global route with its repair from top-place-15 (14 threads); detailed route at 12 threads; sign-off before the ECO
+     - +10.6 after the setup repair; sign-off -30.4 at SS (69 endpoints)
+     - sign-off -0.47 ns
+     - +5.5 after 381 hold buffers; sign-off -38.5 at FF (20 endpoints)
      - 0
-     - +5.5 after 381 hold buffers
+     - 0 router violations after 30 passes (127 minutes)
+     - 1,039 tree delay cells, 20 hold cells after the tree; 1,147,502 um of global route, 982,425 um routed; west corner tiles 88.7 and 134.1 um2 of 247 after the tree
+     - the corner kept for the port routes; the misses go to the ECO (top-eco-3)
+   * - top-eco-3
+     - ibar_icf
+     - top-route-21's route through the routed ECO: shift hold cells at SS and FF (13 each), 8 hold cells trimmed, 220 cells to SLVT, 136 hold cells, 278 nets routed again, 6 detailed passes (10 threads); whole sign-off with the function checks
+     - sign-off: func met at every corner; shift output setup -124.0 at SS (APB read, 18 endpoints)
+     - sign-off: 0 in func; -0.90 ns in shift (the APB read)
+     - sign-off func met; shift -24.3 SS / -2.0 TT / -3.7 FF
      - 0
-     -
-     - 1,039 tree delay cells, 20 hold cells after the tree; 1,147,502 um of global route; west corner tiles 88.7 and 134.1 um2 of 247 after the tree
-     - setup met at global route; detailed route next
+     - 0 router violations; DRC and LVS pass
+     - 55 slew pins at SS (17 TT, 7 FF)
+     - functional timing closed; the shift misses and the slew go to a second ECO round
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads
@@ -860,3 +870,7 @@ Function runs
      - 22d5901
      - rate_stream_b 7,952 to 8,000 on seeds 1 to 15 (8,000 on 9), against 7,880 to 8,000; placement repair of the top started at -465 ps on 1,565 endpoints
      - the readout's choice became a combinational input of every group's survivor stage, so the change was reverted (08e24c1)
+   * - stream-b-2
+     - b7c9e23 with runs/stream-b-2/readout_pick_ahead.patch
+     - rate_stream_b 7,952 to 8,000 on seeds 1 to 51 (8,000 on 31), the same as 22d5901 on every seed; placement repair of the top from -63.6 ps (469 endpoints) to +1.1 ps
+     - the early pick keeps the readout's ranking out of the groups' survivor stages; stream B stays short on 20 of 51 seeds, and the patch waits for a new layout

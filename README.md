@@ -10,46 +10,35 @@ core's L1. It is built in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as four harden
 copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM macros.
 
 ![partition routed after its ECO: SRAMs orange with their keep-outs, cells blue](runs/part-route-5/layout.png)
-![top routed after its second ECO (run top-eco-2): partitions grey, banks orange, cells blue, the notch hatched](runs/top-eco-2/routed.png)
+![top routed after its ECO (run top-eco-3)](runs/top-eco-3/routed.png)
 
-The design is **not signed off**. The top's RTL changed after its last routed
-layout: the batch groups keep survivors short of a slot in a park queue and get
-slots back sooner, and an APB reset no longer clears the command word that the
-core may be loading (44efad3, c9f2e95, 594ae72; specification, section RTL
-freeze). The top is being laid out again from synthesis. With the survivor
-return registers anchored over each group's banks during global placement and
-the region under the notch closed to it, every survivor buffer stands beside
-its batch group and placement repair ends at +2.9 ps (runs top-place-13 and
-top-place-14; -24.9 ps on 10 endpoints before, run top-place-12). Its clock tree
-and global route end with no overflow, setup -14.3 ps at SS on 72 endpoints
-(TNS -0.12 ns) after the repair and hold met (run top-route-20). Its detailed
-route stalled near 10,000 violations after six passes, nearly all in one
-corner at the band's west end, where group 0's survivor buffer, the candidate
-port's hold cells and its 459 pins share rows filled to 96%, and it was
-stopped (run top-route-20). With those rows closed to global placement the
-corner holds 74 um2 of cells in 247 um2 and placement repair ends at +0.4 ps
-(run top-place-15). Its clock tree and global route end with no overflow,
-setup +10.6 ps at SS after the repair and hold +5.5 ps (run top-route-21); its
-detailed route comes next. The routed top figures below are of run
-top-eco-2, on the RTL before those commits. The partition `icf_partition`, resized to 54%,
-is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off run
-gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build folder
-twice with the same result, the second time on a new machine (runs
-part-rebuild-1 and part-rebuild-2), and signed off again with its timing views
-written without the port driver that they had counted into every arc (run
-part-views-fix-1). The top `ibar_icf`, rebuilt from synthesis with the
-registered survivor heads of ccaee06, is routed in detail with the stock passes
-(one M6 short left, run top-route-18) and then taken through a scripted routed
-ECO: shift hold cells on the routed parasitics, surplus hold cells taken out,
-Vt swaps, functional hold cells, and the changed nets routed again (run
-top-eco-2). Sign-off on that layout, without the function checks, passes lock,
-placement, size, structure, crossings, grid, equiv, power, macros, parasitics,
-corners and LVS, and fails slack (setup -288.1 ps at SS on 501 endpoints, all
-but four within 94 ps; hold -12.8 ps at SS in func and shift, -10.9 ps at FF in
-shift), electrical (153 pins over the slew limit at SS), IR (2.42%, a tool
-item) and routing (one M2 short of a new shift hold cell against a
-partition's edge). The scan shift, BIST and four-state simulations pass on its
-netlist. The RTL was frozen at e9e85cb and has changed since for a failing
+The design is **not signed off**. The partition `icf_partition`, resized to
+54%, is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off
+run gives SIGNOFF PASS (run part-eco-3). It was rebuilt from an empty build
+folder three times with the same result, the last on a new machine (runs
+part-rebuild-1 to part-rebuild-3), signed off again with its timing views
+written without the port driver (run part-views-fix-1), and its whole sign-off
+gives SIGNOFF PASS again in this build folder (28 checks, run top-eco-3).
+
+The top `ibar_icf` is laid out from the present RTL (08e24c1; specification,
+section RTL freeze). Global placement anchors the survivor return registers
+over each group's banks, closes the region under the notch but for a strip and
+the rows by the candidate pins, and placement repair ends at +0.4 ps (run
+top-place-15). Its clock tree and global route end with no overflow, and
+detailed route ends with no violation after 30 passes (run top-route-21). The
+scripted routed ECO (shift hold cells, trim, Vt swaps, hold cells, the changed
+nets routed again) mends the route's functional misses (run top-eco-3). Its
+whole sign-off, with the function checks, gives SIGNOFF FAIL. It passes 24
+checks, among them bench, equiv, crossings, LVS, DRC (on the 234 windows it
+draws), sdc, constrained, exceptions, mutants and gatesim, and setup and hold
+are met in the functional mode at every corner. It fails slack in shift mode
+(the APB read from apb_paddr to apb_prdata -124.0 ps at SS, and hold -24.3 ps
+at SS on 17 scan hops into the APB synchronizers, -2.0 ps at TT and -3.7 ps at
+FF), electrical (55 pins over the slew limit at SS, worst at two shift hold
+cells' inputs) and clocks (port skew of clk 63.1 ps at SS against 47.1 ps).
+The record of sign-off figures is not yet renewed, and IR is open under its
+tool item. The scan shift, BIST and
+four-state simulations pass on its netlist. The RTL was frozen at e9e85cb and has changed since for a failing
 goal, timing misses and a bench test (specification, section RTL freeze).
 Every known miss is listed in `signoff/pending` and below.
 
@@ -69,21 +58,21 @@ flow's, so they are not sign-off figures.
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.34% (2.39 mV), 29.14 mW on the workload with all 16 instances surviving (0.35% at 28.48 mW before) | part-rebuild-3; part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | not signed off: on the routed top after its second ECO, run without the function checks (SIGNOFF PARTIAL), lock, placement, size, structure, crossings, grid, equiv, power, macros, parasitics, corners, LVS, DRC (on the 234 windows it draws), sdc, constrained, exceptions and levels pass; slack, clocks, electrical, IR and routing are open under their pending rows | top-eco-2 at c20caab (build/check/top19) |
-| top setup, SS / TT / FF | no negative slack | func -288.1 ps at SS, 501 endpoints, TNS -12.7 ns, all but four within 94 ps (the four worst are candidate-port captures behind an HB4 that the ECO's hold repair put at the port; the rest are the survivor return buffers and the batch units' compare registers); met at TT and FF; capture as func. First ECO -275.5 ps (847 endpoints), before any ECO -147.5 ps (557 endpoints) | top-eco-2 at c20caab; top-route-18 |
-| top hold, SS / TT / FF | no negative slack | func -12.8 ps / met / met (2 endpoints); shift -12.8 ps / met / -10.9 ps (2 endpoints each); shift output hold met. First ECO: shift -159.7 / -89.6 / -78.6 ps and output hold -97.0 ps | top-eco-2; top-route-18 |
-| top routing | no overflow, no violation | global route: no overflow (1,246,833 um, M7 16.6%) with the partitions read as core cells so that M7 keeps its tracks over them; detailed route with the stock passes: 1 violation left (an M6 short against u_partition3's west edge); after the second ECO's 53 passes one M2 short of a new shift hold cell's net against u_partition2's east edge; DRC and LVS pass | top-route-17 at aad47e1; top-route-18; top-eco-2 |
-| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew of clk 60.0 ps at SS, 51.6 ps at TT, 44.6 ps at FF (27 of 874 port registers over at SS, the latest the input stage's part_data registers); clock slew 289 ps at TT on 333 of 12,740 clock pins; clock skew 214 ps | top-eco-2 |
-| top slew | 320 ps | 153 pins over at SS (71 at TT, 66 at FF), worst 1.77 ns at the input of a shift hold cell at the end of a long scan net, then the shift hold cells that drive the wire to a scan output port (0.60 ns) and the first buffers under the survivor bank entries' clock gates (0.54 ns); capacitance 25.6 fF on a shift hold cell and 24.4 fF on the last APB clock delay cell (23.04 fF allowed). First ECO: 312 pins | top-eco-2; top-route-18 |
+| top sign-off, three modes | SIGNOFF PASS | not signed off: the whole run on the routed top after its ECO, with the function checks, gives SIGNOFF FAIL with 24 checks passed; lock, placement, size, design, structure, bench, equiv, crossings, coverage, grid, parasitics, corners, power, LVS, DRC (on the 234 windows it draws), macros, mutants, gatesim, rtl, sdc, constrained, exceptions, levels and goals pass; slack (shift mode), clocks (port skew, and clock slew on one pin), electrical (slew) and record fail, and IR is open under its tool item; routing passes but for the stale pending row of top-eco-2, since removed | top-eco-3 |
+| top setup, SS / TT / FF | no negative slack | func and capture met at every corner; shift: the APB read from apb_paddr to apb_prdata -124.0 ps at SS (18 of 391 port endpoints), met at TT and FF. Before the ECO func -30.4 ps at SS (69 endpoints) | top-eco-3; top-route-21 |
+| top hold, SS / TT / FF | no negative slack | func and capture met at every corner; shift -24.3 ps / -2.0 ps / -3.7 ps (17, 1 and 1 endpoints, scan hops into the APB synchronizers). Before the ECO func -38.5 ps at FF (20 endpoints) | top-eco-3; top-route-21 |
+| top routing | no overflow, no violation | global route: no overflow (1,147,502 um); detailed route: 0 violations after 30 passes; after the ECO 0 violations after 6 passes; DRC and LVS pass | top-route-21; top-eco-3 |
+| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew of clk 63.1 ps at SS (15 of 876 port registers over, the latest the L1 fill port's fill_line_q[0][19]), 68.0 ps at TT and 70.6 ps at FF (one register each); clock slew 133 ps at TT on 1 of 13,288 clock pins. top-eco-2: 60.0 ps at SS, 289 ps on 333 pins | top-eco-3; top-eco-2 |
+| top slew | 320 ps | 55 pins over at SS (17 at TT, 7 at FF) in each mode, worst 1.19 and 1.13 ns at the inputs of two shift hold cells at partition scan inputs, at the end of long scan nets, then 0.53 ns at broadcast register scan inputs; capacitance met. Before the ECO 98 pins at SS | top-eco-3; top-route-21 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
-| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-eco-2 (targets script) |
-| SLVT share | 32% of cells at most | partition 17.4%, top 23.9% | top-eco-2 (targets script) |
-| static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its second ECO, banks at 1.0 mW: VDD 1.72% (top 1.37%, partition 0.35%), VSS 1.68%, pass; sign-off's own top figure VDD 2.42% with each bank at its Liberty power plus 1.0 mW (tool item) | top-eco-2 |
-| static IR drop, shift at 1.25 times | 3% summed | VDD 0.77% (top 4.23 mV, partition 1.14 mV), VSS 0.71%, on the routed top after its second ECO | top-eco-2 |
-| scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its second ECO (BIST on seeds 1, 2 and 3) | top-eco-2 |
-| flat timing, both levels | no negative slack | routed top after its second ECO, slow: setup func -290.6 ps, shift -436.7 ps (into the partitions), capture -290.8 ps, hold func -12.8 ps, shift +10.2 ps; fast: setup met, hold func -0.3 ps, shift -10.9 ps, capture -0.5 ps | top-eco-2 |
-| scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,588 or 1,589 (0.06%) | part-eco-3; top-route-18 |
+| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-eco-3 (targets script) |
+| SLVT share | 32% of cells at most | partition 17.4%, top 21.7% | top-eco-3 (targets script) |
+| static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its ECO, banks at 1.0 mW: VDD 1.72% (top 1.38%, partition 0.34%), VSS 1.57%, pass; sign-off's own top figure VDD 2.48% with each bank at its Liberty power plus 1.0 mW (tool item) | top-eco-3 |
+| static IR drop, shift at 1.25 times | 3% summed | VDD 0.80% (top 4.43 mV, partition 1.14 mV), VSS 0.71%, on the routed top after its ECO | top-eco-3 |
+| scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its ECO | top-eco-3 |
+| flat timing, both levels | no negative slack | routed top after its ECO, slow: setup func +0.1 ps, shift -124.0 ps (the APB read, as at sign-off; -82.6 ps on paths into the partitions), capture +0.1 ps, hold func +15.0 ps, shift -24.3 ps; fast: setup met, hold func +2.2 ps, shift -3.7 ps, capture +2.2 ps | top-eco-3 |
+| scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,656 or 1,657 (0.06%) | part-eco-3; top-eco-3 (targets script) |
 | sustained throughput | 8,000 candidates per 1,000 cycles | with all 16 instances of every group surviving at seven in eight: bench run workload 8,000 in the worst of six windows on each of seeds 1 to 50, bench test rate_stream_a 8,000 on seeds 1 to 51; bench test rate_stream_b, whose pairs of instances fill their batches together, 7,880 to 8,000 (8,000 on 4 of 51 seeds), a listed miss | workload-sweep-4, 594ae72 |
 | hit latency, port to bank write | 13 cycles at most | 11 (readout latency R_OUT 4) | bench at 91089db |
 | size | 60,000 planned cells at the top, at most 1.5 times | top 62,124 without buffers and ties; partition 32,668 | size check at abbe293, part-eco-3 |
@@ -144,78 +133,49 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
 - Top layout of the present RTL. The batch groups grew to 10,684 cells each
   with the park queue, and the band's units synthesize to 65% of its free area
   against the 55% that the floorplan was sized for (specification, Floorplan).
-  Placement now keeps every survivor buffer beside its batch group (run
-  top-place-14), and global route ends with setup -14.3 ps on 72 endpoints (run
-  top-route-20). Detailed route stalled near 10,000 violations in the corner
-  by the candidate pins, where group 0's survivor buffer and the port's hold
-  cells fill the rows to 96%. Those rows are now closed to global placement
-  (run top-place-15), and global route then ends with setup met (run
-  top-route-21). The top is still to be routed in detail, repaired by ECO and
-  signed off again; its pending rows stand on
-  run top-eco-2 until then. The partition's route counts as older than its
-  clock tree in the build folder of this machine (run part-rebuild-3), so the
-  top's stages run with `make -o part-final-views` until the partition is
-  built again.
+  The top is routed with no violation (run top-route-21) and repaired by ECO
+  (run top-eco-3), and functional setup and hold are met at every corner. The
+  partition's route counts as older than its clock tree in the build folder of
+  this machine (run part-rebuild-3), so the top's stages run with `make -o
+  part-views -o part-final-views` until the partition is built again.
 - Sustained rate with paired instances. Bench test rate_stream_b reads 7,880 to
   8,000 candidates in its worst window (8,000 on 4 of 51 seeds). The two
   instances of a pair fill their batches together, and the second readout of a
   group waits four cycles for the group's banks, while each survivor parked
   meanwhile takes a second place of the group's intake. A deeper park queue
   alone does not close it (run workload-sweep-4). Freeing the slot at the
-  readout's start, with a survivor waiting in place for it, read 7,952 to 8,000
-  on seeds 1 to 15, but made the readout's choice a combinational input of
-  every group's survivor stage, and placement repair started at -465 ps on
-  1,565 endpoints; it was reverted (run stream-b-1). The test runs in `make
+  readout's start, with a survivor waiting in place for it, reads 7,952 to
+  8,000 (run stream-b-1). Done as in 22d5901 it made the readout's choice a
+  combinational input of every group's survivor stage and was reverted; with
+  the readout's next group chosen a cycle ahead, placement repair ends at +1.1
+  ps (run stream-b-2, a patch not yet applied, since it needs a new layout).
+  Either way stream B stays short on 20 of 51 seeds. The test runs in `make
   throughput`, outside the signed-off bench, since a failing run there would
   also fail the coverage and mutant checks.
-
-- Top routing. The first closed detailed route of this RTL ends its stock
-  passes with one M6 short against u_partition3's west edge (run
-  top-route-18); after the second routed ECO one M2 short stands, of a new
-  shift hold cell's net against u_partition2's east edge (run top-eco-2), the
-  class that a routing keep-out ring at the partitions' edges is for. DRC (on
-  the 234 windows that it draws) and LVS pass.
-- Top timing after the second routed ECO (run top-eco-2). Setup -288.1 ps at
-  SS on 501 endpoints, all but four within 94 ps. The four worst are candidate
-  port captures where the ECO's hold repair put an HB4 at the port, so that it
-  drives the port's long wire: part_data[273] went from -10.2 ps of hold at FF
-  to +156 ps, and setup to -288.1 ps. Such endpoints need a small delay cell at
-  the register instead. The rest are the survivor return buffers and the batch
-  units' compare registers: input paths timed from a reference register get
-  no reconvergence credit, so the 5% derates act on the tree's whole latency
-  of about 1,000 ps at both ends, and the register tree leaves the clock gates'
-  tree right after the core clock multiplexer, so two registers share only
-  654 ps of their 1,000. Hold misses by 12.8 ps at SS in func and shift and by
-  10.9 ps at FF in shift, on two endpoints each. The first form of the ECO
-  routed again the nets beside every new cell, which came back longer and cost
-  128 ps of setup (run top-route-18), so only the cut and merged nets are
-  routed again now.
-- Top clocks and slew. Port skew of clk is 60.0 ps at SS against 47.1 ps, and
-  clock slew 289 ps at TT against 60 ps on 333 clock pins. 153 pins exceed the
-  slew limit at SS: the worst are the inputs of the shift hold cells at the far
-  end of the long scan nets from the north edge (1.77 ns), the shift hold cells
-  that the first version of `flow/ibar_icf/eco_shift_hold.tcl` put at a scan
-  output's driver (now placed at the port, where a session at SS on the routed
-  database puts them within 2 um of it; not yet routed or signed off), and the first buffers
-  under the survivor bank entries' clock gates (ICGx1). A shorter tree with a
-  common trunk, stronger clock gates at their subtrees and repeaters on the
-  long scan nets are the next work.
-- Scan chain starts and ends. The stitch starts no chain on an apb_clk flop,
-  since such a start made the scan input a crossing whose bound counts the
-  core tree's latency (-541 ps after top-route-17's first tree). On the routed
-  top no chain starts on one, and sign-off's crossings check found the APB
-  command synchronizer's request ending top chain 3, now listed with the scan
-  inputs into the partitions (dfb39d3); a stitch that ends no chain on an APB
-  flop would need neither entry.
+- Top shift mode and slew after the ECO (run top-eco-3). The APB read from
+  apb_paddr to apb_prdata is combinational, and the shift mode gives both
+  ports 1.6 ns of its 4 ns period, so it misses by 124.0 ps at SS; the prdata
+  buffers drive 60 fF of wire to their pins. Shift hold misses by 24.3 ps at SS
+  on 17 scan hops into the APB synchronizers, since the shift hold sessions of
+  `flow/ibar_icf/eco_shift_hold.tcl` mend only partition scan inputs and scan
+  outputs and the ECO's hold repair reads the functional constraint. 55 pins
+  exceed the slew limit at SS, the worst the inputs of two shift hold cells
+  that the slow session placed at partition scan inputs, at the end of long
+  scan nets (1.19 and 1.13 ns). A second ECO round with the shift sessions
+  covering internal scan hops, a stronger prdata driver by its pins and
+  repeaters on the long scan nets is the next work.
+- Top clocks. On the layout of run top-eco-2, port skew of clk was 60.0 ps at
+  SS against 47.1 ps, and clock slew 289 ps at TT against 60 ps on 333 clock
+  pins. After run top-eco-3 port skew is 63.1 ps at SS (15 of 876 port
+  registers over, the latest the L1 fill port's fill_line_q[0][19]), 68.0 ps
+  at TT and 70.6 ps at FF (one register each), and clock slew is 133 ps at TT
+  on one pin (u_broadcast_upper/q[166]).
 - `make top-eco`. On the routed top the incremental global route stopped on
-  loading the stored guides (GRT-0703), with or without the flow's wrapper, and
-  a full global route without the flow's passes stopped on congestion
-  (GRT-0116); the ECO now makes its edits, routes every net globally once with
-  the flow's passes and overflow let through, and detailed route routes the
-  nets that lost their wires (run top-route-18). Detailed route then starts
-  with a pass over the whole top: the second ECO's 1,244 nets took 53 passes
-  and 1 h 54 min, half an hour of it in the router's stubborn-tile passes
-  (run top-eco-2).
+  loading the stored guides (GRT-0703), so the ECO routes every net globally
+  once with the flow's passes and overflow let through, and detailed route
+  routes the nets that lost their wires (run top-route-18). Its detailed route
+  holds about 30 GB at ten threads: beside a sign-off run of the top it was
+  ended by the kernel for memory (run top-eco-3).
 - Sign-off's IR check counts each bank at 6.85 mW, its Liberty power plus the
   specified 1.0 mW, which is listed as a tool item; `scripts/ir_func.py`
   solves the top with 1.0 mW a bank and stands in. Tried again with signoff
@@ -225,13 +185,14 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   count 18.36 mW of its 28.48 mW (IR 0.35%, passing, run ir-retry-1); the
   same again with the same signoff 1.6d (28.48 mW, run ir-retry-2) and in
   the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2),
-  and again on the routed top (VDD 2.42% at bank 5, run top-route-18), unchanged;
-  there the stand-in sums VDD to 1.72% with 1.0 mW a bank, under 2.4%.
+  and again on the routed top (VDD 2.42% at bank 5, run top-route-18) and on
+  the routed top after run top-eco-3 (VDD 2.48%), unchanged; there the stand-in sums VDD to 1.72% with 1.0 mW a bank, under 2.4%.
 - The hand-off files of both levels and their manifest (38 files, MANIFEST
   PASS) were built from the routed top after its second ECO (run top-eco-2,
   from c20caab with uncommitted edits to documents and to the shift hold
   script, which the manifest marks '-dirty') and the partition of
-  part-rebuild-2; the top's are not signed off. The IR maps are drawn (run
+  part-rebuild-2, and have not been built from run top-eco-3's layout; the
+  top's are not signed off. The IR maps are drawn (run
   ir-maps-1); release 1.0 waits for a signed-off top and a clean `make
   signoff`, which takes longer than one working session on this machine.
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
