@@ -100,6 +100,7 @@ flow's, so they are not sign-off figures.
 | `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
 | `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the hold surplus of the repairs' cells read one mode and corner a session (`flow/ibar_icf/hold_surplus.tcl`), hold in shift mode repaired at SS and FF on the routed parasitics by HB4 cells at the partitions' scan inputs and scan output ports (`flow/ibar_icf/eco_shift_hold.tcl`), surplus cells on paths short of setup taken out (`flow/ibar_icf/eco_trim.tcl`), the Vt swaps of `flow/eco.tcl`, HB hold cells placed among locked cells, the nets of the route's remaining violations, and one global route of every net before detailed route routes the nets that lost their wires (`flow/ibar_icf/eco_hold.tcl`); the top's sign-off, views, hand-off and own scripts read its result |
 | `make top-congestion-image` | the top after global route, with the router's overflowing gcells in red |
+| `signoff run signoff/ibar_icf.toml -D layout=base --out build/signoff/ibar_icf_base` | the top's sign-off on its route before the ECO (flow variant base) instead of the ECO's result |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on both levels and the project's own scripts (`scripts/signoff.sh`) |
 | `make scan-shift-sim`, `make bist-netlist-sim`, `make four-state-netlist`, `make flat-timing`, `make ir-shift`, `make ir-func`, `make targets` | the project's own scripts on the final netlists and layouts, one at a time |
 | `CHECK_ODB=LEVEL.odb openroad -exit -no_splash scripts/scan_enable_check.tcl` | the proof behind the scan timing exceptions: every scan flop's SE and every partition's scan_en pin follows scan_en through buffers and an even number of inverters (run by `scripts/signoff.sh` on both final databases; `scripts/scan_enable_check_selftest.sh LEVEL.odb` shows it failing on a copy with one SE tied low) |
