@@ -11,8 +11,16 @@ load_design [expr {[info exists ::env(ICF_ECO_INPUT)] ? $::env(ICF_ECO_INPUT) : 
 set ::clock_tree_built 1
 source $::env(ICF_FLOW_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# With ICF_ECO_ESTIMATE_UNROUTED = 1 (a level whose earlier sessions changed
+# nets and took their wires), those nets take the placement estimate and the
+# extraction is read for the others (flow/read_parasitics.tcl).
+if {[info exists ::env(ICF_ECO_ESTIMATE_UNROUTED)] && $::env(ICF_ECO_ESTIMATE_UNROUTED)} {
+  source $::env(ICF_ROOT)/flow/read_parasitics.tcl
+  icf_read_parasitics $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR) {slow fast}
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 
 proc icf_odb_inst {name} {

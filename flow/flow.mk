@@ -166,6 +166,53 @@ top-eco: top-final
 	  { tail -30 $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log; exit 1; }
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
+# Second ECO round on the routed top, as the flow variant eco2, from the first
+# round's final database and extraction (flow/ibar_icf/eco_repair.tcl, one
+# session each): at SS in the functional mode, the late port registers' leaf
+# moved onto an earlier clock net, a buffer on clock pins over the slew limit
+# far from their driver, and repeaters on nets over the slew limit; at SS in
+# shift mode, repeaters and SLVT on the paths under the setup margin (the APB
+# read) and delay cells at scan inputs and synchronizer inputs under the hold
+# margin; at FF in shift mode, the same delay cells. Then the Vt swaps and hold
+# repair of flow/eco.tcl in the functional mode, and the route of every net
+# that lost its wires.
+TOP_ECO2 := $(TOP_WORK)/results/asap7/ibar_icf/eco2
+TOP_ECO2_VARS := $(TOP_WORK)/objects/asap7/ibar_icf/eco2/vars.sh
+ICF_REPAIR_SETUP_MARGIN ?= 30
+# Hold margins at SS and FF: at FF the margin of SS put delay cells at 441 scan
+# inputs whose sign-off hold was met by a few ps, in a trial of the sessions.
+ICF_REPAIR_HOLD_MARGIN ?= 15
+ICF_REPAIR_HOLD_MARGIN_FAST ?= 5
+# corner, constraint, steps, hold margin
+define eco_repair
+ICF_ROOT=$(ICF_ROOT) ICF_REPAIR_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/eco2/vars.tcl ICF_REPAIR_ODB=$(TOP_ECO2)/6_0_repair.odb \
+  ICF_REPAIR_SPEF=$(TOP_ECO2)/6_final.spef ICF_REPAIR_CORNER=$(1) ICF_REPAIR_SDC=$(ICF_ROOT)/constraints/ibar_icf.$(2).sdc \
+  ICF_REPAIR_STEPS="$(3)" ICF_REPAIR_SETUP_MARGIN=$(ICF_REPAIR_SETUP_MARGIN) ICF_REPAIR_HOLD_MARGIN=$(4) \
+  ICF_REPAIR_SEGMENT=80 ICF_REPAIR_NEAR=25 ICF_REPAIR_BUFFER=BUFx6f_ASAP7_75t_SL ICF_REPAIR_HOLD_CELL=HB4xp67_ASAP7_75t_R \
+  ICF_REPAIR_PORT_LATE=25 ICF_REPAIR_CLOCK_SLEW=80 ICF_REPAIR_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L \
+  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/ibar_icf/eco_repair.tcl \
+    > $(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_repair_$(2)_$(1).log 2>&1 || \
+  { tail -20 $(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_repair_$(2)_$(1).log; exit 1; }
+endef
+
+.PHONY: top-eco2
+top-eco2: top-eco
+	mkdir -p $(TOP_ECO2) $(TOP_WORK)/logs/asap7/ibar_icf/eco2 $(TOP_WORK)/reports/asap7/ibar_icf/eco2
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.sdc $(TOP_ECO)/6_final.spef $(TOP_ECO)/1_2_yosys.v $(TOP_ECO2)/
+	cp $(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_0_repair.odb
+	$(ORFS_TOP) FLOW_VARIANT=eco2 vars
+	$(call eco_repair,slow,func,clocks slew,$(ICF_REPAIR_HOLD_MARGIN))
+	$(call eco_repair,slow,shift,wires setup hold,$(ICF_REPAIR_HOLD_MARGIN))
+	$(call eco_repair,fast,shift,hold,$(ICF_REPAIR_HOLD_MARGIN_FAST))
+	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_ECO2_VARS) && \
+	  ICF_ECO_INPUT=6_0_repair.odb ICF_ECO_ESTIMATE_UNROUTED=1 ICF_ECO_FULL_GRT=1 ICF_ECO_DRT_ITERATIONS=64 \
+	  ICF_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/ibar_icf/eco/6_0_eco_drc.rpt \
+	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl ICF_ECO_LOG=$(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_eco.log \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \
+	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_eco.log 2>&1 || \
+	  { tail -30 $(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_eco.log; exit 1; }
+	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds
+
 # Timing views and abstracts, one corner a session, so that the fast view keeps
 # fast delays. The early views, from the partition's clock tree, let the top be
 # synthesized and placed while the partition is routed; the top's clock tree and
@@ -199,8 +246,8 @@ part-views: part-abstract
 part-final-views: part-eco
 	$(call write_views,icf_partition,$(PART_WORK),$(PART_ECO),$(PART_VIEWS),6_final)
 
-top-final-views: top-eco
-	$(call write_views,ibar_icf,$(TOP_WORK),$(TOP_ECO),$(TOP_VIEWS),6_final)
+top-final-views: top-eco2
+	$(call write_views,ibar_icf,$(TOP_WORK),$(TOP_ECO2),$(TOP_VIEWS),6_final)
 
 # top
 top-synth: part-views
