@@ -166,52 +166,90 @@ top-eco: top-final
 	  { tail -30 $(TOP_WORK)/logs/asap7/ibar_icf/eco/6_0_eco.log; exit 1; }
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
-# Second ECO round on the routed top, as the flow variant eco2, from the first
-# round's final database and extraction (flow/ibar_icf/eco_repair.tcl, one
-# session each): at SS in the functional mode, the late port registers' leaf
-# moved onto an earlier clock net, a buffer on clock pins over the slew limit
-# far from their driver, and repeaters on nets over the slew limit; at SS in
-# shift mode, repeaters and SLVT on the paths under the setup margin (the APB
+# Further ECO rounds on the routed top (flow/ibar_icf/eco_repair.tcl, one
+# session each, on the round before's final database and extraction): a session
+# at SS in the functional mode, one at SS in shift mode and one at FF in shift
+# mode, each with the steps that the round names; then the Vt swaps and hold
+# repair of flow/eco.tcl in the functional mode, and the route of every net that
+# lost its wires. Round eco2, after eco: at SS in func, the late port registers'
+# leaf moved onto an earlier clock net, a buffer on clock pins over the slew
+# limit far from their driver, and repeaters on nets over the slew limit; at SS
+# in shift mode, repeaters and SLVT on the paths under the setup margin (the APB
 # read) and delay cells at scan inputs and synchronizer inputs under the hold
-# margin; at FF in shift mode, the same delay cells. Then the Vt swaps and hold
-# repair of flow/eco.tcl in the functional mode, and the route of every net
-# that lost its wires.
-TOP_ECO2 := $(TOP_WORK)/results/asap7/ibar_icf/eco2
-TOP_ECO2_VARS := $(TOP_WORK)/objects/asap7/ibar_icf/eco2/vars.sh
+# margin; at FF in shift mode, the same delay cells. Round eco3, after eco2:
+# repeaters on nets over the slew limit at SS and at FF, and the delay cells of
+# shift mode, with the margins of ICF_REPAIR_HOLD_MARGIN3 and _FAST3, since
+# every net but those of the round is read from the extraction there. Round
+# eco4 follows below.
 ICF_REPAIR_SETUP_MARGIN ?= 30
 # Hold margins at SS and FF: at FF the margin of SS put delay cells at 441 scan
 # inputs whose sign-off hold was met by a few ps, in a trial of the sessions.
 ICF_REPAIR_HOLD_MARGIN ?= 15
 ICF_REPAIR_HOLD_MARGIN_FAST ?= 5
-# corner, constraint, steps, hold margin
+ICF_REPAIR_HOLD_MARGIN3 ?= 10
+ICF_REPAIR_HOLD_MARGIN_FAST3 ?= 5
+# variant, corner, constraint, steps, hold margin
 define eco_repair
-ICF_ROOT=$(ICF_ROOT) ICF_REPAIR_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/eco2/vars.tcl ICF_REPAIR_ODB=$(TOP_ECO2)/6_0_repair.odb \
-  ICF_REPAIR_SPEF=$(TOP_ECO2)/6_final.spef ICF_REPAIR_CORNER=$(1) ICF_REPAIR_SDC=$(ICF_ROOT)/constraints/ibar_icf.$(2).sdc \
-  ICF_REPAIR_STEPS="$(3)" ICF_REPAIR_SETUP_MARGIN=$(ICF_REPAIR_SETUP_MARGIN) ICF_REPAIR_HOLD_MARGIN=$(4) \
+ICF_ROOT=$(ICF_ROOT) ICF_REPAIR_VARS=$(TOP_WORK)/objects/asap7/ibar_icf/$(1)/vars.tcl \
+  ICF_REPAIR_ODB=$(TOP_WORK)/results/asap7/ibar_icf/$(1)/6_0_repair.odb \
+  ICF_REPAIR_SPEF=$(TOP_WORK)/results/asap7/ibar_icf/$(1)/6_final.spef ICF_REPAIR_CORNER=$(2) \
+  ICF_REPAIR_SDC=$(ICF_ROOT)/constraints/ibar_icf.$(3).sdc \
+  ICF_REPAIR_STEPS="$(4)" ICF_REPAIR_SETUP_MARGIN=$(ICF_REPAIR_SETUP_MARGIN) ICF_REPAIR_HOLD_MARGIN=$(5) \
   ICF_REPAIR_SEGMENT=80 ICF_REPAIR_NEAR=25 ICF_REPAIR_BUFFER=BUFx6f_ASAP7_75t_SL ICF_REPAIR_HOLD_CELL=HB4xp67_ASAP7_75t_R \
   ICF_REPAIR_PORT_LATE=25 ICF_REPAIR_CLOCK_SLEW=80 ICF_REPAIR_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L \
   openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/ibar_icf/eco_repair.tcl \
-    > $(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_repair_$(2)_$(1).log 2>&1 || \
-  { tail -20 $(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_repair_$(2)_$(1).log; exit 1; }
+    > $(TOP_WORK)/logs/asap7/ibar_icf/$(1)/6_0_repair_$(3)_$(2).log 2>&1 || \
+  { tail -20 $(TOP_WORK)/logs/asap7/ibar_icf/$(1)/6_0_repair_$(3)_$(2).log; exit 1; }
 endef
 
-.PHONY: top-eco2
-top-eco2: top-eco
-	mkdir -p $(TOP_ECO2) $(TOP_WORK)/logs/asap7/ibar_icf/eco2 $(TOP_WORK)/reports/asap7/ibar_icf/eco2
-	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.sdc $(TOP_ECO)/6_final.spef $(TOP_ECO)/1_2_yosys.v $(TOP_ECO2)/
-	cp $(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_0_repair.odb
-	$(ORFS_TOP) FLOW_VARIANT=eco2 vars
-	$(call eco_repair,slow,func,clocks slew,$(ICF_REPAIR_HOLD_MARGIN))
-	$(call eco_repair,slow,shift,wires setup hold,$(ICF_REPAIR_HOLD_MARGIN))
-	$(call eco_repair,fast,shift,hold,$(ICF_REPAIR_HOLD_MARGIN_FAST))
-	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_ECO2_VARS) && \
+# from variant, to variant, func SS steps, shift SS steps, shift FF steps,
+# shift SS hold margin, shift FF hold margin
+define top_eco_round
+	mkdir -p $(TOP_WORK)/results/asap7/ibar_icf/$(2) $(TOP_WORK)/logs/asap7/ibar_icf/$(2) $(TOP_WORK)/reports/asap7/ibar_icf/$(2)
+	cd $(TOP_WORK)/results/asap7/ibar_icf && cp $(1)/6_final.odb $(1)/6_final.sdc $(1)/6_final.spef $(1)/1_2_yosys.v $(2)/ && \
+	  cp $(2)/6_final.odb $(2)/6_0_repair.odb
+	$(ORFS_TOP) FLOW_VARIANT=$(2) vars
+	$(call eco_repair,$(2),slow,func,$(3),$(6))
+	$(call eco_repair,$(2),slow,shift,$(4),$(6))
+	$(call eco_repair,$(2),fast,shift,$(5),$(7))
+	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/ibar_icf/$(2)/vars.sh && \
 	  ICF_ECO_INPUT=6_0_repair.odb ICF_ECO_ESTIMATE_UNROUTED=1 ICF_ECO_FULL_GRT=1 ICF_ECO_DRT_ITERATIONS=64 \
-	  ICF_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/ibar_icf/eco/6_0_eco_drc.rpt \
-	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl ICF_ECO_LOG=$(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_eco.log \
+	  ICF_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/ibar_icf/$(1)/6_0_eco_drc.rpt \
+	  ICF_ECO_ROUTE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_hold.tcl ICF_ECO_LOG=$(TOP_WORK)/logs/asap7/ibar_icf/$(2)/6_0_eco.log \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \
-	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_eco.log 2>&1 || \
-	  { tail -30 $(TOP_WORK)/logs/asap7/ibar_icf/eco2/6_0_eco.log; exit 1; }
-	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds
+	    > $(TOP_WORK)/logs/asap7/ibar_icf/$(2)/6_0_eco.log 2>&1 || \
+	  { tail -30 $(TOP_WORK)/logs/asap7/ibar_icf/$(2)/6_0_eco.log; exit 1; }
+	$(ORFS_TOP) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
+
+TOP_ECO2 := $(TOP_WORK)/results/asap7/ibar_icf/eco2
+TOP_ECO3 := $(TOP_WORK)/results/asap7/ibar_icf/eco3
+TOP_ECO4 := $(TOP_WORK)/results/asap7/ibar_icf/eco4
+# the top's final layout, which the views, the hand-off and sign-off read
+TOP_FINAL := $(TOP_ECO4)
+
+.PHONY: top-eco2 top-eco3 top-eco4
+top-eco2: top-eco
+	$(call top_eco_round,eco,eco2,clocks slew,wires setup hold,hold,$(ICF_REPAIR_HOLD_MARGIN),$(ICF_REPAIR_HOLD_MARGIN_FAST))
+
+top-eco3: top-eco2
+	$(call top_eco_round,eco2,eco3,slew,hold,slew hold,$(ICF_REPAIR_HOLD_MARGIN3),$(ICF_REPAIR_HOLD_MARGIN_FAST3))
+
+# Round eco4, after eco3: Vt swaps alone (flow/eco.tcl with
+# flow/ibar_icf/eco_clock_vt.tcl ahead of its own swaps), which leave the
+# placement and routing as they are: the two clock balance delay cells in front
+# of the input stage's late leaf to SLVT.
+ICF_CLOCK_VT_CELLS ?= clock_balance_825 clock_balance_1018
+top-eco4: top-eco3
+	mkdir -p $(TOP_ECO4) $(TOP_WORK)/logs/asap7/ibar_icf/eco4 $(TOP_WORK)/reports/asap7/ibar_icf/eco4
+	cp $(TOP_ECO3)/6_final.odb $(TOP_ECO3)/6_final.sdc $(TOP_ECO3)/6_final.spef $(TOP_ECO3)/1_2_yosys.v $(TOP_ECO4)/
+	$(ORFS_TOP) FLOW_VARIANT=eco4 vars
+	export FLOW_HOME=$(FLOW_HOME) && cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/ibar_icf/eco4/vars.sh && \
+	  ICF_ECO_PRE_TCL=$(ICF_ROOT)/flow/ibar_icf/eco_clock_vt.tcl ICF_CLOCK_VT_CELLS="$(ICF_CLOCK_VT_CELLS)" \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) $(ICF_ROOT)/flow/eco.tcl \
+	    > $(TOP_WORK)/logs/asap7/ibar_icf/eco4/6_0_eco.log 2>&1 || \
+	  { tail -30 $(TOP_WORK)/logs/asap7/ibar_icf/eco4/6_0_eco.log; exit 1; }
+	$(ORFS_TOP) FLOW_VARIANT=eco4 do-6_report do-gds
 
 # Timing views and abstracts, one corner a session, so that the fast view keeps
 # fast delays. The early views, from the partition's clock tree, let the top be
@@ -246,8 +284,8 @@ part-views: part-abstract
 part-final-views: part-eco
 	$(call write_views,icf_partition,$(PART_WORK),$(PART_ECO),$(PART_VIEWS),6_final)
 
-top-final-views: top-eco2
-	$(call write_views,ibar_icf,$(TOP_WORK),$(TOP_ECO2),$(TOP_VIEWS),6_final)
+top-final-views: top-eco4
+	$(call write_views,ibar_icf,$(TOP_WORK),$(TOP_FINAL),$(TOP_VIEWS),6_final)
 
 # top
 top-synth: part-views
@@ -327,6 +365,14 @@ part-image:
 
 top-image:
 	$(call layout_image,$(TOP_RESULTS))
+
+# the routed top's own wires, from its final GDS, for the run records
+# (ROUTED_IMAGE names the picture)
+ROUTED_VARIANT ?= eco4
+ROUTED_IMAGE ?= $(TOP_WORK)/results/asap7/ibar_icf/$(ROUTED_VARIANT)/6_final_routed.png
+.PHONY: top-routed-image
+top-routed-image:
+	$(PYTHON_EXE) $(ICF_ROOT)/flow/routed_picture.py $(TOP_WORK)/results/asap7/ibar_icf/$(ROUTED_VARIANT)/6_final.gds $(ROUTED_IMAGE)
 
 # the outline picture of the integration guide, from the top's floorplan
 OUTLINE_ODB ?= $(TOP_RESULTS)/2_floorplan.odb

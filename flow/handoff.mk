@@ -88,10 +88,10 @@ endef
 
 $(if $(PART_ECO),,$(error flow/handoff.mk must be included after flow/flow.mk))
 $(eval $(call handoff_level,icf_partition,$(PART_ECO),$(PART_VIEWS),part-final-views,))
-$(eval $(call handoff_level,ibar_icf,$(TOP_ECO2),$(TOP_VIEWS),top-final-views,$(HANDOFF)/icf_partition/icf_partition.scan_chains.txt))
+$(eval $(call handoff_level,ibar_icf,$(TOP_FINAL),$(TOP_VIEWS),top-final-views,$(HANDOFF)/icf_partition/icf_partition.scan_chains.txt))
 $(foreach corner,$(HANDOFF_TIMING_CORNERS), \
   $(eval $(call handoff_timing,icf_partition,$(PART_ECO),part-final-views,$(corner))) \
-  $(eval $(call handoff_timing,ibar_icf,$(TOP_ECO2),top-final-views,$(corner))))
+  $(eval $(call handoff_timing,ibar_icf,$(TOP_FINAL),top-final-views,$(corner))))
 
 HANDOFF_MANIFEST = $(PYTHON_EXE) $(ICF_ROOT)/scripts/handoff_manifest.py --handoff $(HANDOFF) --made $(HANDOFF_WORK)/made
 

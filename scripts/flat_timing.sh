@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 corner=${1:?name the corner, slow or fast}
 case $corner in slow|fast) ;; *) echo "flat_timing: unknown corner $corner" >&2; exit 2 ;; esac
 
-top=$root/build/flow/ibar_icf/results/asap7/ibar_icf/eco2
+top=$root/build/flow/ibar_icf/results/asap7/ibar_icf/eco4
 part=$root/build/flow/icf_partition/results/asap7/icf_partition/eco
 export ICF_ROOT=$root
 export FLAT_CORNER=$corner

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TOP = ROOT / "build/flow/ibar_icf/results/asap7/ibar_icf/eco2"
+TOP = ROOT / "build/flow/ibar_icf/results/asap7/ibar_icf/eco4"
 PART = ROOT / "build/flow/icf_partition/results/asap7/icf_partition/eco"
 VIEWS = ROOT / "build/flow/icf_partition/views"
 SUPPLY = {"SS": 0.63, "TT": 0.7, "FF": 0.77}

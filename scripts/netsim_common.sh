@@ -2,7 +2,7 @@
 
 netsim_root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 netsim_build=$netsim_root/build/netsim
-TOP_NETLIST=${TOP_NETLIST:-$netsim_root/build/flow/ibar_icf/results/asap7/ibar_icf/eco2/6_final.v}
+TOP_NETLIST=${TOP_NETLIST:-$netsim_root/build/flow/ibar_icf/results/asap7/ibar_icf/eco4/6_final.v}
 PART_NETLIST=${PART_NETLIST:-$netsim_root/build/flow/icf_partition/results/asap7/icf_partition/eco/6_final.v}
 ASAP7_PLATFORM=${ASAP7_PLATFORM:-/opt/orfs/flow/platforms/asap7}
 

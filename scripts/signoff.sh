@@ -35,7 +35,7 @@ step signoff_top signoff run signoff/ibar_icf.toml -j "$jobs"
 
 step scan_enable_partition env CHECK_ODB=build/flow/icf_partition/results/asap7/icf_partition/eco/6_final.odb \
   openroad -exit -no_splash scripts/scan_enable_check.tcl
-step scan_enable_top env CHECK_ODB=build/flow/ibar_icf/results/asap7/ibar_icf/eco2/6_final.odb \
+step scan_enable_top env CHECK_ODB=build/flow/ibar_icf/results/asap7/ibar_icf/eco4/6_final.odb \
   openroad -exit -no_splash scripts/scan_enable_check.tcl
 step scan_shift_sim bash scripts/scan_shift_sim.sh
 step bist_netlist_sim bash scripts/bist_netlist_sim.sh

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TOP = ROOT / "build/flow/ibar_icf/results/asap7/ibar_icf/eco2/6_final.odb"
+TOP = ROOT / "build/flow/ibar_icf/results/asap7/ibar_icf/eco4/6_final.odb"
 PART = ROOT / "build/flow/icf_partition/results/asap7/icf_partition/eco/6_final.odb"
 
 UTILIZATION_PCT = 54.0

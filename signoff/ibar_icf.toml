@@ -5,9 +5,9 @@ patience = 4
 # the partition's final views; the early check reads those from its clock tree
 [vars]
 views = "build/flow/icf_partition/views"
-# the routed top after its second ECO round; -D layout=eco reads the first
-# round's, -D layout=base the route before either
-layout = "eco2"
+# the routed top after its last ECO round (eco4); -D layout=eco2 and so on read
+# the earlier rounds, -D layout=base the route before any
+layout = "eco4"
 
 [files]
 synth = "build/flow/ibar_icf/results/asap7/ibar_icf/base/1_2_yosys.v"
