@@ -551,6 +551,26 @@ Flow runs
      - 0 router violations; DRC and LVS pass
      - 55 slew pins at SS (17 TT, 7 FF)
      - functional timing closed; the shift misses and the slew go to a second ECO round
+   * - top-eco-4
+     - ibar_icf
+     - second routed ECO round on top-eco-3 (eco2, 12 threads): leaf 144 moved to an earlier clock net, a buffer on q[166]'s clock pin, 78 slew repeaters, 79 repeaters and 68 SLVT cells on the shift paths under 30 ps, 21 shift delay cells, 8 hold buffers; 297 nets routed again, 6 detailed passes; whole sign-off with --record
+     - sign-off: func met; shift output setup met (from -124.0)
+     - sign-off: 0
+     - sign-off: func -4.1 at FF (5 endpoints); shift -3.5 at SS (1 endpoint), met at TT and FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 6 slew pins at SS, 1 at FF; port skew 54.2 ps at SS (14 registers of one leaf), met at TT and FF; clock slew met
+     - the APB read and the shift hold closed by repeaters and delay cells; the few misses left go to a third round and a Vt-only fourth
+   * - top-eco-5
+     - ibar_icf
+     - third routed ECO round on top-eco-4 (eco3, 12 threads): 7 slew repeaters, 1 shift delay cell with 6 repeaters on its feed, 21 hold buffers, 5 detailed passes; fourth round (eco4) of Vt swaps alone, two clock balance cells to SLVT; whole sign-off with --record
+     - sign-off: met in every mode at every corner
+     - sign-off: 0
+     - sign-off: func met; shift -13.4 at SS (1 endpoint, against the partition view's hold time; flat timing +15.8), met at TT and FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - slew, capacitance, port skew and clock slew met; 89,426 cells, 21.9% SLVT
+     - every check but one shift hold endpoint and the IR tool item passes or fails only on stale pending rows; a delay cell at u_partition3/scan_in[7] is the next round
    * - top-place-11
      - ibar_icf
      - placement and its repair on the RTL with the batch group's park queue (594ae72), new machine, 8 threads

@@ -1,19 +1,19 @@
 name,figure,value
 ibar_icf,bench_candidates_per_kcycle,8000
 ibar_icf,bench_hit_latency_cycles,11
-ibar_icf,cell_area_um2,12915.7
+ibar_icf,cell_area_um2,12919.9
 ibar_icf,core_area_um2,114095
 ibar_icf,die_area_um2,114853
 ibar_icf,excepted_endpoints,21260
 ibar_icf,exceptions,25
-ibar_icf,hold_slack_ns,-0.004051
+ibar_icf,hold_slack_ns,-0.013374
 ibar_icf,max_delays_ns,8.32354
 ibar_icf,period_ns,0.94118
-ibar_icf,power_mw,220.773
-ibar_icf,setup_slack_ns,0.00012
+ibar_icf,power_mw,220.77
+ibar_icf,setup_slack_ns,0.000122
 ibar_icf,synth_cells,82393
 ibar_icf,timed_endpoints,88677
-ibar_icf,wire_length_um,983389
+ibar_icf,wire_length_um,983553
 icf_partition,bench_candidates_per_kcycle,8000
 icf_partition,bench_hit_latency_cycles,11
 icf_partition,cell_area_um2,5039.04

@@ -10,7 +10,7 @@ core's L1. It is built in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as four harden
 copies of the partition `icf_partition` and the top `ibar_icf`, with 24 SRAM macros.
 
 ![partition routed after its ECO: SRAMs orange with their keep-outs, cells blue](runs/part-route-5/layout.png)
-![top routed after its ECO (run top-eco-3)](runs/top-eco-3/routed.png)
+![top routed after its fourth ECO round: the top's own wires (run top-eco-5)](runs/top-eco-5/routed.png)
 
 The design is **not signed off**. The partition `icf_partition`, resized to
 54%, is routed to GDS and, after a scripted ECO of Vt swaps, its whole sign-off
@@ -25,20 +25,27 @@ section RTL freeze). Global placement anchors the survivor return registers
 over each group's banks, closes the region under the notch but for a strip and
 the rows by the candidate pins, and placement repair ends at +0.4 ps (run
 top-place-15). Its clock tree and global route end with no overflow, and
-detailed route ends with no violation after 30 passes (run top-route-21). The
-scripted routed ECO (shift hold cells, trim, Vt swaps, hold cells, the changed
-nets routed again) mends the route's functional misses (run top-eco-3). Its
-whole sign-off, with the function checks, gives SIGNOFF FAIL. It passes 24
-checks, among them bench, equiv, crossings, LVS, DRC (on the 234 windows it
-draws), sdc, constrained, exceptions, mutants and gatesim, and setup and hold
-are met in the functional mode at every corner. It fails slack in shift mode
-(the APB read from apb_paddr to apb_prdata -124.0 ps at SS, and hold -24.3 ps
-at SS on 17 scan hops into the APB synchronizers, -2.0 ps at TT and -3.7 ps at
-FF), electrical (55 pins over the slew limit at SS, worst at two shift hold
-cells' inputs) and clocks (port skew of clk 63.1 ps at SS against 47.1 ps).
-The record of sign-off figures is not yet renewed, and IR is open under its
-tool item. The scan shift, BIST and
-four-state simulations pass on its netlist. The RTL was frozen at e9e85cb and has changed since for a failing
+detailed route ends with no violation after 30 passes (run top-route-21). Four
+scripted routed ECO rounds follow: the first (shift hold cells, trim, Vt swaps,
+hold cells) mends the route's functional misses (run top-eco-3); the second
+puts repeaters on the long APB read and scan nets and on nets over the slew
+limit, moves the L1 fill port's late clock leaf onto an earlier clock net and
+puts delay cells at scan and synchronizer inputs (run top-eco-4); the third
+takes the few slew and hold misses left, and the fourth moves two clock
+balance cells to SLVT for the input stage's late leaf (run top-eco-5). The
+whole sign-off of that layout, with the function checks, gives SIGNOFF FAIL
+with 25 checks passed, among them bench, equiv, crossings, LVS, DRC, sdc,
+constrained, exceptions, mutants and gatesim. Setup is met in every mode at
+every corner, functional hold at every corner, slew, capacitance, clock slew
+and port skew everywhere. The one timing miss left is shift hold at SS,
+-13.4 ps on one scan input of u_partition3 against its timing view's hold time
+(flat timing of both netlists reads +15.8 ps there), listed in
+`signoff/pending`. Clocks, electrical and record fail only on pending rows
+that nothing fails under any more (rows of the earlier layouts), and slack on
+such rows and that miss; those rows are taken out of the list in the same
+commit, and no run has been made with the list as it now stands. IR is open
+under its tool item. The scan shift, BIST and four-state simulations, flat
+timing at both corners and the shift IR drop pass on this layout. The RTL was frozen at e9e85cb and has changed since for a failing
 goal, timing misses and a bench test (specification, section RTL freeze).
 Every known miss is listed in `signoff/pending` and below.
 
@@ -58,21 +65,21 @@ flow's, so they are not sign-off figures.
 | partition IR drop, workload | 0.6% (its share of 2.4%) | 0.34% (2.39 mV), 29.14 mW on the workload with all 16 instances surviving (0.35% at 28.48 mW before) | part-rebuild-3; part-eco-3 |
 | partition clock skew | as sign-off allows | 28 ps, port skew 13 ps, latency 291 ps | part-eco-3 |
 | partition utilization | 54% within half a point | 54.07% routed | part-eco-3 |
-| top sign-off, three modes | SIGNOFF PASS | not signed off: the whole run on the routed top after its ECO, with the function checks, gives SIGNOFF FAIL with 24 checks passed; lock, placement, size, design, structure, bench, equiv, crossings, coverage, grid, parasitics, corners, power, LVS, DRC (on the 234 windows it draws), macros, mutants, gatesim, rtl, sdc, constrained, exceptions, levels and goals pass; slack (shift mode), clocks (port skew, and clock slew on one pin), electrical (slew) and record fail, and IR is open under its tool item; routing passes but for the stale pending row of top-eco-2, since removed | top-eco-3 |
-| top setup, SS / TT / FF | no negative slack | func and capture met at every corner; shift: the APB read from apb_paddr to apb_prdata -124.0 ps at SS (18 of 391 port endpoints), met at TT and FF. Before the ECO func -30.4 ps at SS (69 endpoints) | top-eco-3; top-route-21 |
-| top hold, SS / TT / FF | no negative slack | func and capture met at every corner; shift -24.3 ps / -2.0 ps / -3.7 ps (17, 1 and 1 endpoints, scan hops into the APB synchronizers). Before the ECO func -38.5 ps at FF (20 endpoints) | top-eco-3; top-route-21 |
-| top routing | no overflow, no violation | global route: no overflow (1,147,502 um); detailed route: 0 violations after 30 passes; after the ECO 0 violations after 6 passes; DRC and LVS pass | top-route-21; top-eco-3 |
-| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew of clk 63.1 ps at SS (15 of 876 port registers over, the latest the L1 fill port's fill_line_q[0][19]), 68.0 ps at TT and 70.6 ps at FF (one register each); clock slew 133 ps at TT on 1 of 13,288 clock pins. top-eco-2: 60.0 ps at SS, 289 ps on 333 pins | top-eco-3; top-eco-2 |
-| top slew | 320 ps | 55 pins over at SS (17 at TT, 7 at FF) in each mode, worst 1.19 and 1.13 ns at the inputs of two shift hold cells at partition scan inputs, at the end of long scan nets, then 0.53 ns at broadcast register scan inputs; capacitance met. Before the ECO 98 pins at SS | top-eco-3; top-route-21 |
+| top sign-off, three modes | SIGNOFF PASS | not signed off: the whole run on the routed top after its fourth ECO round, with the function checks, gives SIGNOFF FAIL with 25 checks passed; lock, placement, size, design, structure, bench, equiv, crossings, coverage, grid, macros, parasitics, corners, power, LVS, DRC, routing, rtl, mutants, gatesim, sdc, constrained, exceptions, levels and goals pass; slack fails on shift hold at SS (-13.4 ps, 1 endpoint, pending) and on stale pending rows, clocks, electrical and record on stale pending rows alone (taken out since; no run with the list as it now stands), and IR is open under its tool item. top-eco-4: 25 passed; top-eco-3: 24 | top-eco-5; top-eco-4; top-eco-3 |
+| top setup, SS / TT / FF | no negative slack | met in every mode at every corner; shift output setup (the APB read from apb_paddr to apb_prdata) met after repeaters and SLVT on its wires (top-eco-3: -124.0 ps at SS on 18 of 391 port endpoints). Before the first ECO func -30.4 ps at SS (69 endpoints) | top-eco-5; top-eco-4; top-eco-3; top-route-21 |
+| top hold, SS / TT / FF | no negative slack | func and capture met at every corner (top-eco-4: -4.1 ps at FF on 5 endpoints); shift met at TT and FF, -13.4 ps at SS on 1 of 15,090 endpoints, scan_in[31] into u_partition3/scan_in[7] against the hold time of the partition's view (flat timing +15.8 ps there); top-eco-3: shift -24.3 / -2.0 / -3.7 ps. Before the first ECO func -38.5 ps at FF (20 endpoints) | top-eco-5; top-eco-4; top-eco-3; top-route-21 |
+| top routing | no overflow, no violation | global route: no overflow (1,147,502 um); detailed route: 0 violations after 30 passes; each ECO round 0 violations after 6 (eco, eco2) and 5 (eco3) passes; DRC and LVS pass | top-route-21; top-eco-3; top-eco-4; top-eco-5 |
+| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew of clk and clock slew met at SS, TT and FF; top-eco-4: port skew 54.2 ps at SS on the 14 input stage registers of clkbuf_leaf_22 (met at TT and FF), clock slew 38.5 ps at TT; top-eco-3: port skew 63.1 / 68.0 / 70.6 ps, clock slew 133 ps at TT on u_broadcast_upper/q[166] | top-eco-5; top-eco-4; top-eco-3 |
+| top slew | 320 ps | met at SS, TT and FF in every mode; capacitance met. top-eco-4: 6 pins at SS and 1 at FF; top-eco-3: 55 at SS, worst 1.19 ns at two shift hold cells at the end of 475 um scan nets; before the first ECO 98 pins at SS | top-eco-5; top-eco-4; top-eco-3; top-route-21 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
-| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-eco-3 (targets script) |
-| SLVT share | 32% of cells at most | partition 17.4%, top 21.7% | top-eco-3 (targets script) |
+| top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-eco-5 (targets script) |
+| SLVT share | 32% of cells at most | partition 17.4%, top 21.9% (19,558 of 89,426 cells) | top-eco-5 (targets script) |
 | static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its ECO, banks at 1.0 mW: VDD 1.72% (top 1.38%, partition 0.34%), VSS 1.57%, pass; sign-off's own top figure VDD 2.48% with each bank at its Liberty power plus 1.0 mW (tool item) | top-eco-3 |
-| static IR drop, shift at 1.25 times | 3% summed | VDD 0.80% (top 4.43 mV, partition 1.14 mV), VSS 0.71%, on the routed top after its ECO | top-eco-3 |
-| scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its ECO | top-eco-3 |
-| flat timing, both levels | no negative slack | routed top after its ECO, slow: setup func +0.1 ps, shift -124.0 ps (the APB read, as at sign-off; -82.6 ps on paths into the partitions), capture +0.1 ps, hold func +15.0 ps, shift -24.3 ps; fast: setup met, hold func +2.2 ps, shift -3.7 ps, capture +2.2 ps | top-eco-3 |
-| scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,656 or 1,657 (0.06%) | part-eco-3; top-eco-3 (targets script) |
+| static IR drop, shift at 1.25 times | 3% summed | VDD 0.79% (top 4.42 mV, partition 1.14 mV), VSS 0.72%, on the routed top after its fourth ECO round | top-eco-5 |
+| scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its fourth ECO round | top-eco-5 |
+| flat timing, both levels | no negative slack | routed top after its fourth ECO round: slow setup func +0.1 ps, shift +11.5 ps, capture +0.1 ps, hold func +15.0 ps, shift +15.8 ps; fast setup +199.8 ps and more, hold func +2.9 ps, shift +4.9 ps, capture +2.3 ps; pass at both corners (top-eco-3: shift setup -124.0 ps, shift hold -24.3 ps) | top-eco-5 |
+| scan chains | 8 a level, lengths within 2% | partition 8 of 764 or 765 (0.13%), top 8 of 1,656 or 1,657 (0.06%) | part-eco-3; top-eco-5 (targets script) |
 | sustained throughput | 8,000 candidates per 1,000 cycles | with all 16 instances of every group surviving at seven in eight: bench run workload 8,000 in the worst of six windows on each of seeds 1 to 50, bench test rate_stream_a 8,000 on seeds 1 to 51; bench test rate_stream_b, whose pairs of instances fill their batches together, 7,880 to 8,000 (8,000 on 4 of 51 seeds), a listed miss | workload-sweep-4, 594ae72 |
 | hit latency, port to bank write | 13 cycles at most | 11 (readout latency R_OUT 4) | bench at 91089db |
 | size | 60,000 planned cells at the top, at most 1.5 times | top 62,124 without buffers and ties; partition 32,668 | size check at abbe293, part-eco-3 |
@@ -98,9 +105,11 @@ flow's, so they are not sign-off figures.
 | `make part-final-views`, `make top-final-views` | the hand-off timing views (slow, typical, fast Liberty, one corner a session) and abstract of each level |
 | `make handoff` | the hand-off files of both levels under build/handoff (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, scan chain order, timing reports) and their manifest, which fails on a missing or empty file |
 | `make part-eco` | the scripted ECO on the routed partition, as the flow variant eco |
-| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the hold surplus of the repairs' cells read one mode and corner a session (`flow/ibar_icf/hold_surplus.tcl`), hold in shift mode repaired at SS and FF on the routed parasitics by HB4 cells at the partitions' scan inputs and scan output ports (`flow/ibar_icf/eco_shift_hold.tcl`), surplus cells on paths short of setup taken out (`flow/ibar_icf/eco_trim.tcl`), the Vt swaps of `flow/eco.tcl`, HB hold cells placed among locked cells, the nets of the route's remaining violations, and one global route of every net before detailed route routes the nets that lost their wires (`flow/ibar_icf/eco_hold.tcl`); the top's sign-off, views, hand-off and own scripts read its result |
+| `make top-eco` | the scripted ECO on the routed top, as the flow variant eco: the hold surplus of the repairs' cells read one mode and corner a session (`flow/ibar_icf/hold_surplus.tcl`), hold in shift mode repaired at SS and FF on the routed parasitics by HB4 cells at the partitions' scan inputs and scan output ports (`flow/ibar_icf/eco_shift_hold.tcl`), surplus cells on paths short of setup taken out (`flow/ibar_icf/eco_trim.tcl`), the Vt swaps of `flow/eco.tcl`, HB hold cells placed among locked cells, the nets of the route's remaining violations, and one global route of every net before detailed route routes the nets that lost their wires (`flow/ibar_icf/eco_hold.tcl`); the later rounds start from its result |
+| `make top-eco2`, `make top-eco3`, `make top-eco4` | further ECO rounds on the routed top, as the flow variants eco2 to eco4, each from the round before's final database and extraction: `flow/ibar_icf/eco_repair.tcl` in one session at SS in func, one at SS in shift and one at FF in shift (the late port registers' leaf onto an earlier clock net, a buffer for a slow clock pin far from its driver, repeaters on long nets over the slew limit or on paths under the setup margin, SLVT on those paths, delay cells at scan and synchronizer inputs under the hold margin; the steps that each round takes are in `flow/flow.mk`), then the Vt swaps and hold repair of `flow/eco.tcl` and the route of the nets that lost their wires; eco4 is Vt swaps alone (`flow/ibar_icf/eco_clock_vt.tcl`); the top's sign-off, views, hand-off and own scripts read eco4 |
+| `make top-routed-image ROUTED_IMAGE=FILE.png` | the routed top's own wires from its final GDS (`flow/routed_picture.py`), the pictures of the run records |
 | `make top-congestion-image` | the top after global route, with the router's overflowing gcells in red |
-| `signoff run signoff/ibar_icf.toml -D layout=base --out build/signoff/ibar_icf_base` | the top's sign-off on its route before the ECO (flow variant base) instead of the ECO's result |
+| `signoff run signoff/ibar_icf.toml -D layout=base --out build/signoff/ibar_icf_base` | the top's sign-off on its route before the ECO (flow variant base; `-D layout=eco` to `eco3` read the earlier rounds) instead of the last round's result |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on both levels and the project's own scripts (`scripts/signoff.sh`) |
 | `make scan-shift-sim`, `make bist-netlist-sim`, `make four-state-netlist`, `make flat-timing`, `make ir-shift`, `make ir-func`, `make targets` | the project's own scripts on the final netlists and layouts, one at a time |
 | `CHECK_ODB=LEVEL.odb openroad -exit -no_splash scripts/scan_enable_check.tcl` | the proof behind the scan timing exceptions: every scan flop's SE and every partition's scan_en pin follows scan_en through buffers and an even number of inverters (run by `scripts/signoff.sh` on both final databases; `scripts/scan_enable_check_selftest.sh LEVEL.odb` shows it failing on a copy with one SE tied low) |
@@ -134,11 +143,11 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
 - Top layout of the present RTL. The batch groups grew to 10,684 cells each
   with the park queue, and the band's units synthesize to 65% of its free area
   against the 55% that the floorplan was sized for (specification, Floorplan).
-  The top is routed with no violation (run top-route-21) and repaired by ECO
-  (run top-eco-3), and functional setup and hold are met at every corner. The
-  partition's route counts as older than its clock tree in the build folder of
-  this machine (run part-rebuild-3), so the top's stages run with `make -o
-  part-views -o part-final-views` until the partition is built again.
+  The top is routed with no violation (run top-route-21) and taken through four
+  ECO rounds (runs top-eco-3 to top-eco-5). The partition's route counts as
+  older than its clock tree in the build folder of this machine (run
+  part-rebuild-3), so the top's stages run with `make -o part-views -o
+  part-final-views` until the partition is built again.
 - Sustained rate with paired instances. Bench test rate_stream_b reads 7,880 to
   8,000 candidates in its worst window (8,000 on 4 of 51 seeds). The two
   instances of a pair fill their batches together, and the second readout of a
@@ -153,30 +162,32 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   Either way stream B stays short on 20 of 51 seeds. The test runs in `make
   throughput`, outside the signed-off bench, since a failing run there would
   also fail the coverage and mutant checks.
-- Top shift mode and slew after the ECO (run top-eco-3). The APB read from
-  apb_paddr to apb_prdata is combinational, and the shift mode gives both
-  ports 1.6 ns of its 4 ns period, so it misses by 124.0 ps at SS; the prdata
-  buffers drive 60 fF of wire to their pins. Shift hold misses by 24.3 ps at SS
-  on 17 scan hops into the APB synchronizers, since the shift hold sessions of
-  `flow/ibar_icf/eco_shift_hold.tcl` mend only partition scan inputs and scan
-  outputs and the ECO's hold repair reads the functional constraint. 55 pins
-  exceed the slew limit at SS, the worst the inputs of two shift hold cells
-  that the slow session placed at partition scan inputs, at the end of long
-  scan nets (1.19 and 1.13 ns). A second ECO round with the shift sessions
-  covering internal scan hops, a stronger prdata driver by its pins and
-  repeaters on the long scan nets is the next work.
-- Top clocks. On the layout of run top-eco-2, port skew of clk was 60.0 ps at
-  SS against 47.1 ps, and clock slew 289 ps at TT against 60 ps on 333 clock
-  pins. After run top-eco-3 port skew is 63.1 ps at SS (15 of 876 port
-  registers over, the latest the L1 fill port's fill_line_q[0][19]), 68.0 ps
-  at TT and 70.6 ps at FF (one register each), and clock slew is 133 ps at TT
-  on one pin (u_broadcast_upper/q[166]).
-- `make top-eco`. On the routed top the incremental global route stopped on
-  loading the stored guides (GRT-0703), so the ECO routes every net globally
-  once with the flow's passes and overflow let through, and detailed route
-  routes the nets that lost their wires (run top-route-18). Its detailed route
-  holds about 30 GB at ten threads: beside a sign-off run of the top it was
-  ended by the kernel for memory (run top-eco-3).
+- Top shift hold at SS (run top-eco-5). scan_in[31] reaches u_partition3's
+  scan_in[7] through one buffer and 62 fF of wire and misses the 130 ps hold
+  time of the partition's timing view by 13.4 ps; flat timing of both
+  netlists reads +15.8 ps there. The third round's shift session at SS, on the
+  extraction of run top-eco-4 with the round's own nets estimated, read this
+  pin above its 10 ps margin. One delay cell at the pin, in a fifth round, is
+  the next work.
+- The ECO rounds estimate the nets that an earlier session of the round
+  changed (placement estimate, clock wires on M5). On the repeated long scan
+  nets that estimate read hold some 20 ps better than the extraction after the
+  route (-3.5 ps at SS against +15.8 ps in run top-eco-4), so a round can
+  leave a small shift hold miss that only the next extraction shows.
+- The second round's choice of late port registers counts the 334 registers
+  that the tree's balance counts, not sign-off's 876, and its mean differs
+  from sign-off's; it moved the L1 fill port's leaf but did not flag the input
+  stage's leaf that sign-off then read 54.2 ps late at SS. The fourth round's
+  two cells were chosen from sign-off's report of run top-eco-4 and named in
+  `flow/flow.mk` (ICF_CLOCK_VT_CELLS).
+- `make top-eco` and the later rounds. On the routed top the incremental
+  global route stopped on loading the stored guides (GRT-0703), so each round
+  routes every net globally once with the flow's passes and overflow let
+  through, and detailed route routes the nets that lost their wires (run
+  top-route-18). Its detailed route holds about 31 to 33 GB at twelve threads:
+  beside a sign-off run of the top it was ended by the kernel for memory once
+  (run top-eco-3); the third round ran beside one with its own processes made
+  the first to go (run top-eco-5).
 - Sign-off's IR check counts each bank at 6.85 mW, its Liberty power plus the
   specified 1.0 mW, which is listed as a tool item; `scripts/ir_func.py`
   solves the top with 1.0 mW a bank and stands in. Tried again with signoff
@@ -189,11 +200,10 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   and again on the routed top (VDD 2.42% at bank 5, run top-route-18) and on
   the routed top after run top-eco-3 (VDD 2.48%), unchanged; there the stand-in sums VDD to 1.72% with 1.0 mW a bank, under 2.4%.
 - The hand-off files of both levels and their manifest (38 files, MANIFEST
-  PASS) were built from the routed top after its second ECO (run top-eco-2,
-  from c20caab with uncommitted edits to documents and to the shift hold
-  script, which the manifest marks '-dirty') and the partition of
-  part-rebuild-2, and have not been built from run top-eco-3's layout; the
-  top's are not signed off. The IR maps are drawn (run
+  PASS) were built from the routed top after its fourth ECO round (run
+  top-eco-5, at 4246002 with an uncommitted edit to the run table, which the
+  manifest marks '-dirty') and the partition's ECO layout; the top's are not
+  signed off. The IR maps are drawn (run
   ir-maps-1); release 1.0 waits for a signed-off top and a clean `make
   signoff`, which takes longer than one working session on this machine.
 - Design review D3, D5, D6, D7, D11, D12, D14, D15 and D16 of the readout,
