@@ -98,3 +98,8 @@ corners (slow: setup func +0.1 ps, shift +11.5 ps, hold func +15.0 ps, shift
 shift IR drop passes (VDD 0.79%, VSS 0.72%). The views and the hand-off were
 written from this layout (MANIFEST PASS, 38 files, at 4246002 with the run
 table edited, marked '-dirty').
+
+scripts/ir_func.py on this layout and this run's power report: VDD 1.72%
+(top 1.38%, partition 0.34%), VSS 1.57%, pass, with the banks at 1.0 mW;
+sign-off's own figure, with each bank at its Liberty power plus 1.0 mW, VDD
+2.48% (the tool item).

@@ -69,13 +69,13 @@ flow's, so they are not sign-off figures.
 | top setup, SS / TT / FF | no negative slack | met in every mode at every corner; shift output setup (the APB read from apb_paddr to apb_prdata) met after repeaters and SLVT on its wires (top-eco-3: -124.0 ps at SS on 18 of 391 port endpoints). Before the first ECO func -30.4 ps at SS (69 endpoints) | top-eco-5; top-eco-4; top-eco-3; top-route-21 |
 | top hold, SS / TT / FF | no negative slack | func and capture met at every corner (top-eco-4: -4.1 ps at FF on 5 endpoints); shift met at TT and FF, -13.4 ps at SS on 1 of 15,090 endpoints, scan_in[31] into u_partition3/scan_in[7] against the hold time of the partition's view (flat timing +15.8 ps there); top-eco-3: shift -24.3 / -2.0 / -3.7 ps. Before the first ECO func -38.5 ps at FF (20 endpoints) | top-eco-5; top-eco-4; top-eco-3; top-route-21 |
 | top routing | no overflow, no violation | global route: no overflow (1,147,502 um); detailed route: 0 violations after 30 passes; each ECO round 0 violations after 6 (eco, eco2) and 5 (eco3) passes; DRC and LVS pass | top-route-21; top-eco-3; top-eco-4; top-eco-5 |
-| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew of clk and clock slew met at SS, TT and FF; top-eco-4: port skew 54.2 ps at SS on the 14 input stage registers of clkbuf_leaf_22 (met at TT and FF), clock slew 38.5 ps at TT; top-eco-3: port skew 63.1 / 68.0 / 70.6 ps, clock slew 133 ps at TT on u_broadcast_upper/q[166] | top-eco-5; top-eco-4; top-eco-3 |
+| top clocks | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew of clk met at SS, TT and FF, clock slew met at TT; top-eco-4: port skew 54.2 ps at SS on the 14 input stage registers of clkbuf_leaf_22 (met at TT and FF), clock slew 38.5 ps at TT; top-eco-3: port skew 63.1 / 68.0 / 70.6 ps, clock slew 133 ps at TT on u_broadcast_upper/q[166] | top-eco-5; top-eco-4; top-eco-3 |
 | top slew | 320 ps | met at SS, TT and FF in every mode; capacitance met. top-eco-4: 6 pins at SS and 1 at FF; top-eco-3: 55 at SS, worst 1.19 ns at two shift hold cells at the end of 475 um scan nets; before the first ECO 98 pins at SS | top-eco-5; top-eco-4; top-eco-3; top-route-21 |
 | setup and hold uncertainty | 28 ps and 8 ps | in every SDC; early check passes at both levels | CI |
 | port budgets | cand 376 ps, batch 470 ps, l1 423 ps, apb 4.5 ns, scan 1.6 of 4 ns | in the SDCs | part-eco-3 |
 | top channels | 12 um at most | 11.88 um (ch01, ch12) and 11.81 um (east channel) | top-eco-5 (targets script) |
 | SLVT share | 32% of cells at most | partition 17.4%, top 21.9% (19,558 of 89,426 cells) | top-eco-5 (targets script) |
-| static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its ECO, banks at 1.0 mW: VDD 1.72% (top 1.38%, partition 0.34%), VSS 1.57%, pass; sign-off's own top figure VDD 2.48% with each bank at its Liberty power plus 1.0 mW (tool item) | top-eco-3 |
+| static IR drop, workload | 2.4% at the measured power, summed | scripts/ir_func.py on the routed top after its fourth ECO round, banks at 1.0 mW: VDD 1.72% (top 1.38%, partition 0.34%), VSS 1.57%, pass; sign-off's own top figure VDD 2.48% with each bank at its Liberty power plus 1.0 mW (tool item) | top-eco-5 |
 | static IR drop, shift at 1.25 times | 3% summed | VDD 0.79% (top 4.42 mV, partition 1.14 mV), VSS 0.72%, on the routed top after its fourth ECO round | top-eco-5 |
 | scan shift, BIST and four-state simulations, final netlists | pass | pass on the routed top's netlist after its fourth ECO round | top-eco-5 |
 | flat timing, both levels | no negative slack | routed top after its fourth ECO round: slow setup func +0.1 ps, shift +11.5 ps, capture +0.1 ps, hold func +15.0 ps, shift +15.8 ps; fast setup +199.8 ps and more, hold func +2.9 ps, shift +4.9 ps, capture +2.3 ps; pass at both corners (top-eco-3: shift setup -124.0 ps, shift hold -24.3 ps) | top-eco-5 |
@@ -198,7 +198,8 @@ The list that the sign-off command reads is `signoff/pending`; the main items ar
   same again with the same signoff 1.6d (28.48 mW, run ir-retry-2) and in
   the partition's whole sign-off on a new machine (28.48 mW, run part-rebuild-2),
   and again on the routed top (VDD 2.42% at bank 5, run top-route-18) and on
-  the routed top after run top-eco-3 (VDD 2.48%), unchanged; there the stand-in sums VDD to 1.72% with 1.0 mW a bank, under 2.4%.
+  the routed top after runs top-eco-3 and top-eco-5 (VDD 2.48% both times), unchanged;
+  there the stand-in sums VDD to 1.72% with 1.0 mW a bank, under 2.4%.
 - The hand-off files of both levels and their manifest (38 files, MANIFEST
   PASS) were built from the routed top after its fourth ECO round (run
   top-eco-5, at 4246002 with an uncommitted edit to the run table, which the
